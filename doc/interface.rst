@@ -1,0 +1,453 @@
+Interface
+=========
+
+This page is what the DVU shows at its ports and registers. It is written so that a testbench can be built from it alone. The data path, the floorplan and the clocking are explained in the plan (``plan.rst``).
+
+Block ports (``dvu``)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 938 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``ring_clk``
+     - in
+     - 1
+     - control ring clock, 20 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous assertion
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - input stream valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - input stream ready, driven from a register
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - eight complex cells
+   * - ``s_axis_tuser``
+     - in
+     - 9
+     - ``{tile_start, channel[7:0]}``
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - last beat of the tile's last channel block
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - record valid, driven from a register
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - record accepted
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - detection or summary record, driven from a register
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - high on the summary record that closes a tile
+   * - ``ring_in``
+     - in
+     - 32
+     - control ring word in, on ``ring_clk``
+   * - ``ring_out``
+     - out
+     - 32
+     - control ring word out, on ``ring_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode: clock gates open, reset synchronizers bypassed
+   * - ``scan_in``
+     - in
+     - 44
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 44
+     - scan chain outputs
+
+Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk`` with valid and ready high. A source holds valid, data, user and last until the beat moves. ``s_axis_tready`` and all ``m_axis_`` outputs come from registers, so there is no combinational path between the two streams.
+
+Scan chain ``n`` of lane ``i`` is on bit ``5*i + n`` of ``scan_in`` and ``scan_out`` (``n`` = 0 to 3 are core chains, 4 is the ring chain). Bits 40 to 42 are the top level's core chains and bit 43 its ring chain. In the RTL the scan outputs are tied low. The chains are stitched by the flow.
+
+Input cells
+-----------
+
+A beat holds eight cells. Cell ``i`` (0 to 7) is ``s_axis_tdata[32*i+31 : 32*i]``, with I in the low half and Q in the high half, both signed two's complement.
+
+A tile is 64 range bins by 256 Doppler bins for each virtual channel. A channel block is 2,048 beats. Beat ``b`` of a block (0 to 2047) holds range bin ``r = b / 32`` and, in cell ``i``, Doppler bin ``8*(b mod 32) + i``. A tile holds 1 to 256 channel blocks, whose channel indices run 0, 1, 2 and so on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - rule
+   * - ``tile_start``
+     - high on the first beat of a tile, and on no other beat
+   * - ``channel``
+     - the block's index within the tile, on every beat of the block
+   * - ``tlast``
+     - high on beat 2047 of the tile's last block, and on no other beat
+
+The magnitude of a cell is ``(I*I + Q*Q) >> shift``, an unsigned 32-bit value. The first block of a tile sets each cell's sum to its magnitude, and each later block adds its magnitude with saturation at ``2**32 - 1``.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+The input never stalls for a framing error. The offending beat and the rest of the tile are accepted and dropped, the tile produces no records and no summary, and the tile count does not advance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - status bit
+     - what follows
+   * - ``tile_start`` while a tile is open
+     - ``RESTART``
+     - the open tile is discarded, and this beat starts a new tile
+   * - ``tlast`` on a beat other than beat 2047 of a block
+     - ``LAST``
+     - the tile is discarded; beats are dropped until the next ``tile_start``
+   * - ``channel`` differs from the block's index, on any beat
+     - ``ORDER``
+     - as for ``LAST``
+   * - a beat after 256 complete blocks without ``tlast``
+     - ``BLOCKS``
+     - as for ``LAST``
+
+A ``tile_start`` beat with a channel other than 0 is an ``ORDER`` error. Beats that arrive while no tile is open (after reset, or after a discard) are accepted and dropped without an error. A discarded tile needs no clean-up, because the next tile's first block overwrites the buffer.
+
+Detection
+---------
+
+Each lane runs ordered-statistic CFAR along range on the finished tile's sums, separately for each Doppler bin. For the cell under test at range ``r``, with ``G`` guard cells and ``N`` reference cells a side (``N`` is ``REF_CELLS``, 8):
+
+- the lagging window is ranges ``r-G-N`` to ``r-G-1`` and the leading window ranges ``r+G+1`` to ``r+G+N``;
+- a reference position outside 0 to 63 reads as ``2**32 - 1``;
+- ``X_k`` is the k-th smallest of the ``2N`` reference values, counting ties, with ``k = 1`` the smallest;
+- the cell is a detection when ``256 * CUT > alpha * X_k``, where ``CUT`` is its own sum and ``alpha`` is the 16-bit register value (8 fractional bits).
+
+The comparison is exact (a 40-bit value against a 48-bit product).
+
+Records
+-------
+
+.. list-table:: Detection record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - 0
+   * - 62:56
+     - tile number, modulo 128
+   * - 55:48
+     - 0
+   * - 47:40
+     - Doppler bin, 0 to 255
+   * - 39:38
+     - 0
+   * - 37:32
+     - range bin, 0 to 63
+   * - 31:0
+     - the cell's sum
+
+.. list-table:: Summary record (``m_axis_tlast`` high)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - 1
+   * - 62:56
+     - tile number, modulo 128
+   * - 55:40
+     - detection records of the tile
+   * - 39:0
+     - 0
+
+Tiles are numbered from 0 after a core reset, counting only tiles that end (discarded tiles take no number). Every tile that ends produces its detection records and then exactly one summary record, also when it has no detection.
+
+Order of records
+~~~~~~~~~~~~~~~~
+
+- Every record of tile T, and its summary, leave before any record of tile T + 1, however long ``m_axis_tready`` is low.
+- The records of one lane leave in the lane's pass order: Doppler column ``j`` = 0 to 15, then range 0 to 63, and for one range the bin ``8*j + i`` before the bin ``8*(j+16) + i`` (lane ``i``).
+- Between lanes the order is free. The merge serves the lanes that hold a record in round-robin order, so a lane that is alone with records gets one output beat every cycle.
+
+Control ring
+------------
+
+The ring carries one 32-bit word each ``ring_clk`` cycle. Words pass nine stops in order: the top level's stop (hop 0), then lanes 0 to 7 (hops 1 to 8). Each stop adds one register, so a word on ``ring_in`` at ``ring_clk`` edge ``c`` appears on ``ring_out`` after edge ``c + 9``. An idle word is 0.
+
+A command is two words on consecutive cycles: a header, then a data word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - valid, 1
+   * - 30
+     - write (1) or read (0)
+   * - 29
+     - broadcast
+   * - 28
+     - 0
+   * - 27:24
+     - hop count
+   * - 23:8
+     - 0
+   * - 7:0
+     - register address
+
+A stop acts on a header whose hop count is 0, or whose broadcast bit is set. It passes every header on with the hop count decreased by one, modulo 16, so a command addressed to one stop reaches no other. A write takes the data word into the addressed register and passes the word on unchanged. A read replaces the data word with the register's value. The word that follows a header is always treated as data, whatever its bit 31. A broadcast read returns the value of lane 7. An address that a stop does not have reads as 0 and ignores writes. Commands may follow each other with no idle word between them.
+
+Top-level registers (hop 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x44565501
+     - fixed
+   * - 0x01
+     - ``SHIFT``
+     - RW
+     - 0
+     - 3:0 magnitude shift
+   * - 0x02
+     - ``GUARD``
+     - RW
+     - 1
+     - 1:0 guard cells a side, ``G``
+   * - 0x03
+     - ``K``
+     - RW
+     - 12
+     - 4:0 order ``k``; a write outside 1 to ``2N`` stores the nearest of the two
+   * - 0x04
+     - ``ALPHA``
+     - RW
+     - 0x0400
+     - 15:0 threshold scale, 8 fractional bits
+   * - 0x05
+     - ``COMMIT``
+     - W, R
+     - 0
+     - write: send 0x01 to 0x04 to the core; read: bit 0 a set is held for sending, bit 1 the core has taken the held set
+   * - 0x06
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - sticky framing errors: 0 ``RESTART``, 1 ``LAST``, 2 ``ORDER``, 3 ``BLOCKS``
+   * - 0x07
+     - ``ERRORS``
+     - R
+     - 0
+     - framing error counts, 8 bits each, wrapping: 7:0 ``RESTART``, 15:8 ``LAST``, 23:16 ``ORDER``, 31:24 ``BLOCKS``
+   * - 0x08
+     - ``TILES``
+     - R
+     - 0
+     - tiles ended since core reset
+   * - 0x09
+     - ``RECORDS``
+     - R
+     - 0
+     - detection records sent since core reset
+   * - 0x0A
+     - ``STALLS``
+     - R
+     - 0
+     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low since core reset, once the core is ready
+
+Unwritten bits read as 0. Registers 0x06 to 0x0A are copies of core-domain counts, renewed in the ring domain a few ring cycles after they change, and all values in one copy are from the same core cycle. A status bit is set when its error count differs from the count recorded at the last clear. Writing 1 to a ``STATUS`` bit records the count as it stands in the ring domain at that write, so an error whose copy arrives later sets the bit again.
+
+Lane registers (hops 1 to 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00
+     - ``LANE_RECORDS``
+     - R
+     - detection records the lane has sent since core reset
+   * - 0x01
+     - ``LANE_PASSES``
+     - R
+     - CFAR passes completed since core reset
+   * - 0x02
+     - ``LANE_STALLS``
+     - R
+     - cycles in which the lane held its buffer reads because its packer was full
+
+These are copies of core-domain counts, renewed like the top level's.
+
+Settings and commit
+~~~~~~~~~~~~~~~~~~~
+
+The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high. The sequencer applies the newest set that the core has taken at the next ``tile_start`` beat that it accepts, and a tile is accumulated and tested with that one set in every lane. So:
+
+- A commit during a tile's load changes nothing in that tile or in any CFAR pass already started, and applies from a later tile.
+- Two commits before the first one's set is sent give one set, the later one.
+- A write to ``SHIFT`` to ``ALPHA`` without a commit changes nothing in the core.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+     - what it leaves
+   * - ``rst_n`` alone
+     - clears the core domain: buffers' state, passes, records in flight, the output FIFO, counts, tile number and the taken set; ``s_axis_tready`` and ``m_axis_tvalid`` are low
+     - the ring registers and the held set; the ring side sends the held set again, and the input opens once the reset has been released in every lane and the core has taken a set
+   * - ``ring_rst_n`` alone
+     - returns the ring registers to their reset values, drops the held set (``COMMIT`` bit 0 reads 0), and every stop sends idle words
+     - the core keeps running on the set it took until the host commits again; no tile is disturbed
+
+Neither stream accepts a transfer while its logic is in reset: ``s_axis_tready`` stays low during a core reset and until the input opens, and ``m_axis_tvalid`` stays low during a core reset. Words on ``ring_in`` are ignored while the ring is in reset. Because the handshake is four-phase and the core takes a set only while the request is high, a reset of either side during a transfer leaves the core with a whole old set or a whole new one.
+
+After power-up the input stays closed until the host has committed once.
+
+Back-pressure and throughput
+----------------------------
+
+``s_axis_tready`` is low during a core reset, before the core has taken a set, while the two-entry input buffer is full, and when a tile has ended while the CFAR pass on the tile before it is still running (the next tile would load into the buffer that the pass reads). With ``m_axis_tready`` high, at most one detection in 64 cells of each tile, and any number of channels per tile, the input is never held (zero stall cycles).
+
+When ``m_axis_tready`` is low the 16-entry output FIFO fills, then the lanes' credits run out, then each lane's packer fills and its CFAR pass waits, and in the end the input is held as above. No record is lost or reordered.
+
+Memory conflicts
+----------------
+
+Each lane's buffers are single-port memories. The accumulator reads a word two edges before it writes it back, and the two accesses at one edge always fall on different banks of the load buffer, for any pattern of input bubbles. The CFAR pass reads only the other buffer. No request ever waits for a memory, and the outcome of every access is as if each cell's read-modify-write were done alone, in arrival order.
+
+Lane partition ports (``dvu_lane``)
+-----------------------------------
+
+These ports are seen only inside the block, and the top level drives and samples all of them from registers. ``rst_n`` and ``ring_rst_n`` here are synchronous resets, already synchronized by the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and synchronous core reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - ring clock and synchronous ring reset
+   * - ``cell_valid``
+     - in
+     - 1
+     - a cell of an open tile
+   * - ``cell_data``
+     - in
+     - 32
+     - ``{Q, I}``
+   * - ``cell_first``
+     - in
+     - 1
+     - the cell is in the tile's first block
+   * - ``cell_start``
+     - in
+     - 1
+     - first beat of a tile; ``cell_cfg`` is valid
+   * - ``cell_end``
+     - in
+     - 1
+     - last beat of a tile; the lane starts a pass on ``cell_buf``
+   * - ``cell_buf``
+     - in
+     - 1
+     - buffer being loaded
+   * - ``cell_range``
+     - in
+     - 6
+     - range bin ``r``
+   * - ``cell_beat``
+     - in
+     - 5
+     - beat in the range bin, ``d``
+   * - ``cell_cfg``
+     - in
+     - 27
+     - ``{alpha[15:0], k[4:0], guard[1:0], shift[3:0]}``
+   * - ``det_valid``
+     - out
+     - 1
+     - a record or an end-of-tile token
+   * - ``det_data``
+     - out
+     - 44
+     - bit 43 token; 42:38 local column ``d``; 37:32 range; 31:0 sum
+   * - ``det_credit``
+     - in
+     - 1
+     - the top level has freed one entry of this lane's receive buffer
+   * - ``det_busy``
+     - out
+     - 2
+     - bit ``b``: a pass on buffer ``b`` is running or waiting
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 32
+     - control ring, one register in the lane
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5
+     - chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``
+
+A lane leaves reset with 8 credits, sends a ``det_`` word only while it holds a credit, and gets one back for each ``det_credit`` pulse. The lane's token for a tile follows its last record of that tile.
