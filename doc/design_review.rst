@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each finding below was shown with a concrete failing case, and each fix is now part of the plan (``plan.rst``). The last column names the testbench run, CI check or later run that covers the finding. Those runs and checks are written together with the RTL and the flow, and their results are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The first channel block wrote its magnitude without reading the word. The macro has no write mask, so cell (r, 16) overwrote the sum of cell (r, 0) in the same word, and Doppler bins 0 to 127 of a one-channel tile reached the CFAR as stale data.
+     - serious
+     - Every channel block reads its word. The first one replaces its own half, later ones add, and the other half is written back unchanged.
+     - The R1 tile data run of the testbench, with one-channel tiles that hold distinct values in both halves of every word, compared cell by cell with the model. Multi-channel tiles are compared the same way in the workload run.
+   * - R2
+     - The core took new settings at the start of tile T + 1 while the pass on tile T was still running. T was then tested with the α and k of T + 1, and a change of G in mid-column made the lagging window skip or repeat cells.
+     - serious
+     - Each lane keeps one set for each tile buffer, loaded on the tile's first beat. The pass reads the set of the buffer it tests.
+     - The commit timing run, with a commit during the load of T + 1 while the pass on T runs and different G, k and α in the two sets. Each tile is checked against its own set.
+   * - R3
+     - A broadcast write reached ``u_lane0`` and ``u_lane7`` 140 ns (about 149 core cycles) apart, and about 7% of writes split one tile between old and new settings across the lanes. Sampling the ring-side registers at a tile start could also tear a value in the cycle of a write.
+     - serious
+     - The settings are held only at the top's ring stop. They cross to the core once for each commit, by a four-phase handshake, and reach the lanes through the spine on one tile-start beat.
+     - The commit timing run, with commits at a sweep of offsets around tile starts. The scoreboard requires one set for all eight lanes in every tile.
+   * - R4
+     - With a toggle handshake, a ring reset alone after an odd number of commits sent the defaults to the core, and a core reset alone after an even number left the core on its defaults.
+     - serious
+     - Four-phase request and acknowledge, with capture only on a raised request and transfers repeated while a set is held. After a core reset the input stays closed until one transfer has completed.
+     - The resets run, with a ring reset alone and a core reset alone in mid-transfer, after odd and even commit counts, and an access in the first cycle after each reset.
+   * - R5
+     - With ``m_axis_tready`` low late in tile T, lane 3 still held records of T when the pass on T + 1 began. The round-robin merge sent a record of T + 1 ahead of them and ahead of the summary of T.
+     - serious
+     - Each packer queues an end-of-tile token. The merge waits for all eight tokens, writes the summary with ``m_axis_tlast``, and only then serves tile T + 1.
+     - The back-pressure run, with a long low stretch of ``m_axis_tready`` across a tile end. Tile order and TLAST are checked.
+   * - R6
+     - The stall bound assumed 32 records a lane. With one cell in 64 of a tile detected, all in lane 0 (256 records), and the lane served once in eight cycles, a pass took about 2,600 cycles against a load of 2,048, and the input rate fell to about 790 per mille.
+     - serious
+     - The merge skips idle lanes and each lane's credits cover its round trip, so a lone busy lane drains one record a cycle. Stalls are bounded by the tile's 257 output beats, and a pass ends within 1,600 cycles.
+     - The workload run, with back-to-back one-channel tiles and the detections clustered in one lane. ``input_stall_cycles`` must be 0.
+   * - R7
+     - The input rate in per mille, taken from the first to the last offered beat, rounded one stall a tile (81,920 beats in 81,959 cycles) up to 1000.
+     - minor
+     - The workload run counts stall cycles directly. The specification's limit is ``bench_input_stall_cycles`` at most 0.
+     - The locked goal on ``bench_input_stall_cycles``, fed by the workload run.
+   * - R8
+     - Four 42 um macros fill a 168 um lane exactly, but rows are 0.27 um and 168 / 0.27 = 622.2. The core came out at 167.94 um and the top macro stuck out of it. The width missed the site grid in the same way.
+     - serious
+     - The core lies on the row and site grid and holds the stacks. The starting outline is 624 rows by 1,560 sites (84.24 × 168.48 um).
+     - The floorplan check in CI (outline on the grid, macros inside the core, flush and without overlap) and the macros check of sign-off.
+   * - R9
+     - With one M6 track in four reserved, the gap between reserved wires (0.256 um pitch) is narrower than any M6 strap above minimum width with its spacing. The lane's M6 power straps, planned as its pins, broke the reservation about 78 times a lane, and the top's M7 joins broke the M7 reservation in the same way.
+     - serious
+     - The lane lays no power on M6, and its pins are its M5 straps. The top's via stacks land on the lanes' reserved M6 tracks and on free M7 tracks. One script fixes the track offsets for the grid, the router blockages and the checker.
+     - The rule script's report on each routed database, zero at every level, at a later stage (routing and sign-off). Its seeded failing case runs now.
+   * - R10
+     - The 52% was undefined. Counted as sign-off counts it (cells and macros over the core) the planned lane read 71%, and padding, hold buffers at the macro pins, scan and repair add 15 to 23 points to the band.
+     - serious
+     - 52% is the standard-cell area of the scan-inserted netlist over the core less the macros and their halos, measured by the project's utilization script. The growth is budgeted to about 67%.
+     - The utilization script in CI at the floorplan, with the definition in ``plan.rst``.
+   * - R11
+     - The lane repaired hold to 5 ps, but flat timing reads hold inside a block 4 to 6 ps worse, and an endpoint at +5 ps reads −1 ps flat at FF. Views written with ``set_driving_cell`` also read boundary hold about 23 ps too kind.
+     - minor
+     - Lane hold is repaired to 10 ps. The views are written from an SDC without ``set_driving_cell``, one corner a session.
+     - The flat timing script, hold at FF across the hierarchy, at a later stage (routing and sign-off).
+
+The review found no fault in the other parts it recomputed. These were the bank map, which is one to one and keeps the read and the write apart for any bubble pattern across range-bin and channel-block boundaries, the pass lengths (1,232 cycles at N = 8 and 1,296 at N = 12) against the 2,048-cycle load, the sum width and saturation at 256 full-scale channels, the framing checks, the ring's hop addressing, the two-entry skid buffer, the accumulator cycles and the sorted-window update within 938 ps, the clock insertion estimate against 595 ps, the port budgets, the pin counts on every edge, the spine tracks in the south strip, the four core chains a lane, the size tables and the IR split.
+
+A later change to the architecture gets the same review, and its findings are added to this table.
