@@ -32,6 +32,12 @@ module dvu_cfar_merge #(
         end
     end
 
+    // Each level's registers are wired out to arrays at module level, so that a level reads the
+    // one before it without a reference into a sibling generate block (Verilator cannot resolve
+    // that once the engine is instantiated twice).
+    logic [31:0]       kept_value [LEVELS][HALF];
+    logic [LEVELS-1:0] kept_rank  [LEVELS];
+
     // compare-exchange levels
     for (genvar l = 0; l < LEVELS; l++) begin : level
         localparam int KEPT = HALF >> l;
@@ -39,13 +45,27 @@ module dvu_cfar_merge #(
         logic [2*KEPT-1:0][31:0] value_in;
         logic                    upper_in;
         logic [KEPT-1:0][31:0]   value;
+        logic [LEVELS-1:0]       rank_carried;
+
+        assign kept_rank[l] = rank_carried;
 
         if (l == 0) begin : first
             assign value_in = sequence_in;
             assign upper_in = rank[LEVELS-1];
+
+            always_ff @(posedge level_clk[l]) begin
+                rank_carried <= rank;
+            end
         end else begin : next
-            assign value_in = level[l-1].value;
-            assign upper_in = level[l-1].carry.rank_rest[LEVELS-1-l];
+            for (genvar i = 0; i < 2*KEPT; i++) begin : link
+                assign value_in[i] = kept_value[l-1][i];
+            end
+
+            assign upper_in = kept_rank[l-1][LEVELS-1-l];
+
+            always_ff @(posedge level_clk[l]) begin
+                rank_carried <= kept_rank[l-1];
+            end
         end
 
         // A pair swaps when it is out of order and we keep the lower half, or when it is in order
@@ -58,24 +78,11 @@ module dvu_cfar_merge #(
             always_ff @(posedge level_clk[l]) begin
                 value[i] <= swap ? value_in[KEPT+i] : value_in[i];
             end
-        end
 
-        // rank bits still to use
-        if (l < LEVELS - 1) begin : carry
-            logic [LEVELS-2-l:0] rank_rest;
-
-            if (l == 0) begin : from_port
-                always_ff @(posedge level_clk[l]) begin
-                    rank_rest <= rank[LEVELS-2:0];
-                end
-            end else begin : from_level
-                always_ff @(posedge level_clk[l]) begin
-                    rank_rest <= level[l-1].carry.rank_rest[LEVELS-2-l:0];
-                end
-            end
+            assign kept_value[l][i] = value[i];
         end
     end
 
-    assign selected = level[LEVELS-1].value[0];
+    assign selected = kept_value[LEVELS-1][0];
 
 endmodule
