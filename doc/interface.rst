@@ -315,11 +315,11 @@ Lane registers (hops 1 to 8)
    * - 0x01
      - ``LANE_PASSES``
      - R
-     - CFAR passes completed since core reset
+     - CFAR passes completed since core reset, counted when the pass's end-of-tile token enters the packer
    * - 0x02
      - ``LANE_STALLS``
      - R
-     - cycles in which the lane held its buffer reads because its packer was full
+     - cycles in which a pass still had columns to read and was held because the packer was full
 
 These are copies of core-domain counts, renewed like the top level's.
 
@@ -362,7 +362,7 @@ When ``m_axis_tready`` is low the 16-entry output FIFO fills, then the lanes' cr
 Memory conflicts
 ----------------
 
-Each lane's buffers are single-port memories. The accumulator reads a word two edges before it writes it back, and the two accesses at one edge always fall on different banks of the load buffer, for any pattern of input bubbles. The CFAR pass reads only the other buffer. No request ever waits for a memory, and the outcome of every access is as if each cell's read-modify-write were done alone, in arrival order.
+Each lane's buffers are single-port memories. The accumulator reads a word two edges before it writes it back, and within one tile the two accesses at one edge always fall on different banks of the load buffer, for any pattern of input bubbles. When a tile is discarded and the next tile starts at once on the same buffer, the last write-back of the discarded tile can meet a read of the new tile's first cells on one bank. The write then wins, which is harmless because a first-block cell replaces its half of the word, and the other half is replaced by its own first-block cell 16 cells later. The CFAR pass reads only the other buffer. No request ever waits for a memory, and the outcome of every access is as if each cell's read-modify-write were done alone, in arrival order.
 
 Lane partition ports (``dvu_lane``)
 -----------------------------------
@@ -436,7 +436,7 @@ These ports are seen only inside the block, and the top level drives and samples
    * - ``det_busy``
      - out
      - 2
-     - bit ``b``: a pass on buffer ``b`` is running or waiting
+     - bit ``b``: a pass on buffer ``b`` is waiting or still has reads to issue; it falls after the pass's last read of the buffer
    * - ``ring_in``, ``ring_out``
      - in, out
      - 32
