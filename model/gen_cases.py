@@ -1,0 +1,928 @@
+"""Writes the testbench's case files, tests/cases/*.hex, from the reference model."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import dvu_model as model
+
+MAGIC = 0x4456554341534531
+TILE_TAG = 0x54494C45
+END_TAG = 0x454E44
+
+# Tile kinds
+GOOD = 0
+RESTART = 1
+LAST = 2
+ORDER = 3
+BLOCKS = 4
+NOSTART = 5
+BURST = 6
+
+# Actions
+OP_TILE = 0x01
+OP_WAIT_BEAT = 0x02
+OP_WAIT_SENT = 0x03
+OP_WAIT_DRAIN = 0x04
+OP_WAIT_CYCLES = 0x05
+OP_WAIT_RING = 0x06
+OP_RING = 0x10
+OP_RING_FLUSH = 0x11
+OP_WAIT_TAKEN = 0x12
+OP_CORE_RESET = 0x20
+OP_CORE_RELEASE = 0x21
+OP_RING_RESET = 0x22
+OP_RING_RELEASE = 0x23
+OP_GAPS = 0x30
+OP_READY = 0x31
+OP_CLOSED = 0x32
+OP_NO_STALL = 0x33
+OP_END = 0x3F
+
+# What a ring command's data word must come back as
+EXPECT_PASS = 0
+EXPECT_VALUE = 1
+EXPECT_STALLS = 2
+EXPECT_TILES = 3
+EXPECT_RECORDS = 4
+EXPECT_LANE_RECORDS = 5
+EXPECT_LANE_PASSES = 6
+EXPECT_CAPTURE = 7
+EXPECT_NONZERO = 8
+EXPECT_EITHER = 10
+
+# Input gaps and output ready
+GAPS_NONE = 0
+GAPS_RANDOM = 1
+GAPS_BOUNDARY = 2
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_LOW = 2
+READY_RUNS = 3
+
+# Top registers
+ID, SHIFT, GUARD, K, ALPHA, COMMIT, STATUS, ERRORS, TILES, RECORDS, STALLS = range(11)
+LANE_RECORDS, LANE_PASSES, LANE_STALLS = range(3)
+ID_VALUE = 0x44565501
+RESET_VALUES = {SHIFT: 0, GUARD: 1, K: 12, ALPHA: 0x0400}
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# A beat this far into a tile has passed the skid buffer, so its tile_start beat has reached the sequencer
+STARTED = 32
+
+
+# Patterns
+
+def noise(seed, attenuation=4, spread=0, mask=0xFFFF):
+    return model.Pattern(seed=seed, attenuation=attenuation, spread=spread, mask=mask)
+
+
+def target_value(rng, low=12000, high=20000):
+    i = rng.randrange(low, high) * rng.choice((1, -1))
+    q = rng.randrange(low, high) * rng.choice((1, -1))
+    return i, q
+
+
+def beat_of(r, d):
+    """Beat and cell of (range, Doppler) within a block."""
+    return r * model.BEATS_PER_RANGE + d // model.LANES, d % model.LANES
+
+
+def spread_targets(pattern, seed, low_range=6, high_range=57):
+    """One target in every Doppler bin at a random range: 256 a tile, 32 in each lane."""
+    rng = random.Random(seed)
+    for d in range(model.DOPPLERS):
+        pattern.targets[beat_of(rng.randrange(low_range, high_range), d)] = target_value(rng)
+    return pattern
+
+
+def cluster_targets(pattern, seed, lane):
+    """Eight targets in every column of one lane, 256 in all, apart enough for k = 12."""
+    rng = random.Random(seed)
+    for column in range(model.COLUMNS):
+        d = model.LANES * column + lane
+        for r in (6, 13, 20, 27, 34, 41, 48, 55):
+            pattern.targets[beat_of(r, d)] = target_value(rng)
+    return pattern
+
+
+def random_targets(pattern, seed, count, low=12000, high=20000):
+    rng = random.Random(seed)
+    while count:
+        key = (rng.randrange(model.BEATS_PER_BLOCK), rng.randrange(model.LANES))
+        if key not in pattern.targets:
+            pattern.targets[key] = target_value(rng, low, high)
+            count -= 1
+    return pattern
+
+
+def pattern_key(pattern):
+    return (pattern.seed, pattern.attenuation, pattern.spread, pattern.mask,
+            tuple(sorted(pattern.targets.items())))
+
+
+# Case builder
+
+class Case:
+    """One run of the testbench: its tiles, its actions, and the register state they imply."""
+
+    sums_cache = {}
+
+    def __init__(self, name, title, ring_ps=20000, workload=False, seed=1, cycle_limit=400000):
+        self.name = name
+        self.title = title
+        self.ring_ps = ring_ps
+        self.workload = workload
+        self.seed = seed
+        self.cycle_limit = cycle_limit
+        self.tiles = []
+        self.actions = []
+        self.regs = dict(RESET_VALUES)
+        self.held = None
+        self.commit_value = 0
+        self.core = None
+        self.errors = [0, 0, 0, 0]
+        self.recorded = [0, 0, 0, 0]
+        self.open = False
+        self.unstarted = None
+
+    # Records
+
+    def records(self, pattern, channels, settings):
+        key = (pattern_key(pattern), channels, settings.shift)
+        sums = Case.sums_cache.get(key)
+        if sums is None:
+            sums = model.accumulate(pattern, channels, settings.shift)
+            Case.sums_cache[key] = sums
+        records, _ = model.tile_records(sums, settings)
+        return records
+
+    # Tiles
+
+    def tile(self, pattern, channels=1, settings=None, alternative=None, link=False, kind=GOOD,
+             error_beat=0, error_channel=0, extra=0, burst_last=False, limit=None):
+        entry = {"pattern": pattern, "channels": channels, "kind": kind, "error_beat": error_beat,
+                 "error_channel": error_channel, "extra": extra, "burst_last": burst_last,
+                 "link": link, "sets": [], "records": []}
+        if kind == GOOD:
+            if settings is None:
+                settings = self.core
+            if settings is None:
+                raise ValueError(f"{self.name}: a good tile needs a set")
+            entry["sets"].append(settings)
+            entry["records"].append(self.records(pattern, channels, settings))
+            if alternative is not None:
+                entry["sets"].append(alternative)
+                entry["records"].append(self.records(pattern, channels, alternative))
+            for records in entry["records"]:
+                if limit is not None and len(records) > limit:
+                    raise ValueError(f"{self.name}: tile {len(self.tiles)} has {len(records)} records")
+        self.frame(entry)
+        index = len(self.tiles)
+        self.tiles.append(entry)
+        self.actions.append([(OP_TILE << 56) | index])
+        self.unstarted = index
+        return index
+
+    def frame(self, entry):
+        """Framing errors that the tile raises, as the sequencer counts them."""
+        kind = entry["kind"]
+        if kind == BURST:
+            count = entry["channels"]
+            if self.open:
+                self.errors[0] += 1
+            if entry["burst_last"]:
+                self.errors[1] += count
+                self.open = False
+            elif entry["error_channel"] != 0:
+                self.errors[2] += count
+                self.open = False
+            else:
+                self.errors[0] += count - 1
+                self.open = True
+            return
+        if kind == NOSTART:
+            if self.open:
+                raise ValueError("beats without tile_start would join the open tile")
+            return
+        if self.open:
+            if kind == ORDER and entry["error_beat"] == 0:
+                raise ValueError("an ORDER error on a tile_start beat while a tile is open")
+            self.errors[0] += 1
+        self.open = kind == RESTART
+        if kind == LAST:
+            self.errors[1] += 1
+        elif kind == ORDER:
+            self.errors[2] += 1
+        elif kind == BLOCKS:
+            self.errors[3] += 1
+
+    # Stimulus control
+
+    def op(self, opcode, value=0):
+        self.actions.append([(opcode << 56) | value])
+
+    def wait_beat(self, tile, beat):
+        self.op(OP_WAIT_BEAT, (beat << 16) | tile)
+        if tile == self.unstarted and beat >= STARTED:
+            self.unstarted = None
+
+    def wait_sent(self):
+        self.op(OP_WAIT_SENT)
+        self.unstarted = None
+
+    def drain(self, timeout=1000000):
+        self.op(OP_WAIT_DRAIN, timeout)
+        self.unstarted = None
+
+    def cycles(self, count):
+        self.op(OP_WAIT_CYCLES, count)
+
+    def ring_cycles(self, count):
+        self.op(OP_WAIT_RING, count)
+
+    def gaps(self, mode, param=0):
+        self.op(OP_GAPS, (param << 8) | mode)
+
+    def ready(self, mode, param=0):
+        self.op(OP_READY, (param << 8) | mode)
+
+    def closed(self, on):
+        self.op(OP_CLOSED, int(on))
+
+    def no_stall(self, on):
+        self.op(OP_NO_STALL, int(on))
+
+    # Ring
+
+    def command(self, header, data, expect=EXPECT_PASS, value=0, alternative=0, lane=0, optional=False):
+        word = (OP_RING << 56) | (expect << 48) | (lane << 44) | (int(optional) << 40) | header
+        self.actions.append([word, (value << 32) | data, alternative])
+
+    @staticmethod
+    def header(write, hop, address, broadcast=False):
+        return (1 << 31) | (int(write) << 30) | (int(broadcast) << 29) | ((hop & 0xF) << 24) | address
+
+    def write(self, address, data, hop=0, broadcast=False):
+        self.command(self.header(True, hop, address, broadcast), data)
+        if hop == 0 or broadcast:
+            self.top_write(address, data)
+
+    def top_write(self, address, data):
+        if address == SHIFT:
+            self.regs[SHIFT] = data & 0xF
+        elif address == GUARD:
+            self.regs[GUARD] = data & 0x3
+        elif address == K:
+            self.regs[K] = model.stored_k(data & 0x1F)
+        elif address == ALPHA:
+            self.regs[ALPHA] = data & 0xFFFF
+        elif address == COMMIT:
+            self.held = model.Settings(self.regs[SHIFT], self.regs[GUARD], self.regs[K], self.regs[ALPHA])
+            self.commit_value = None
+        elif address == STATUS:
+            for bit in range(4):
+                if data >> bit & 1:
+                    self.recorded[bit] = self.errors[bit] & 0xFF
+
+    def top_value(self, address):
+        if address == ID:
+            return ID_VALUE
+        if address in RESET_VALUES:
+            return self.regs[address]
+        if address == COMMIT:
+            if self.commit_value is None:
+                raise ValueError(f"{self.name}: COMMIT read while a transfer may be under way")
+            return self.commit_value
+        if address == STATUS:
+            return sum(1 << bit for bit in range(4) if self.errors[bit] & 0xFF != self.recorded[bit])
+        if address == ERRORS:
+            return sum((self.errors[bit] & 0xFF) << (8 * bit) for bit in range(4))
+        return 0
+
+    def read(self, address, hop=0, data=0, broadcast=False, expect=None, value=None, lane=0):
+        header = self.header(False, hop, address, broadcast)
+        if expect is None:
+            if hop > 8 and not broadcast:
+                expect, value = EXPECT_PASS, 0
+            elif hop == 0 and not broadcast:
+                expect, value = EXPECT_VALUE, self.top_value(address)
+            else:
+                expect, value, lane = self.lane_expect(address, 7 if broadcast else hop - 1)
+        self.command(header, data, expect, value or 0, lane=lane)
+
+    @staticmethod
+    def lane_expect(address, lane):
+        if address == LANE_RECORDS:
+            return EXPECT_LANE_RECORDS, 0, lane
+        if address == LANE_PASSES:
+            return EXPECT_LANE_PASSES, 0, lane
+        if address == LANE_STALLS:
+            return EXPECT_VALUE, 0, lane
+        return EXPECT_VALUE, 0, lane
+
+    def flush(self):
+        self.op(OP_RING_FLUSH)
+
+    def set_registers(self, shift, guard, k, alpha):
+        self.write(SHIFT, shift)
+        self.write(GUARD, guard)
+        self.write(K, k)
+        self.write(ALPHA, alpha)
+
+    def commit(self, shift, guard, k, alpha, wait=True, early=False):
+        self.set_registers(shift, guard, k, alpha)
+        return self.send_commit(wait, early)
+
+    def send_commit(self, wait=True, early=False):
+        """Commits the registers. Unless early, the last tile queued is first seen well under way, so that
+        the set can only apply from the next tile on."""
+        if self.unstarted is not None and not early:
+            self.flush()
+            self.wait_beat(self.unstarted, STARTED)
+        self.write(COMMIT, 1)
+        if wait:
+            self.flush()
+            self.op(OP_WAIT_TAKEN, 200)
+            self.commit_value = 3
+        self.core = self.held
+        return self.held
+
+    def counts(self, stalls=True, lanes=range(8), lane_stalls=None):
+        """Reads the count registers once the output has drained and the copies have caught up."""
+        self.drain()
+        self.ring_cycles(24)
+        self.read(TILES, expect=EXPECT_TILES)
+        self.read(RECORDS, expect=EXPECT_RECORDS)
+        if stalls:
+            self.read(STALLS, expect=EXPECT_STALLS)
+        for lane in lanes:
+            self.read(LANE_RECORDS, hop=lane + 1)
+            self.read(LANE_PASSES, hop=lane + 1)
+            if lane_stalls == "zero":
+                self.read(LANE_STALLS, hop=lane + 1, expect=EXPECT_VALUE, value=0)
+            elif lane_stalls == "some":
+                self.read(LANE_STALLS, hop=lane + 1, expect=EXPECT_NONZERO)
+        self.flush()
+
+    def error_registers(self):
+        self.drain()
+        self.ring_cycles(24)
+        self.read(STATUS)
+        self.read(ERRORS)
+        self.flush()
+
+    # Resets
+
+    def core_reset(self):
+        self.op(OP_CORE_RESET)
+        self.core = None
+        self.open = False
+        self.errors = [0, 0, 0, 0]
+        if self.held is not None:
+            self.commit_value = None
+
+    def core_release(self):
+        self.op(OP_CORE_RELEASE)
+        self.core = self.held
+
+    def ring_reset(self):
+        self.op(OP_RING_RESET)
+        self.regs = dict(RESET_VALUES)
+        self.held = None
+        self.commit_value = 0
+        self.recorded = [0, 0, 0, 0]
+
+    def ring_release(self):
+        self.op(OP_RING_RELEASE)
+
+    # Output
+
+    def words(self):
+        """The file as 64-bit words. The header holds the magic number, the counts of tiles, samples and
+        action words, the ring period in ps with the workload flag and seed, and the cycle limit. Then come
+        the generator samples (two words each), every tile (eight header words, its targets and its
+        records for each candidate set, lane by lane in pass order), the actions and the end tag."""
+        samples = self.samples()
+        actions = self.actions + [[OP_END << 56]]
+        out = [MAGIC, len(self.tiles) | (len(samples) << 16) | (sum(map(len, actions)) << 32),
+               self.ring_ps | (int(self.workload) << 32) | ((self.seed & 0xFFFF) << 48),
+               self.cycle_limit]
+        for pattern, channel, beat, cell in samples:
+            plain = model.Pattern(pattern.seed, pattern.attenuation, pattern.spread, pattern.mask)
+            i, q = plain.cell(channel, beat, cell)
+            out.append(pattern_word(pattern))
+            out.append((channel << 56) | (beat << 40) | (cell << 32) | model.cell_word(i, q))
+        for index, entry in enumerate(self.tiles):
+            out.extend(self.tile_words(index, entry))
+        for action in actions:
+            out.extend(action)
+        out.append(END_TAG << 32)
+        return out
+
+    def samples(self):
+        """A few generated cells that the testbench recomputes before it starts."""
+        patterns = [entry["pattern"] for entry in self.tiles[:4]]
+        rng = random.Random(self.seed)
+        picked = []
+        for pattern in patterns:
+            for _ in range(4):
+                picked.append((pattern, rng.randrange(256), rng.randrange(model.BEATS_PER_BLOCK),
+                               rng.randrange(model.LANES)))
+        return picked
+
+    @staticmethod
+    def tile_words(index, entry):
+        pattern = entry["pattern"]
+        sets = entry["sets"]
+        records = entry["records"]
+        set_a = sets[0].packed() if sets else 0
+        set_b = sets[1].packed() if len(sets) > 1 else 0
+        flags = (int(len(sets) > 1) << 60) | (int(entry["link"]) << 61)
+        targets = sorted(pattern.targets.items())
+        words = [
+            (TILE_TAG << 32) | index,
+            entry["channels"] | (entry["kind"] << 16) | (entry["error_channel"] << 24)
+            | (entry["error_beat"] << 32),
+            entry["extra"] | (int(entry["burst_last"]) << 32),
+            pattern_word(pattern),
+            set_a | (set_b << 32) | flags,
+            len(targets) | (len(records[0]) if records else 0) << 16
+            | (len(records[1]) if len(records) > 1 else 0) << 32,
+            0,
+            0,
+        ]
+        for (beat, cell), (i, q) in targets:
+            words.append((beat << 40) | (cell << 32) | model.cell_word(i, q))
+        for candidate in records:
+            words.extend(candidate)
+        return words
+
+    def write_file(self, folder):
+        path = folder / f"{self.name}.hex"
+        lines = [f"// Generated by model/gen_cases.py; do not edit. Run '{self.name}': {self.title}."]
+        good = [entry for entry in self.tiles if entry["kind"] == GOOD]
+        lines.append(f"// {len(self.tiles)} tiles ({len(good)} good), "
+                     f"{sum(len(e['records'][0]) for e in good)} records in the first candidates.")
+        lines.extend(f"{word:016x}" for word in self.words())
+        path.write_text("\n".join(lines) + "\n")
+        return path
+
+
+def pattern_word(pattern):
+    return pattern.seed | (pattern.attenuation << 32) | (pattern.spread << 36) | (pattern.mask << 48)
+
+
+# Runs
+
+def workload():
+    case = Case("workload", "sustained one-, two- and four-channel tiles at 1 in 64 detections",
+                workload=True, seed=11, cycle_limit=60000)
+    case.commit(1, 1, 12, 0x0600)
+    case.no_stall(True)
+    plan = [(1, "spread", None), (1, "cluster", 3), (1, "spread", None), (1, "cluster", 0),
+            (2, "cluster", 5), (4, "spread", None)]
+    for number, (channels, layout, lane) in enumerate(plan):
+        pattern = noise(0x1000 + number, attenuation=5)
+        if layout == "spread":
+            spread_targets(pattern, 0x2000 + number)
+        else:
+            cluster_targets(pattern, 0x3000 + number, lane)
+        case.tile(pattern, channels, limit=256)
+    case.counts(lane_stalls="zero")
+    return case
+
+
+def records():
+    case = Case("records", "dense tiles with distinct sums in both halves of every word",
+                ring_ps=3700, seed=12, cycle_limit=40000)
+
+    # Each alpha puts about one cell in eight over the threshold
+    sets = [(0, 1, 12, 637), (3, 2, 5, 1655), (1, 0, 16, 121), (2, 3, 1, 22419), (0, 1, 9, 1850)]
+    channels = [1, 1, 1, 1, 2]
+    spreads = [3, 1, 3, 1, 2]
+    for number, (values, count, spread) in enumerate(zip(sets, channels, spreads)):
+        case.commit(*values)
+        pattern = noise(0x4000 + number, attenuation=number % 3, spread=spread)
+        random_targets(pattern, 0x4100 + number, 40, 3000, 32000)
+        case.tile(pattern, count)
+
+    # Ties: coarse I and Q give few magnitudes
+    case.commit(0, 2, 14, 0x0100)
+    case.tile(noise(0x4200, attenuation=0, spread=1, mask=0xE000), 1)
+    case.counts(stalls=False)
+    return case
+
+
+def limits():
+    case = Case("limits", "settings at their limits", ring_ps=4100, seed=14, cycle_limit=40000)
+
+    # Shift 15, G 0, k 1, alpha 0xFFFF
+    case.commit(15, 0, 1, 0xFFFF)
+    case.tile(noise(0x6000, attenuation=0, spread=3), 1)
+
+    # Alpha 0: every cell with a non-zero sum is a detection
+    case.commit(0, 3, 31, 0x0000)
+    case.read(K)
+    case.flush()
+    pattern = noise(0x6001, mask=0)
+    random_targets(pattern, 0x6101, 300, 1, 32768)
+    pattern.targets[(0, 0)] = (-32768, -32768)
+    pattern.targets[(2047, 7)] = (-32768, -32768)
+    case.tile(pattern, 1)
+
+    # K written as 0 reads 1, with ties
+    case.commit(0, 3, 0, 0xFFFF)
+    case.read(K)
+    case.flush()
+    case.tile(noise(0x6002, attenuation=0, spread=0, mask=0xF000), 1)
+
+    # G 0 with k = 2N on two full-scale channels: about one sum in sixteen saturates, and a
+    # saturated cell is a detection only while no reference of it is saturated or outside the tile
+    case.commit(0, 0, 16, 0x0100)
+    case.tile(noise(0x6006, attenuation=0, spread=0, mask=0x8000), 2)
+
+    # G 3, k 1
+    case.commit(7, 3, 1, 0x0800)
+    case.tile(noise(0x6004, attenuation=0, spread=0), 2)
+
+    # Field widths on write
+    case.write(SHIFT, 0xFFFFFFF3)
+    case.write(GUARD, 0x00000006)
+    case.write(ALPHA, 0x12345678)
+    case.read(SHIFT)
+    case.read(GUARD)
+    case.read(ALPHA)
+    case.flush()
+    case.counts(stalls=False)
+    return case
+
+
+def full_scale():
+    case = Case("full_scale", "a full-scale 256-channel tile and a 257th block",
+                ring_ps=9100, seed=20, cycle_limit=1200000)
+
+    # 256 full-scale channels: most sums saturate, the quiet positions don't
+    case.commit(0, 2, 8, 0x0101)
+    case.no_stall(True)
+    case.tile(noise(0x6005, attenuation=0, spread=15), 256)
+    case.drain()
+    case.no_stall(False)
+
+    # BLOCKS: a 257th block
+    pattern = noise(0xA00F, attenuation=3, spread=1)
+    case.tile(random_targets(pattern, 0xA10F, 150), 256, kind=BLOCKS, extra=64)
+    case.tile(random_targets(noise(0xA010, attenuation=3, spread=1), 0xA110, 150), 1)
+    case.error_registers()
+    case.write(STATUS, 0x8)
+    case.flush()
+    case.read(STATUS)
+    case.counts()
+    return case
+
+
+def bubbles():
+    case = Case("bubbles", "input gaps of one to four cycles at range-bin and block boundaries",
+                ring_ps=5300, seed=13, cycle_limit=30000)
+    case.commit(1, 1, 12, 0x0800)
+    case.no_stall(True)
+    case.gaps(GAPS_BOUNDARY, 160)
+    pattern = noise(0x5000, attenuation=3, spread=1)
+    case.tile(random_targets(pattern, 0x5100, 180), 1, limit=256)
+    pattern = noise(0x5001, attenuation=2, spread=0)
+    t1 = case.tile(spread_targets(pattern, 0x5101), 2, limit=256)
+    case.wait_beat(t1, 2048 - 40)
+    case.gaps(GAPS_RANDOM, 64)
+    case.counts(lane_stalls="zero")
+    return case
+
+
+SWEEP_SETS = [(0, 1, 12, 1080), (1, 2, 9, 1750), (2, 0, 14, 630), (0, 3, 6, 3220),
+              (3, 1, 11, 1300), (1, 0, 16, 340), (2, 2, 4, 6700), (0, 1, 13, 860)]
+
+
+def commit():
+    case = Case("commit", "commits during loads and passes, and a sweep of commit times around tile starts",
+                ring_ps=4300, seed=15, cycle_limit=40000)
+
+    def pattern(number):
+        p = noise(0x7000 + number, attenuation=3, spread=1)
+        return spread_targets(p, 0x7100 + number)
+
+    # A pass on tile T runs while T + 1 loads with another set, and a commit lands meanwhile
+    first = case.commit(0, 1, 12, 1080)
+    t0 = case.tile(pattern(0), 1, first)
+    case.wait_beat(t0, 600)
+    second = case.commit(2, 3, 5, 4300, wait=False)
+    t1 = case.tile(pattern(1), 1, second)
+    case.wait_beat(t1, 300)
+
+    # Of two commits in quick succession, the later one counts
+    case.commit(3, 2, 8, 2090, wait=False)
+    third = case.commit(1, 0, 16, 340, wait=False)
+    last = case.tile(pattern(2), 1, third)
+
+    # Sweep: the commit lands at a different distance before each tile start
+    previous = third
+    offsets = [36, 26, 18, 10, 2]
+    for number, offset in enumerate(offsets):
+        case.set_registers(*SWEEP_SETS[number])
+        case.flush()
+        case.wait_beat(last, model.BEATS_PER_BLOCK - offset)
+        newer = case.send_commit(wait=False)
+        if newer == previous:
+            raise ValueError("sweep sets must differ")
+        last = case.tile(pattern(3 + number), 1, previous, alternative=newer)
+        previous = newer
+
+    # Register writes alone change nothing
+    case.wait_beat(last, 200)
+    case.set_registers(0, 0, 2, 0x0700)
+    case.flush()
+    case.tile(pattern(20), 1, previous)
+    case.counts()
+    return case
+
+
+def resets():
+    case = Case("resets", "ring and core resets alone, in mid-transfer and mid-traffic",
+                ring_ps=4700, seed=16, cycle_limit=40000)
+    case.ready(READY_RANDOM, 200)
+
+    def pattern(number):
+        p = noise(0x8000 + number, attenuation=3, spread=1)
+        return random_targets(p, 0x8100 + number, 300)
+
+    values = [(1, 1, 12, 1080), (0, 2, 6, 3220), (2, 0, 14, 630), (3, 3, 9, 1750),
+              (1, 0, 3, 11000), (0, 1, 15, 500)]
+    sets = [model.Settings(*value) for value in values]
+
+    # Closed before the first commit, with a beat offered all the while
+    case.closed(True)
+    case.tile(pattern(0), 1, sets[0])
+    case.cycles(200)
+    case.closed(False)
+    case.commit(*values[0], wait=False, early=True)
+    t1 = case.tile(pattern(1), 1, sets[0])
+
+    # Ring reset just after the second commit: the core keeps a whole old or new set
+    case.wait_beat(t1, 400)
+    case.set_registers(*values[1])
+    case.flush()
+    case.send_commit(wait=False)
+    case.ring_cycles(3)
+    case.ring_reset()
+    case.tile(pattern(2), 1, sets[0], alternative=sets[1])
+    case.ring_cycles(12)
+
+    # The first command after the release may be ignored whole, never in part
+    case.command(Case.header(True, 0, SHIFT), 0x5, optional=True)
+    case.ring_release()
+    case.ring_cycles(12)
+    case.command(Case.header(False, 0, SHIFT), 0, expect=EXPECT_EITHER, value=5, alternative=0)
+    for address in (GUARD, K, ALPHA, COMMIT):
+        case.read(address)
+    case.write(SHIFT, 0)
+    case.flush()
+    case.tile(pattern(3), 1, sets[0], alternative=sets[1], link=True)
+
+    # Core reset in mid-traffic after the third commit; the ring keeps working meanwhile
+    case.commit(*values[2])
+    case.tile(pattern(4), 1)
+    t5 = case.tile(pattern(5), 1)
+    case.wait_beat(t5, 900)
+    case.core_reset()
+    case.read(GUARD)
+    case.read(ALPHA)
+    case.cycles(12)
+    case.tile(pattern(6), 1, sets[2])
+    case.cycles(40)
+    case.core_release()
+    case.counts(stalls=False)
+
+    # Core reset in mid-transfer after the fourth commit: the held set is sent again
+    case.set_registers(*values[3])
+    case.flush()
+    case.send_commit(wait=False)
+    case.ring_cycles(2)
+    case.core_reset()
+    case.cycles(30)
+    case.tile(pattern(8), 1, sets[3])
+    case.core_release()
+    case.drain()
+
+    # Ring reset after the fifth commit, then a core reset with no set held: closed until a commit
+    case.set_registers(*values[4])
+    case.flush()
+    case.send_commit(wait=False)
+    case.ring_cycles(4)
+    case.ring_reset()
+    case.ring_cycles(6)
+    case.ring_release()
+    case.ring_cycles(12)
+    case.read(COMMIT)
+    case.flush()
+    case.tile(pattern(10), 1, sets[3], alternative=sets[4])
+    case.drain()
+    case.core_reset()
+    case.cycles(20)
+    case.core_release()
+    case.closed(True)
+    case.tile(pattern(11), 1, sets[5])
+    case.cycles(200)
+    case.closed(False)
+    case.commit(*values[5], wait=False, early=True)
+    case.counts(stalls=False)
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", "long and random output back-pressure across tile ends",
+                ring_ps=5900, seed=17, cycle_limit=40000)
+    case.commit(1, 1, 12, 0x0400)
+
+    def pattern(number):
+        p = noise(0x9000 + number, attenuation=2, spread=1)
+        return random_targets(p, 0x9100 + number, 400, 8000, 32000)
+
+    t0 = case.tile(pattern(0), 1)
+    case.wait_beat(t0, 1500)
+    case.ready(READY_LOW)
+    case.tile(pattern(1), 1)
+    case.tile(pattern(2), 1)
+    case.cycles(4000)
+    case.ready(READY_RANDOM, 96)
+    t3 = case.tile(pattern(3), 1)
+    case.wait_beat(t3, 1000)
+    case.ready(READY_LOW)
+    case.cycles(2500)
+    case.ready(READY_RUNS, 12)
+    case.wait_sent()
+    case.ready(READY_LOW)
+    case.cycles(1500)
+    case.ready(READY_RANDOM, 128)
+    case.counts(lane_stalls="some")
+    return case
+
+
+def framing():
+    case = Case("framing", "each framing error in turn, its status bit and count, and the good tiles around it",
+                ring_ps=3900, seed=18, cycle_limit=40000)
+    case.commit(2, 1, 12, 0x0800)
+    case.no_stall(True)
+
+    def pattern(number):
+        p = noise(0xA000 + number, attenuation=3, spread=1)
+        return random_targets(p, 0xA100 + number, 150)
+
+    # RESTART: a tile cut short by the next tile_start, which starts a good tile
+    case.tile(pattern(1), 1, kind=RESTART, error_beat=1200)
+    case.tile(pattern(2), 1)
+    case.error_registers()
+
+    # LAST in mid-block, with the rest of the tile dropped
+    case.tile(pattern(3), 2, kind=LAST, error_beat=700, extra=100)
+    case.error_registers()
+    case.write(STATUS, 0x1)
+    case.flush()
+    case.read(STATUS)
+    case.flush()
+
+    # ORDER mid-block, at a block boundary and on a tile_start beat, then beats with no tile open
+    case.tile(pattern(5), 1, kind=ORDER, error_beat=900, error_channel=2, extra=30)
+    case.tile(pattern(7), 2, kind=ORDER, error_beat=2048, error_channel=2, extra=20)
+    case.tile(pattern(8), 1, kind=ORDER, error_beat=0, error_channel=1, extra=30)
+    case.tile(pattern(9), 1, kind=NOSTART, error_beat=200)
+    case.tile(pattern(10), 1)
+    case.error_registers()
+    case.write(STATUS, 0x6)
+    case.flush()
+    case.read(STATUS)
+    case.flush()
+
+    # Counts wrap at 256
+    case.tile(pattern(11), 257, kind=BURST, burst_last=True)
+    case.tile(pattern(12), 258, kind=BURST, error_channel=5)
+    case.tile(pattern(13), 258, kind=BURST)
+    case.tile(pattern(14), 1)
+    case.error_registers()
+    case.write(STATUS, 0xF)
+    case.flush()
+    case.read(STATUS)
+    case.counts()
+    return case
+
+
+def ring():
+    case = Case("ring", "every register over the ring, hop addressing and back-to-back commands",
+                ring_ps=5100, seed=19, cycle_limit=30000)
+
+    # Reset values and unknown addresses, back to back
+    for address in (ID, SHIFT, GUARD, K, ALPHA, COMMIT, STATUS, ERRORS, TILES, RECORDS, STALLS,
+                    0x0B, 0x0F, 0x10, 0x55, 0x85, 0xFF):
+        case.read(address, data=0xA5A5A5A5 if address & 1 else 0)
+    for lane in range(8):
+        for address in (LANE_RECORDS, LANE_PASSES, LANE_STALLS, 0x03, 0x07, 0x80, 0xFF):
+            case.read(address, hop=lane + 1, data=0x12345678 if address & 2 else 0)
+    case.flush()
+
+    # Hop counts past the last lane reach no stop
+    for hop in range(9, 16):
+        case.write(SHIFT, hop, hop=hop)
+        case.read(ID, hop=hop, data=0x0BADF00D + hop)
+    case.read(SHIFT)
+    case.flush()
+
+    # Writes that must be ignored
+    case.write(ID, 0xFFFFFFFF)
+    case.write(TILES, 0x1234)
+    case.write(0x3C, 0xFFFFFFFF)
+    case.write(LANE_RECORDS, 0x55, hop=1)
+    case.write(COMMIT, 0x1, hop=4)
+    case.read(ID)
+    case.read(TILES, expect=EXPECT_TILES)
+    case.read(COMMIT)
+    case.read(LANE_RECORDS, hop=1)
+    case.flush()
+
+    # Data words with bit 31 set stay data
+    case.write(ALPHA, 0x80000155)
+    case.write(K, 0x80000007)
+    case.read(ALPHA, data=0x80000000)
+    case.read(K, data=0xC0000000)
+    case.flush()
+
+    # Broadcast: writes reach the top, reads return lane 7
+    case.write(GUARD, 0x2, broadcast=True)
+    case.write(SHIFT, 0x3, hop=3, broadcast=True)
+    case.read(GUARD)
+    case.read(SHIFT)
+    case.read(ALPHA, broadcast=True)
+    case.flush()
+
+    # Traffic, then the counts of every lane
+    settings = case.commit(1, 2, 10, 0x0500)
+    case.read(COMMIT)
+    case.flush()
+    case.ready(READY_RANDOM, 180)
+    for number in range(2):
+        pattern = noise(0xB000 + number, attenuation=2, spread=2)
+        random_targets(pattern, 0xB100 + number, 300)
+        case.tile(pattern, 1 + number, settings)
+    case.counts()
+    case.read(LANE_RECORDS, broadcast=True, expect=EXPECT_LANE_RECORDS, lane=7)
+    case.read(LANE_PASSES, broadcast=True, expect=EXPECT_LANE_PASSES, lane=7)
+    case.read(LANE_STALLS, broadcast=True, expect=EXPECT_CAPTURE)
+    case.read(RECORDS, hop=0, expect=EXPECT_RECORDS)
+    case.flush()
+    return case
+
+
+RUNS = [workload, records, limits, bubbles, commit, resets, backpressure, framing, ring, full_scale]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench's case files.")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    args = parser.parse_args(argv)
+    args.out.mkdir(parents=True, exist_ok=True)
+    for run in RUNS:
+        if args.runs and run.__name__ not in args.runs:
+            continue
+        case = run()
+        path = case.write_file(args.out)
+        good = [entry for entry in case.tiles if entry["kind"] == GOOD]
+        print(f"{path.name}: {len(case.tiles)} tiles, {len(good)} good, "
+              f"{sum(len(e['records'][0]) for e in good)} records")
+    return 0
+
+
+def read_tile(path, index, candidate="a"):
+    """Pattern, channel count and settings of one tile of a case file."""
+    words = [int(line, 16) for line in Path(path).read_text().splitlines()
+             if line.strip() and not line.startswith("//")]
+    tiles = words[1] & 0xFFFF
+    samples = (words[1] >> 16) & 0xFFFF
+    at = 4 + 2 * samples
+    for number in range(tiles):
+        header = words[at:at + 8]
+        targets = header[5] & 0xFFFF
+        counts = ((header[5] >> 16) & 0xFFFF, (header[5] >> 32) & 0xFFFF)
+        if number == index:
+            seed_word = header[3]
+            pattern = model.Pattern(seed=seed_word & 0xFFFFFFFF, attenuation=(seed_word >> 32) & 0xF,
+                                spread=(seed_word >> 36) & 0xF, mask=(seed_word >> 48) & 0xFFFF)
+            for word in words[at + 8:at + 8 + targets]:
+                pattern.targets[((word >> 40) & 0x7FF, (word >> 32) & 0x7)] = (
+                    model.signed16(word), model.signed16(word >> 16))
+            packed = header[4] & 0x7FFFFFF if candidate == "a" else (header[4] >> 32) & 0x7FFFFFF
+            return pattern, header[1] & 0xFFFF, model.Settings.unpack(packed)
+        at += 8 + targets + counts[0] + counts[1]
+    raise IndexError(f"no tile {index} in {path}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,257 @@
+"""Unit tests of the reference model on small hand-worked cases."""
+
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import dvu_model as model  # noqa: E402
+import gen_cases as g  # noqa: E402
+
+MAX = model.MAX_SUM
+
+
+def blank():
+    return [[0] * model.DOPPLERS for _ in range(model.RANGES)]
+
+
+def column_of(values, d=0):
+    """Sums with one Doppler column set from a list of 64 values and the rest zero."""
+    sums = blank()
+    for r, value in enumerate(values):
+        sums[r][d] = value
+    return sums
+
+
+class Magnitude(unittest.TestCase):
+
+    def test_squares_and_shift(self):
+        self.assertEqual(model.magnitude(3, -4, 0), 25)
+        self.assertEqual(model.magnitude(3, -4, 2), 6)
+        self.assertEqual(model.magnitude(-32768, -32768, 0), 2**31)
+        self.assertEqual(model.magnitude(-32768, -32768, 15), 2**16)
+        self.assertEqual(model.magnitude(1, 1, 15), 0)
+
+    def test_saturation_over_channels(self):
+        block = [[(-32768, -32768)] * model.LANES for _ in range(model.BEATS_PER_BLOCK)]
+        one = model.accumulate_blocks([block], 0)
+        two = model.accumulate_blocks([block, block], 0)
+        self.assertEqual(one[5][9], 2**31)
+        self.assertEqual(two[5][9], MAX)
+
+    def test_first_block_replaces(self):
+        quiet = [[(0, 0)] * model.LANES for _ in range(model.BEATS_PER_BLOCK)]
+        loud = [[(100, 0)] * model.LANES for _ in range(model.BEATS_PER_BLOCK)]
+        self.assertEqual(model.accumulate_blocks([loud, quiet], 0)[0][0], 10000)
+        self.assertEqual(model.accumulate_blocks([quiet, loud], 0)[63][255], 10000)
+
+    def test_cell_positions(self):
+        self.assertEqual(model.position(0, 0), (0, 0))
+        self.assertEqual(model.position(1, 7), (0, 15))
+        self.assertEqual(model.position(31, 7), (0, 255))
+        self.assertEqual(model.position(32, 0), (1, 0))
+        self.assertEqual(model.position(2047, 7), (63, 255))
+
+
+class Window(unittest.TestCase):
+
+    def test_reference_positions(self):
+        sums = column_of(range(100, 164))
+        self.assertEqual(sorted(model.reference_values(sums, 20, 0, 1, 8)),
+                         sorted([100 + r for r in list(range(11, 19)) + list(range(22, 30))]))
+        self.assertEqual(sorted(model.reference_values(sums, 20, 0, 3, 8)),
+                         sorted([100 + r for r in list(range(9, 17)) + list(range(24, 32))]))
+
+    def test_outside_the_tile_reads_largest(self):
+        sums = column_of([7] * 64)
+        refs = model.reference_values(sums, 0, 0, 0, 8)
+        self.assertEqual(refs.count(MAX), 8)
+        refs = model.reference_values(sums, 58, 0, 2, 8)
+        self.assertEqual(refs.count(MAX), 5)
+        self.assertEqual(refs.count(7), 11)
+
+    def test_k_one_and_two_n(self):
+        values = [50] * 64
+        values[28] = 3
+        values[40] = 900
+        sums = column_of(values)
+        self.assertEqual(model.kth_reference(sums, 32, 0, 1, 1), 3)
+        self.assertEqual(model.kth_reference(sums, 32, 0, 1, 16), 900)
+        self.assertEqual(model.kth_reference(sums, 32, 0, 1, 2), 50)
+
+    def test_ties_count(self):
+        values = [10] * 64
+        for r in (24, 25, 26):
+            values[r] = 4
+        sums = column_of(values)
+        self.assertEqual(model.kth_reference(sums, 32, 0, 0, 3), 4)
+        self.assertEqual(model.kth_reference(sums, 32, 0, 0, 4), 10)
+
+    def test_ref_cells_range(self):
+        sums = column_of([1] * 64)
+        self.assertEqual(len(model.reference_values(sums, 30, 0, 1, 6)), 12)
+        self.assertEqual(len(model.reference_values(sums, 30, 0, 1, 12)), 24)
+        with self.assertRaises(ValueError):
+            model.tile_records(sums, model.Settings(k=12), ref_cells=5)
+        with self.assertRaises(ValueError):
+            model.tile_records(sums, model.Settings(k=17), ref_cells=8)
+        model.tile_records(sums, model.Settings(k=24), ref_cells=12)
+
+
+class Threshold(unittest.TestCase):
+
+    def test_exact_compare(self):
+        # 256 * 5 = 1280 against 1.25 * 4 * 256 = 1280: equal is no detection
+        self.assertFalse(model.is_detection(5, 4, 0x140))
+        self.assertTrue(model.is_detection(5, 4, 0x13F))
+        self.assertTrue(model.is_detection(1, 0, 0))
+        self.assertFalse(model.is_detection(0, 0, 0))
+        self.assertFalse(model.is_detection(MAX, MAX, 0x100))
+        self.assertTrue(model.is_detection(MAX, MAX, 0xFF))
+        # 256 * (2**32 - 1) is exactly 0xFFFF * 16777472
+        self.assertFalse(model.is_detection(MAX, 16777472, 0xFFFF))
+        self.assertTrue(model.is_detection(MAX, 16777471, 0xFFFF))
+
+    def test_single_bright_cell(self):
+        sums = blank()
+        sums[30][9] = 1000
+        records, summary = model.tile_records(sums, model.Settings(guard=1, k=12, alpha=0x400), tile=5)
+        self.assertEqual(records, [model.detection_record(5, 9, 30, 1000)])
+        self.assertEqual(model.record_fields(summary), {"summary": True, "tile": 5, "count": 1})
+
+    def test_bright_cell_at_the_edge(self):
+        # At range 0 the eight lagging positions read as the largest value, so X_12 is the largest
+        sums = blank()
+        sums[0][3] = 1000
+        self.assertEqual(model.tile_records(sums, model.Settings(k=12, alpha=0x400))[0], [])
+        sums[0][3] = 2**31
+        self.assertEqual(model.tile_records(sums, model.Settings(k=12, alpha=0x0001))[0],
+                         [model.detection_record(0, 3, 0, 2**31)])
+        self.assertEqual(model.tile_records(sums, model.Settings(k=12, alpha=0x0100))[0], [])
+        self.assertEqual(len(model.tile_records(sums, model.Settings(k=8, alpha=0x0400))[0]), 1)
+
+    def test_alpha_zero_detects_every_non_zero_sum(self):
+        sums = blank()
+        sums[0][0] = 1
+        sums[63][255] = MAX
+        sums[17][100] = 12
+        records, summary = model.tile_records(sums, model.Settings(guard=3, k=16, alpha=0))
+        self.assertEqual(len(records), 3)
+        self.assertEqual(model.record_fields(summary)["count"], 3)
+
+    def test_no_detection_still_gives_a_summary(self):
+        records, summary = model.tile_records(blank(), model.Settings(), tile=130)
+        self.assertEqual(records, [])
+        self.assertEqual(summary, model.summary_record(2, 0))
+
+
+class Records(unittest.TestCase):
+
+    def test_fields(self):
+        record = model.detection_record(129, 200, 63, 0xDEADBEEF)
+        self.assertEqual(record, 0x0100C83FDEADBEEF)
+        self.assertEqual(model.record_fields(record),
+                         {"summary": False, "tile": 1, "doppler": 200, "range": 63, "sum": 0xDEADBEEF})
+        self.assertEqual(model.summary_record(127, 16384), 0xFF40000000000000)
+
+    def test_pass_order(self):
+        # Lane 2: column j = 0 before j = 1; within a column, range by range, d = j before d = j + 16
+        sums = blank()
+        picks = [(20, 2), (5, 8 * 16 + 2), (3, 8 * 17 + 2), (60, 8 + 2), (3, 8 + 2), (0, 2)]
+        for r, d in picks:
+            sums[r][d] = 1000
+        records = model.lane_records(sums, model.Settings(guard=0, k=8, alpha=0x100), 2)
+        order = [(model.record_fields(x)["range"], model.record_fields(x)["doppler"]) for x in records]
+        self.assertEqual(order, [(0, 2), (5, 130), (20, 2), (3, 10), (3, 138), (60, 10)])
+
+    def test_target_in_the_window_masks_a_cell(self):
+        # With k = 8 the other bright cell is the eighth smallest reference, and equal is no detection
+        sums = blank()
+        sums[0][2] = 1000
+        sums[5][2] = 1000
+        records = model.lane_records(sums, model.Settings(guard=0, k=8, alpha=0x100), 2)
+        self.assertEqual([model.record_fields(x)["range"] for x in records], [5])
+
+    def test_lanes_grouped(self):
+        sums = blank()
+        for d in (7, 0, 5):
+            sums[20][d] = 500
+        records, _ = model.tile_records(sums, model.Settings(guard=0, k=8, alpha=0x100))
+        self.assertEqual([model.record_fields(x)["doppler"] for x in records], [0, 5, 7])
+
+
+class Settings(unittest.TestCase):
+
+    def test_k_clamps(self):
+        self.assertEqual(model.stored_k(0), 1)
+        self.assertEqual(model.stored_k(31), 16)
+        self.assertEqual(model.stored_k(16), 16)
+        self.assertEqual(model.stored_k(31, ref_cells=12), 24)
+        self.assertEqual(model.stored_settings(0x13, 0x7, 0, 0x12345), model.Settings(3, 3, 1, 0x2345))
+
+    def test_packing(self):
+        settings = model.Settings(shift=15, guard=3, k=16, alpha=0xFFFF)
+        self.assertEqual(settings.packed(), (0xFFFF << 11) | (16 << 6) | (3 << 4) | 15)
+        self.assertEqual(model.Settings.unpack(settings.packed()), settings)
+
+
+class Patterns(unittest.TestCase):
+
+    def test_targets_override_every_channel(self):
+        pattern = model.Pattern(seed=3, attenuation=6)
+        pattern.targets[(40, 2)] = (1000, -2000)
+        self.assertEqual(pattern.cell(0, 40, 2), (1000, -2000))
+        self.assertEqual(pattern.cell(255, 40, 2), (1000, -2000))
+        self.assertNotEqual(pattern.cell(0, 40, 3), pattern.cell(1, 40, 3))
+
+    def test_amplitude_and_mask(self):
+        pattern = model.Pattern(seed=9, attenuation=10, mask=0xFFFF)
+        for beat in range(64):
+            i, q = pattern.cell(0, beat, 1)
+            self.assertTrue(-32 <= i < 32 and -32 <= q < 32)
+        coarse = model.Pattern(seed=9, attenuation=0, mask=0xC000)
+        values = {coarse.cell(c, 0, 0)[0] for c in range(64)}
+        self.assertTrue(values <= {0, 16384, -32768, -16384})
+        self.assertEqual(model.cell_word(-1, 2), 0x0002FFFF)
+
+    def test_accumulate_matches_blocks(self):
+        pattern = model.Pattern(seed=5, attenuation=4, spread=3)
+        blocks = [[[pattern.cell(c, beat, cell) for cell in range(model.LANES)]
+                   for beat in range(model.BEATS_PER_BLOCK)] for c in range(2)]
+        self.assertEqual(model.accumulate(pattern, 2, 1), model.accumulate_blocks(blocks, 1))
+
+
+class CaseFiles(unittest.TestCase):
+
+    def test_round_trip(self):
+        case = g.Case("probe", "round trip")
+        settings = case.commit(2, 3, 31, 0x0123)
+        pattern = g.noise(77, attenuation=4, spread=1)
+        g.random_targets(pattern, 78, 10)
+        case.tile(pattern, 2, settings)
+        with tempfile.TemporaryDirectory() as folder:
+            path = case.write_file(Path(folder))
+            self.assertTrue(path.read_text().startswith("// Generated by model/gen_cases.py"))
+            read, channels, read_settings = g.read_tile(path, 0)
+        self.assertEqual(channels, 2)
+        self.assertEqual(read_settings, model.Settings(2, 3, 16, 0x0123))
+        self.assertEqual(g.pattern_key(read), g.pattern_key(pattern))
+
+    def test_framing_counts(self):
+        case = g.Case("probe", "framing")
+        case.core = model.Settings()
+        case.tile(g.noise(1), 1, kind=g.RESTART, error_beat=10)
+        case.tile(g.noise(1), 1, kind=g.LAST, error_beat=5)
+        case.tile(g.noise(1), 257, kind=g.BURST, burst_last=True)
+        case.tile(g.noise(1), 3, kind=g.BURST)
+        case.tile(g.noise(1), 1, kind=g.ORDER, error_beat=40, error_channel=1)
+        # The ORDER tile's tile_start also restarts the tile that the burst left open
+        self.assertEqual(case.errors, [1 + 2 + 1, 1 + 257, 1, 0])
+        self.assertEqual(case.top_value(g.ERRORS), (1 << 16) | (2 << 8) | 4)
+        self.assertEqual(case.top_value(g.STATUS), 0x7)
+
+
+if __name__ == "__main__":
+    unittest.main()

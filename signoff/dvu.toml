@@ -1,0 +1,31 @@
+include = "signoff/dvu.limits.toml"
+design = "designs/dvu.json"
+patience = 4
+
+[files]
+synth = "build/dvu/1_synth.v"
+odb = "build/dvu/6_final.odb"
+gds = "build/dvu/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "dvu_lane"
+lef = "build/dvu_lane/views/dvu_lane.lef"
+gds = "build/dvu_lane/6_final.gds"
+lib = { slow = "build/dvu_lane/views/dvu_lane_SS.lib", typical = "build/dvu_lane/views/dvu_lane_TT.lib", fast = "build/dvu_lane/views/dvu_lane_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dvu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dvu/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow; the RTL ties the top's own scan outputs low"
