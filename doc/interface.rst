@@ -91,7 +91,7 @@ Block ports (``dvu``)
      - 44
      - scan chain outputs
 
-Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk`` with valid and ready high. A source holds valid, data, user and last until the beat moves. ``s_axis_tready`` and all ``m_axis_`` outputs come from registers, so there is no combinational path between the two streams.
+Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk`` with valid and ready high. A source holds valid, data, user and last until the beat moves. ``m_axis_tdata`` and ``m_axis_tlast`` also hold their last values while ``m_axis_tvalid`` is low. ``s_axis_tready`` and all ``m_axis_`` outputs come from registers, so there is no combinational path between the two streams.
 
 Scan chain ``n`` of lane ``i`` is on bit ``5*i + n`` of ``scan_in`` and ``scan_out`` (``n`` = 0 to 3 are core chains, 4 is the ring chain). Bits 40 to 42 are the top level's core chains and bit 43 its ring chain. In the RTL the scan outputs are tied low. The chains are stitched by the flow.
 
@@ -140,7 +140,7 @@ The input never stalls for a framing error. The offending beat and the rest of t
      - ``BLOCKS``
      - as for ``LAST``
 
-A ``tile_start`` beat with a channel other than 0 is an ``ORDER`` error. Beats that arrive while no tile is open (after reset, or after a discard) are accepted and dropped without an error. A discarded tile needs no clean-up, because the next tile's first block overwrites the buffer.
+A ``tile_start`` beat with a channel other than 0 is an ``ORDER`` error. If a tile is open at that beat, it counts as both ``RESTART`` and ``ORDER``. Beats that arrive while no tile is open (after reset, or after a discard) are accepted and dropped without an error. A discarded tile needs no clean-up, because the next tile's first block overwrites the buffer.
 
 Detection
 ---------
@@ -259,7 +259,7 @@ Top-level registers (hop 0)
      - ``K``
      - RW
      - 12
-     - 4:0 order ``k``; a write outside 1 to ``2N`` stores the nearest of the two
+     - 4:0 order ``k``; a write keeps bits 4:0 of the data word and stores the nearest of 1 and ``2N`` when they fall outside
    * - 0x04
      - ``ALPHA``
      - RW
@@ -294,9 +294,9 @@ Top-level registers (hop 0)
      - ``STALLS``
      - R
      - 0
-     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low since core reset, once the core is ready
+     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, counted from the first rise of ``s_axis_tready`` after core reset
 
-Unwritten bits read as 0. Registers 0x06 to 0x0A are copies of core-domain counts, renewed in the ring domain a few ring cycles after they change, and all values in one copy are from the same core cycle. A status bit is set when its error count differs from the count recorded at the last clear. Writing 1 to a ``STATUS`` bit records the count as it stands in the ring domain at that write, so an error whose copy arrives later sets the bit again.
+A write keeps only the register's own bits, and the other bits read as 0. Registers 0x06 to 0x0A are copies of core-domain counts, renewed in the ring domain a few ring cycles after they change, and all values in one copy are from the same core cycle. A status bit is set when its error count differs from the count recorded at the last clear. Writing 1 to a ``STATUS`` bit records the count as it stands in the ring domain at that write, so an error whose copy arrives later sets the bit again.
 
 Lane registers (hops 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +326,7 @@ These are copies of core-domain counts, renewed like the top level's.
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
 
-The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high. The sequencer applies the newest set that the core has taken at the next ``tile_start`` beat that it accepts, and a tile is accumulated and tested with that one set in every lane. So:
+The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high. The sequencer applies the newest set that the core has taken at the next ``tile_start`` beat that it takes from the input buffer, and a tile is accumulated and tested with that one set in every lane. So:
 
 - A commit during a tile's load changes nothing in that tile or in any CFAR pass already started, and applies from a later tile.
 - Two commits before the first one's set is sent give one set, the later one.
@@ -348,7 +348,7 @@ Resets
      - returns the ring registers to their reset values, drops the held set (``COMMIT`` bit 0 reads 0), and every stop sends idle words
      - the core keeps running on the set it took until the host commits again; no tile is disturbed
 
-Neither stream accepts a transfer while its logic is in reset: ``s_axis_tready`` stays low during a core reset and until the input opens, and ``m_axis_tvalid`` stays low during a core reset. Words on ``ring_in`` are ignored while the ring is in reset. Because the handshake is four-phase and the core takes a set only while the request is high, a reset of either side during a transfer leaves the core with a whole old set or a whole new one.
+Neither stream accepts a transfer while its logic is in reset: ``s_axis_tready`` stays low during a core reset and until the input opens, and ``m_axis_tvalid`` stays low during a core reset. Words on ``ring_in`` are ignored while the ring is in reset and in the two ``ring_clk`` cycles after ``ring_rst_n`` rises, which the reset synchronizer takes. After a ring reset, registers 0x06 to 0x0A read 0 until the next copy of the core's counts arrives, a few ring cycles later. Each reset pin must be held low for at least 16 cycles of its own clock. Because the handshake is four-phase and the core takes a set only while the request is high, a reset of either side during a transfer leaves the core with a whole old set or a whole new one.
 
 After power-up the input stays closed until the host has committed once.
 
