@@ -296,7 +296,7 @@ Top-level registers (hop 0)
      - 0
      - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, counted from the first rise of ``s_axis_tready`` after core reset
 
-A write keeps only the register's own bits, and the other bits read as 0. Registers 0x06 to 0x0A are copies of core-domain counts, renewed in the ring domain a few ring cycles after they change, and all values in one copy are from the same core cycle. A status bit is set when its error count differs from the count recorded at the last clear. Writing 1 to a ``STATUS`` bit records the count as it stands in the ring domain at that write, so an error whose copy arrives later sets the bit again.
+A write keeps only the register's own bits, and the other bits read as 0. Registers 0x06 to 0x0A are copies of core-domain counts, renewed in the ring domain a few ring cycles after they change, and all values in one copy are from the same core cycle. A ``STATUS`` bit is set when a new copy shows its error count changed to a value other than 0, and stays set until a 1 is written to it. A core reset (counts back to 0) sets no bit, and the first copy after a ring reset sets none either. When a copy sets a bit in the cycle that a clear is written, the bit stays set.
 
 Lane registers (hops 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

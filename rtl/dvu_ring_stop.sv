@@ -134,6 +134,7 @@ module dvu_ring_stop (
     logic [31:0]  tile_copy;
     logic [31:0]  record_copy;
     logic [31:0]  stall_copy;
+    logic         copy_valid;
 
     dvu_bank_crossing #(
         .WIDTH (128)
@@ -147,7 +148,7 @@ module dvu_ring_stop (
         .dst_clk    (ring_clk),
         .dst_rst_n  (ring_rst_n),
         .dst_bank   (status_bank),
-        .dst_valid  (),
+        .dst_valid  (copy_valid),
         .dst_update ()
     );
 
@@ -156,34 +157,42 @@ module dvu_ring_stop (
     assign {error_copy, tile_copy, record_copy, stall_copy} = status_bank;
 
     // STATUS
-    logic [31:0] cleared_counts;
+    // A bit is set when a new copy of the counts shows that count changed to a value other than
+    // zero, so a core reset (counts back to zero) sets nothing. The first copy after a ring reset
+    // only primes the comparison.
+    logic [31:0] previous_errors;
+    logic        compare_valid;
     logic [3:0]  status;
+    logic [3:0]  status_set;
     logic        clear_write;
-    logic        clear_clk;
 
     assign clear_write = reg_write && reg_address == ADDRESS_STATUS;
 
-    dvu_clock_gate u_clear_gate (
-        .clk         (ring_clk),
-        .enable      (!ring_rst_n || clear_write),
-        .test_enable (test_mode),
-        .gated_clk   (clear_clk)
-    );
-
-    always_ff @(posedge clear_clk) begin
+    always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            cleared_counts <= 32'd0;
+            previous_errors <= 32'd0;
+            compare_valid <= 1'b0;
         end else begin
-            for (int n = 0; n < 4; n++) begin
-                if (reg_write_data[n]) begin
-                    cleared_counts[8*n +: 8] <= error_copy[8*n +: 8];
-                end
-            end
+            previous_errors <= error_copy;
+            compare_valid <= copy_valid;
         end
     end
 
     for (genvar n = 0; n < 4; n++) begin : gen_status
-        assign status[n] = error_copy[8*n +: 8] != cleared_counts[8*n +: 8];
+        assign status_set[n] = compare_valid
+                            && error_copy[8*n +: 8] != previous_errors[8*n +: 8]
+                            && error_copy[8*n +: 8] != 8'd0;
+    end
+
+    // A new error wins over a clear written in the same cycle.
+    always_ff @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            status <= 4'd0;
+        end else if (clear_write) begin
+            status <= (status & ~reg_write_data[3:0]) | status_set;
+        end else begin
+            status <= status | status_set;
+        end
     end
 
     // register reads
