@@ -17,8 +17,17 @@ sdc = ["constraints/dvu_lane/func.sdc"]
 name = "shift"
 sdc = ["constraints/dvu_lane/shift.sdc"]
 
+# Every lane port is registered inside the lane and again at the top, so the top's side of the
+# boundary takes 40% of the period, the same in both directions.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_out low"
+reason = "scan flops are swapped in by the flow and stitched after placement; the RTL ties scan_out low"

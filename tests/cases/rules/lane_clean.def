@@ -1,3 +1,4 @@
+# One padded flop, a clock trunk on M5 and an M6 wire beside a reserved track: no violation
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,4 @@
+# One violation of each manufacturability rule, for the rule script to catch
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,179 @@
+# Bushlark-DVU implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+OPENROAD_PYTHON ?= openroad -no_splash -python -exit
+
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT := build/kit
+RULES := build/rules
+LANE := build/dvu_lane
+TOP := build/dvu
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+SYNTH_SCRIPTS := flow/synth.tcl flow/lib/kit.tcl flow/lib/abc.script
+LANE_SETUP := flow/dvu_lane/setup.tcl
+TOP_SETUP := flow/dvu/setup.tcl
+
+.PHONY: all kit rules lane top synth-lane floorplan-lane place-lane lane-views \
+	synth-top floorplan-top place-top test-rules clean-lane clean-top FORCE
+
+all: place-lane
+
+# content stamps
+# A stage's stamp holds the sha256 of its inputs and is rewritten only when that changes, so a
+# stage reruns when the content of an input does, never on file dates alone.
+define stamp
+@mkdir -p $(@D)
+@sum=$$(sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum | cut -c1-64); \
+	[ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+endef
+
+# $(call run,stage,command): the command with its log and wall time under the level's build folder
+define run
+@mkdir -p $(@D)/logs $(@D)/reports
+@echo "$(1): $(@D)"
+@start=$$(date +%s); \
+	$(2) > $(@D)/logs/$(1).log 2>&1 || { tail -40 $(@D)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(@D)/reports/$(1)_runtime.txt
+endef
+
+# kit views
+# ABC and Yosys want plain Liberty, so the kit's compressed views are unpacked once.
+kit: $(KIT)/lib/unpacked
+
+$(KIT)/lib/unpacked:
+	@mkdir -p $(@D)
+	for view in $(PLATFORM)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_{SS,TT,FF}_nldm_*.lib*; do \
+		name=$$(basename $$view .gz); \
+		if [[ $$view == *.gz ]]; then gunzip -c $$view > $(@D)/$$name; else cp $$view $(@D)/$$name; fi; \
+	done
+	touch $@
+
+# manufacturability rules
+rules: $(RULES)/rules.tcl
+
+$(RULES)/rules.sha256: scripts/rules.py FORCE
+	$(stamp)
+
+$(RULES)/rules.tcl: $(RULES)/rules.sha256
+	$(PYTHON) scripts/rules.py generate --out $(RULES)
+
+test-rules: $(RULES)/rules.tcl
+	$(PYTHON) scripts/rules.py check --level dvu_lane --rules $(RULES)/rules.json \
+		tests/cases/rules/lane_clean.def
+	! $(PYTHON) scripts/rules.py check --level dvu_lane --rules $(RULES)/rules.json \
+		tests/cases/rules/lane_violations.def
+
+# lane: synthesis
+lane: place-lane
+synth-lane: $(LANE)/1_synth.v
+
+$(LANE)/1_synth.sha256: $(RTL_FILES) $(SYNTH_SCRIPTS) $(LANE_SETUP) FORCE
+	$(stamp)
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.sha256 | kit
+	$(call run,1_synth,LEVEL=dvu_lane $(YOSYS) -c flow/synth.tcl)
+	@cat $(LANE)/reports/synth_cells.txt
+
+# lane: floorplan
+floorplan-lane: $(LANE)/2_floorplan.odb $(LANE)/reports/2_floorplan_utilization.txt
+
+$(LANE)/2_floorplan.sha256: $(LANE)/1_synth.v $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/floorplan.tcl \
+		flow/dvu_lane/pdn.tcl scripts/scan.tcl $(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sha256 | kit
+	$(call run,2_floorplan,$(OPENROAD) flow/dvu_lane/floorplan.tcl)
+
+$(LANE)/reports/2_floorplan_utilization.txt: $(LANE)/2_floorplan.odb scripts/utilization.py
+	$(OPENROAD_PYTHON) scripts/utilization.py $< 2>/dev/null | grep -v "^\[WARNING ORD-0039\]" > $@.part || \
+		{ cat $@.part; rm $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+# lane: placement
+place-lane: $(LANE)/3_place.odb $(LANE)/reports/3_place_rules.txt $(LANE)/reports/3_place.png
+
+$(LANE)/3_place.sha256: $(LANE)/2_floorplan.odb $(LANE)/reports/2_floorplan_utilization.txt \
+		$(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/place.tcl scripts/scan.tcl constraints/dvu_lane/func.sdc \
+		$(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(LANE)/3_place.odb: $(LANE)/3_place.sha256 | kit
+	$(call run,3_place,$(OPENROAD) flow/dvu_lane/place.tcl)
+	@head -3 $(LANE)/reports/3_place_timing.txt
+
+$(LANE)/reports/3_place_rules.txt: $(LANE)/3_place.odb scripts/rules.py
+	$(PYTHON) scripts/rules.py check --level dvu_lane --rules $(RULES)/rules.json --report $@.part \
+		$(LANE)/3_place.def || { rm $@.part; exit 1; }
+	@mv $@.part $@
+
+$(LANE)/reports/3_place.png: $(LANE)/3_place.odb flow/lib/picture.py
+	$(KLAYOUT_PYTHON) flow/lib/picture.py $(LANE)/3_place.def $@
+
+# lane views for the top level, one corner a session
+LANE_VIEWS := $(LANE)/views/dvu_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/dvu_lane_$(corner).lib)
+lane-views: $(LANE_VIEWS)
+
+$(LANE)/views.sha256: $(LANE)/3_place.odb scripts/abstract.tcl constraints/dvu_lane/func.sdc \
+		flow/lib/kit.tcl $(LANE_SETUP) $(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(LANE)/views/dvu_lane.lef: $(LANE)/views.sha256 | kit
+	$(call run,view_lef,VIEW=lef $(OPENROAD) scripts/abstract.tcl)
+
+$(LANE)/views/dvu_lane_%.lib: $(LANE)/views.sha256 | kit
+	$(call run,view_$*,VIEW=$* $(OPENROAD) scripts/abstract.tcl)
+
+# top level: synthesis, with dvu_lane as a black box
+top: place-top
+synth-top: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.sha256: $(RTL_FILES) $(SYNTH_SCRIPTS) $(TOP_SETUP) FORCE
+	$(stamp)
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha256 | kit
+	$(call run,1_synth,LEVEL=dvu $(YOSYS) -c flow/synth.tcl)
+	@cat $(TOP)/reports/synth_cells.txt
+
+# top level: floorplan and placement
+floorplan-top: $(TOP)/2_floorplan.odb
+
+$(TOP)/2_floorplan.sha256: $(TOP)/1_synth.v $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
+		flow/dvu/floorplan.tcl flow/dvu/pdn.tcl scripts/scan.tcl $(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha256 | kit
+	$(call run,2_floorplan,$(OPENROAD) flow/dvu/floorplan.tcl)
+
+place-top: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
+
+$(TOP)/3_place.sha256: $(TOP)/2_floorplan.odb $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
+		flow/dvu/place.tcl scripts/scan.tcl constraints/dvu/func.sdc $(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(TOP)/3_place.odb: $(TOP)/3_place.sha256 | kit
+	$(call run,3_place,$(OPENROAD) flow/dvu/place.tcl)
+	@head -3 $(TOP)/reports/3_place_timing.txt
+
+$(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/lib/picture.py
+	$(KLAYOUT_PYTHON) flow/lib/picture.py $(TOP)/3_place.def $@
+
+clean-lane:
+	rm -rf $(LANE)
+
+clean-top:
+	rm -rf $(TOP)
+
+-include flow/dvu/rules.mk

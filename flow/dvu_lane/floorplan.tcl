@@ -1,0 +1,129 @@
+# dvu_lane floorplan: scan flops, outline, macros, pins, taps, reserved tracks and power grid
+source flow/lib/flow.tcl
+source flow/dvu_lane/setup.tcl
+source build/rules/rules.tcl
+source scripts/scan.tcl
+
+set_thread_count $thread_count
+read_views SS
+read_verilog build/$design/1_synth.v
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+
+# scan flops
+set swapped [swap_scan_flops scan_en]
+puts "floorplan: $swapped flops swapped for scan flops"
+
+# outline
+# The SRAM stacks fix the height: the smallest even row count that holds four macros. The width
+# then gives the target utilization over the core less the stacks and their halos. Should the lane
+# come out squatter than about 2:1, we add rows until it is not.
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * \
+        [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set macro [$db findMaster $macro_master]
+set macro_width [ord::dbu_to_microns [$macro getWidth]]
+set macro_height [ord::dbu_to_microns [$macro getHeight]]
+set stack_height [expr {$macros_per_stack * $macro_height}]
+set band_width [expr {$macro_width + $macro_halo}]
+
+set rows [expr {int(ceil($stack_height / $row_height))}]
+set rows [expr {$rows + $rows % 2}]
+while {1} {
+    set core_height [expr {$rows * $row_height}]
+    set blocked [expr {2 * $band_width * min($core_height, $stack_height + $macro_halo)}]
+    set needed [expr {($cell_area / $target_utilization + $blocked) / $core_height}]
+    set sites [expr {int(ceil($needed / $site_width))}]
+    set core_width [expr {$sites * $site_width}]
+    if {$core_height / $core_width >= $target_aspect - $aspect_tolerance} break
+    incr rows 2
+}
+puts [format "floorplan: cell area %.1f um2, core %d sites x %d rows (%.2f x %.2f um)" \
+    $cell_area $sites $rows $core_width $core_height]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] \
+        [expr {$core_margin + $core_height}]]
+source $tracks_tcl
+
+# SRAM stacks
+# Buffer 0 (the first four macros by name) stands on the west edge, buffer 1 on the east, bank 0 at
+# the bottom. The west stack is mirrored so that the pins on the macros' left edges face the centre.
+if {[llength $macros] != 2 * $macros_per_stack} {
+    error "floorplan: expected [expr {2 * $macros_per_stack}] $macro_master instances, found [llength $macros]"
+}
+set named {}
+foreach inst $macros {
+    lappend named [list [$inst getName] $inst]
+}
+set macros {}
+foreach entry [lsort -dictionary -index 0 $named] {
+    lappend macros [lindex $entry 1]
+}
+
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu $macro_halo]
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set inst [lindex $macros $i]
+    set level [expr {$i % $macros_per_stack}]
+    set y [expr {[$core yMin] + $level * [$macro getHeight]}]
+    if {$i < $macros_per_stack} {
+        $inst setOrient MY
+        $inst setLocation [$core xMin] $y
+    } else {
+        $inst setOrient R0
+        $inst setLocation [expr {[$core xMax] - [$macro getWidth]}] $y
+    }
+    $inst setHalo $halo $halo $halo $halo 0
+    $inst setPlacementStatus FIRM
+}
+
+# taps and rows beside the stacks
+# Endcaps are taps too, so the short rows cut by a halo still get one at each end.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+place_pins_by_edge [dict create bottom $south_pins top $north_pins] M4 $pin_layer_north_south
+
+# reserved tracks
+# Each reserved track gets a routing obstruction of one minimum wire along the whole die, which
+# keeps every lane wire off it and leaves the tracks beside it free.
+set reserved_layer [$tech findLayer $rule_reserved_layer($design)]
+set half [ord::microns_to_dbu [expr {$rule_reserved_width($design) / 2}]]
+set pitch [ord::microns_to_dbu $rule_reserved_pitch($design)]
+set die [$block getDieArea]
+set reserved 0
+for {set y [ord::microns_to_dbu $rule_reserved_first($design)]} {$y < [$die yMax]} {incr y $pitch} {
+    odb::dbObstruction_create $block $reserved_layer [$die xMin] [expr {$y - $half}] \
+        [$die xMax] [expr {$y + $half}]
+    incr reserved
+}
+puts "floorplan: $reserved $rule_reserved_layer($design) tracks reserved"
+
+# power grid
+source flow/$design/pdn.tcl
+
+save_stage $design 2_floorplan
