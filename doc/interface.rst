@@ -145,7 +145,7 @@ A ``tile_start`` beat with a channel other than 0 is an ``ORDER`` error. If a ti
 Detection
 ---------
 
-Each lane runs ordered-statistic CFAR along range on the finished tile's sums, separately for each Doppler bin. For the cell under test at range ``r``, with ``G`` guard cells and ``N`` reference cells a side (``N`` is ``REF_CELLS``, 8):
+Each lane runs ordered-statistic CFAR along range on the finished tile's sums, separately for each Doppler bin. For the cell under test at range ``r``, with ``G`` guard cells and ``N`` reference cells a side (``N`` is ``REF_CELLS``, 6):
 
 - the lagging window is ranges ``r-G-N`` to ``r-G-1`` and the leading window ranges ``r+G+1`` to ``r+G+N``;
 - a reference position outside 0 to 63 reads as ``2**32 - 1``;
@@ -258,7 +258,7 @@ Top-level registers (hop 0)
    * - 0x03
      - ``K``
      - RW
-     - 12
+     - 9
      - 4:0 order ``k``; a write keeps bits 4:0 of the data word and stores the nearest of 1 and ``2N`` when they fall outside
    * - 0x04
      - ``ALPHA``

@@ -106,9 +106,9 @@ A magnitude is at most 2 × 32,768² = 2^31, when both parts are −32,768, and 
 CFAR pass
 ---------
 
-An engine takes one sum per cycle along one Doppler column. For the cell under test (CUT) at range r, the lagging window covers ranges r − G − N to r − G − 1 and the leading window r + G + 1 to r + G + N, where N is ``REF_CELLS``, a parameter of ``dvu_lane`` with the default 8 that is never overridden (6 to 12 are accepted after trial synthesis). Positions outside 0 to 63 read as 2^32 − 1. The engine keeps a delay line for the guard cells and the CUT, and two sorted windows of N entries. Every cycle the leading window inserts the newest sum and the lagging window the sum that leaves the delay line, and each drops its oldest entry, in a single-cycle update. A pipelined compare-exchange merge of the two windows gives X_k, the k-th smallest of the 2N reference values, and a two-stage multiply and compare decides whether 256 · CUT > α · X_k.
+An engine takes one sum per cycle along one Doppler column. For the cell under test (CUT) at range r, the lagging window covers ranges r − G − N to r − G − 1 and the leading window r + G + 1 to r + G + N, where N is ``REF_CELLS``, a parameter of ``dvu_lane`` that is never overridden. The architecture planned 8 and accepts 6 to 12. The first synthesis gave 31,939 cells a lane at 8 and 29,288 at 6, so we set 6, the value nearest the planned 28,000 (see ``runs/``). Positions outside 0 to 63 read as 2^32 − 1. The engine keeps a delay line for the guard cells and the CUT, and two sorted windows of N entries. Every cycle the leading window inserts the newest sum and the lagging window the sum that leaves the delay line, and each drops its oldest entry, in a single-cycle update. A pipelined compare-exchange merge of the two windows gives X_k, the k-th smallest of the 2N reference values, and a two-stage multiply and compare decides whether 256 · CUT > α · X_k.
 
-Out-of-tile positions take the highest ranks. Near the tile edges a large k then pushes X_k to 2^32 − 1, and nothing can pass for α of 1.0 or more. A cell can be a detection only while at most 2N − k of its reference positions lie outside the tile. With the reset settings (G = 1, k = 12, α = 4.0) and N = 8, at most 4 may lie outside, and only ranges 5 to 58 can give detections.
+Out-of-tile positions take the highest ranks. Near the tile edges a large k then pushes X_k to 2^32 − 1, and nothing can pass for α of 1.0 or more. A cell can be a detection only while at most 2N − k of its reference positions lie outside the tile. With the reset settings (G = 1, k = 9, α = 4.0) and N = 6, at most 3 may lie outside, and only ranges 4 to 59 can give detections.
 
 For each column the reader sends the 64 sums and then N + 3 padding samples of all ones, 3 being the largest G, so that the leading window of r = 63 fills at any setting. Two more cycles a column are allowed for turning to the next column. Each read serves both engines, and a pass of 16 column pairs takes 16 × (64 + N + 3 + 2) cycles. We size the padding for the largest G whatever the setting, so that the pass length does not depend on the settings.
 
@@ -142,6 +142,10 @@ The engines wait only when their lane's packer is full. A tile has 64 × 256 = 1
      - pass
      - waits at most
      - total
+   * - 6
+     - 1,200
+     - 257
+     - 1,457
    * - 8
      - 1,232
      - 257
@@ -448,7 +452,9 @@ Size
      - 8 × 28,000 + 14,000
      - about 238,000
 
-The sorted windows alone hold 2 engines × 2 windows × N entries × 32 bits = 128 · N flops a lane (1,024 at N = 8), and the engines grow with N. The measured counts replace these estimates at the first synthesis (see ``runs/``).
+The sorted windows alone hold 2 engines × 2 windows × N entries × 32 bits = 128 · N flops a lane (1,024 at N = 8), and the engines grow with N.
+
+The first synthesis (``runs/synthesis-ref-cells.rst``) counted the lane at 31,939 cells with N = 8 and 29,288 with N = 6, and the top level's own logic at about 14,000 before scan and repeaters. The engines came out at about 10,900 cells each at N = 8 against the 8,500 planned, and the top's merge is larger than planned because eight receive buffers of eight 44-bit entries alone hold 2,816 flops. We took N = 6 as the value nearest 28,000 a lane.
 
 References
 ----------

@@ -4,7 +4,7 @@
 // merge picks the k-th smallest of them, and the threshold stage compares the cell with alpha times
 // that value.
 module dvu_cfar_engine #(
-    parameter int REF_CELLS = 8
+    parameter int REF_CELLS = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -4,7 +4,7 @@
 // the rank's next bit keeps the lower or the upper half, which is again bitonic, so the last level
 // leaves the one value of that rank.
 module dvu_cfar_merge #(
-    parameter  int REF_CELLS = 8,
+    parameter  int REF_CELLS = 6,
     localparam int HALF = 1 << $clog2(REF_CELLS),
     localparam int LEVELS = $clog2(HALF) + 1
 ) (

@@ -4,7 +4,7 @@
 // and 1. A hold from the packer freezes the walk and the engines together, and a skid register keeps
 // the data of a read that was already under way when the hold rose.
 module dvu_cfar_reader #(
-    parameter int REF_CELLS = 8
+    parameter int REF_CELLS = 6
 ) (
     input  logic             clk,
     input  logic             rst_n,

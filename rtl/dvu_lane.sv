@@ -3,7 +3,7 @@
 // range, and the packer sends their detections to the top level against credits. The lane's stop of
 // the control ring reports its counts.
 module dvu_lane #(
-    parameter int REF_CELLS = 8
+    parameter int REF_CELLS = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

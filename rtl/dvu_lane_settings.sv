@@ -63,7 +63,7 @@ module dvu_lane_settings (
     always_ff @(posedge pass_clk) begin
         if (!rst_n) begin
             pass_alpha <= 16'h0400;
-            pass_k <= 5'd12;
+            pass_k <= 5'd9;
             pass_guard <= 2'd1;
         end else begin
             pass_alpha <= alpha[pass_start_buffer];

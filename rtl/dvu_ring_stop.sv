@@ -22,7 +22,7 @@ module dvu_ring_stop (
 );
 
     // Must equal the lane's REF_CELLS default, which nobody overrides.
-    localparam int REF_CELLS = 8;
+    localparam int REF_CELLS = 6;
     localparam logic [4:0] K_MAX = 5'(2 * REF_CELLS);
 
     // register addresses
@@ -89,7 +89,7 @@ module dvu_ring_stop (
         if (!ring_rst_n) begin
             shift <= 4'd0;
             guard <= 2'd1;
-            k <= 5'd12;
+            k <= 5'(3 * REF_CELLS / 2);
             alpha <= 16'h0400;
         end else begin
             if (reg_address == ADDRESS_SHIFT) begin

@@ -1,5 +1,5 @@
 // Input spine: a centre register stage, then one stage beside each lane that drives its cell_ pins.
-// Cell i of the beat goes to lane i with the shared stamp, and the settings travel only on tile-start
+// Cell i of the beat goes to lane i with the common stamp, and the settings travel only on tile-start
 // beats. Start and end are cleared on empty cycles, and every other field holds when no beat moves.
 module dvu_spine (
     input  logic             clk,
