@@ -13,7 +13,7 @@ BEATS_PER_BLOCK = RANGES * BEATS_PER_RANGE
 MAX_CHANNELS = 256
 MAX_SUM = 2**32 - 1
 MASK32 = 0xFFFFFFFF
-DEFAULT_REF_CELLS = 8
+DEFAULT_REF_CELLS = 6
 
 
 # Settings
@@ -22,7 +22,7 @@ DEFAULT_REF_CELLS = 8
 class Settings:
     shift: int = 0
     guard: int = 1
-    k: int = 12
+    k: int = 9
     alpha: int = 0x0400
 
     def packed(self):
@@ -154,6 +154,12 @@ def is_detection(cut, xk, alpha):
     return 256 * cut > alpha * xk
 
 
+def threshold_cuts(xk, alpha):
+    """The largest sum that is not a detection against X_k, and the smallest that is."""
+    below = alpha * xk // 256
+    return below, below + 1
+
+
 def detection_record(tile, doppler, range_bin, value):
     return ((tile & 0x7F) << 56) | (doppler << 40) | (range_bin << 32) | value
 
@@ -219,7 +225,7 @@ def main(argv=None):
     parser.add_argument("--channels", type=int, default=1)
     parser.add_argument("--shift", type=int, default=0)
     parser.add_argument("--guard", type=int, default=1)
-    parser.add_argument("--k", type=int, default=12)
+    parser.add_argument("--k", type=int, default=DEFAULTS.k)
     parser.add_argument("--alpha", type=lambda s: int(s, 0), default=0x0400)
     parser.add_argument("--ref-cells", type=int, default=DEFAULT_REF_CELLS)
     args = parser.parse_args(argv)

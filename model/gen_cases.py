@@ -1,6 +1,7 @@
 """Writes the testbench's case files, tests/cases/*.hex, from the reference model."""
 
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -51,6 +52,8 @@ EXPECT_LANE_PASSES = 6
 EXPECT_CAPTURE = 7
 EXPECT_NONZERO = 8
 EXPECT_EITHER = 10
+EXPECT_LIVE_RECORDS = 11
+EXPECT_LIVE_PASSES = 12
 
 # Input gaps and output ready
 GAPS_NONE = 0
@@ -65,7 +68,8 @@ READY_RUNS = 3
 ID, SHIFT, GUARD, K, ALPHA, COMMIT, STATUS, ERRORS, TILES, RECORDS, STALLS = range(11)
 LANE_RECORDS, LANE_PASSES, LANE_STALLS = range(3)
 ID_VALUE = 0x44565501
-RESET_VALUES = {SHIFT: 0, GUARD: 1, K: 12, ALPHA: 0x0400}
+RESET_VALUES = {SHIFT: model.DEFAULTS.shift, GUARD: model.DEFAULTS.guard, K: model.DEFAULTS.k,
+                ALPHA: model.DEFAULTS.alpha}
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -99,7 +103,8 @@ def spread_targets(pattern, seed, low_range=6, high_range=57):
 
 
 def cluster_targets(pattern, seed, lane):
-    """Eight targets in every column of one lane, 256 in all, apart enough for k = 12."""
+    """Eight targets in every column of one lane, 256 in all. A window holds two of them at most, so
+    any k up to 2N - 2 still picks a noise cell."""
     rng = random.Random(seed)
     for column in range(model.COLUMNS):
         d = model.LANES * column + lane
@@ -115,6 +120,117 @@ def random_targets(pattern, seed, count, low=12000, high=20000):
         if key not in pattern.targets:
             pattern.targets[key] = target_value(rng, low, high)
             count -= 1
+    return pattern
+
+
+# Threshold boundaries
+
+BOUNDARY_RANGES = (6, 13, 20, 27, 34, 41, 48, 55)
+LARGEST_MAGNITUDE = 2 * 32767 ** 2
+
+
+def booth_digits(value, width=16):
+    """Radix-4 Booth digits of an unsigned value, lowest first."""
+    digits = []
+    previous = 0
+    for j in range(width // 2 + 1):
+        low = value >> (2 * j) & 1
+        high = value >> (2 * j + 1) & 1
+        digits.append(low + previous - 2 * high)
+        previous = high
+    return digits
+
+
+def is_sum_of_two_squares(n):
+    """True when every prime 3 mod 4 divides n to an even power."""
+    p = 2
+    while p * p <= n:
+        power = 0
+        while n % p == 0:
+            n //= p
+            power += 1
+        if p % 4 == 3 and power % 2:
+            return False
+        p += 1 if p == 2 else 2
+    return n % 4 != 3
+
+
+def magnitude_cell(value, shift):
+    """(I, Q) with (I*I + Q*Q) >> shift == value and 0 <= Q <= I <= 32767, or None."""
+    low = value << shift
+    high = (value + 1) << shift
+    if low > LARGEST_MAGNITUDE or (shift == 0 and not is_sum_of_two_squares(value)):
+        return None
+    for i in range(min(math.isqrt(high - 1), 32767), math.isqrt(low // 2) - 1, -1):
+        q = math.isqrt(max(low - i * i, 0))
+        if q * q + i * i < low:
+            q += 1
+        if q <= i and q * q + i * i < high:
+            return i, q
+    return None
+
+
+def signed_cell(rng, pair):
+    i, q = pair
+    return i * rng.choice((1, -1)), q * rng.choice((1, -1))
+
+
+def boundary_column(rng, alpha, shift, residue):
+    """A reference sum X with alpha * X mod 256 equal to the residue, and the sums just below and at
+    the threshold 256 * CUT > alpha * X. All three are single magnitudes."""
+    largest = (LARGEST_MAGNITUDE >> shift) * 256 // alpha
+    even = residue == 0 and alpha % 2
+    for _ in range(200000):
+        reference = rng.randrange(largest // 64, largest)
+        reference = reference & ~0xFF if even else reference | 1
+        if reference == 0 or alpha * reference % 256 != residue:
+            continue
+        cells = []
+        for value in (reference,) + model.threshold_cuts(reference, alpha):
+            cell = magnitude_cell(value, shift)
+            if cell is None:
+                break
+            cells.append(cell)
+        else:
+            return reference, cells
+    raise ValueError(f"no boundary column for alpha 0x{alpha:04x}, residue {residue}")
+
+
+def boundary_targets(pattern, seed, alpha, shift):
+    """Columns at one sum X but for eight cells that sit exactly either side of the threshold, in each
+    engine of every lane. The cells are spaced so that no window holds two of them, so X_k = X for
+    every k."""
+    rng = random.Random(seed)
+
+    # A Booth digit of -2 at position j raises alpha * X by 2 * 4**j if bit 0 of X is lost, and +2
+    # lowers it as much. So we want X odd and alpha * X just below or just above a multiple of 256.
+    # At shift 0 an odd X is a sum of two squares, 1 mod 4, which leaves only some residues within
+    # reach. An odd alpha also gets columns with X a multiple of 256, where 256 * CUT = alpha * X.
+    odd = range(1, 256, 4) if shift == 0 else range(1, 256, 2)
+    reachable = {alpha * x % 256 for x in odd}
+    residues = [max(reachable), min(reachable - {0} or {0})] + ([0] if alpha % 2 else [])
+
+    # Each engine of each lane gets every residue, because a fault sits in one engine
+    for lane in range(model.LANES):
+        for engine in range(2):
+            cells = []
+            for number, residue in enumerate(residues):
+                d = model.LANES * (16 * engine + (3 * lane + 5 * number + 2 * engine + 1) % 16) + lane
+                reference, (reference_pair, below_pair, above_pair) = boundary_column(rng, alpha, shift, residue)
+                for r in range(model.RANGES):
+                    pattern.targets[beat_of(r, d)] = signed_cell(rng, reference_pair)
+                for index, r in enumerate(BOUNDARY_RANGES):
+                    pair = above_pair if index % 2 else below_pair
+                    pattern.targets[beat_of(r, d)] = signed_cell(rng, pair)
+                    cells.append((model.magnitude(*pair, shift), reference))
+
+            # Every +-2 digit must flip at least one of the engine's cells
+            for j, digit in enumerate(booth_digits(alpha)):
+                if abs(digit) == 2:
+                    error = 2 * 4 ** j if digit < 0 else -2 * 4 ** j
+                    if not any(model.is_detection(cut, x, alpha) != (256 * cut > alpha * x + error)
+                               for cut, x in cells):
+                        raise ValueError(f"alpha 0x{alpha:04x}: no boundary cell for Booth digit {j}")
     return pattern
 
 
@@ -144,7 +260,7 @@ class Case:
         self.commit_value = 0
         self.core = None
         self.errors = [0, 0, 0, 0]
-        self.recorded = [0, 0, 0, 0]
+        self.status = 0
         self.open = False
         self.unstarted = None
 
@@ -192,15 +308,15 @@ class Case:
         if kind == BURST:
             count = entry["channels"]
             if self.open:
-                self.errors[0] += 1
+                self.count_errors(0, 1)
             if entry["burst_last"]:
-                self.errors[1] += count
+                self.count_errors(1, count)
                 self.open = False
             elif entry["error_channel"] != 0:
-                self.errors[2] += count
+                self.count_errors(2, count)
                 self.open = False
             else:
-                self.errors[0] += count - 1
+                self.count_errors(0, count - 1)
                 self.open = True
             return
         if kind == NOSTART:
@@ -208,16 +324,24 @@ class Case:
                 raise ValueError("beats without tile_start would join the open tile")
             return
         if self.open:
-            if kind == ORDER and entry["error_beat"] == 0:
-                raise ValueError("an ORDER error on a tile_start beat while a tile is open")
-            self.errors[0] += 1
+            self.count_errors(0, 1)
         self.open = kind == RESTART
         if kind == LAST:
-            self.errors[1] += 1
+            self.count_errors(1, 1)
         elif kind == ORDER:
-            self.errors[2] += 1
+            self.count_errors(2, 1)
         elif kind == BLOCKS:
-            self.errors[3] += 1
+            self.count_errors(3, 1)
+
+    def count_errors(self, bit, count):
+        """Counts errors and sets their STATUS bit, which a copy sets on any change to a non-zero count."""
+        if count == 0:
+            return
+        self.errors[bit] += count
+        # A short burst that leaves the 8-bit count at 0 may be seen by no copy before it wraps.
+        if self.errors[bit] & 0xFF == 0 and count < 16:
+            raise ValueError(f"{self.name}: error count {bit} wraps to 0 in a short burst")
+        self.status |= 1 << bit
 
     # Stimulus control
 
@@ -283,9 +407,7 @@ class Case:
             self.held = model.Settings(self.regs[SHIFT], self.regs[GUARD], self.regs[K], self.regs[ALPHA])
             self.commit_value = None
         elif address == STATUS:
-            for bit in range(4):
-                if data >> bit & 1:
-                    self.recorded[bit] = self.errors[bit] & 0xFF
+            self.status &= ~data & 0xF
 
     def top_value(self, address):
         if address == ID:
@@ -297,7 +419,7 @@ class Case:
                 raise ValueError(f"{self.name}: COMMIT read while a transfer may be under way")
             return self.commit_value
         if address == STATUS:
-            return sum(1 << bit for bit in range(4) if self.errors[bit] & 0xFF != self.recorded[bit])
+            return self.status
         if address == ERRORS:
             return sum((self.errors[bit] & 0xFF) << (8 * bit) for bit in range(4))
         return 0
@@ -367,6 +489,16 @@ class Case:
                 self.read(LANE_STALLS, hop=lane + 1, expect=EXPECT_NONZERO)
         self.flush()
 
+    def poll_lane_counts(self, count):
+        """Reads LANE_RECORDS and LANE_PASSES back to back while a pass sends records, lane 0 most
+        often. The testbench bounds each value by what the ports have shown."""
+        for number in range(count):
+            lane = 0 if number % 3 else (number // 3) % model.LANES
+            if number % 2:
+                self.command(self.header(False, lane + 1, LANE_PASSES), 0, EXPECT_LIVE_PASSES, lane=lane)
+            else:
+                self.command(self.header(False, lane + 1, LANE_RECORDS), 0, EXPECT_LIVE_RECORDS, lane=lane)
+
     def error_registers(self):
         self.drain()
         self.ring_cycles(24)
@@ -393,7 +525,7 @@ class Case:
         self.regs = dict(RESET_VALUES)
         self.held = None
         self.commit_value = 0
-        self.recorded = [0, 0, 0, 0]
+        self.status = 0
 
     def ring_release(self):
         self.op(OP_RING_RELEASE)
@@ -480,7 +612,7 @@ def pattern_word(pattern):
 def workload():
     case = Case("workload", "sustained one-, two- and four-channel tiles at 1 in 64 detections",
                 workload=True, seed=11, cycle_limit=60000)
-    case.commit(1, 1, 12, 0x0600)
+    case.commit(1, 1, 9, 0x0A00)
     case.no_stall(True)
     plan = [(1, "spread", None), (1, "cluster", 3), (1, "spread", None), (1, "cluster", 0),
             (2, "cluster", 5), (4, "spread", None)]
@@ -500,24 +632,30 @@ def records():
                 ring_ps=3700, seed=12, cycle_limit=40000)
 
     # Each alpha puts about one cell in eight over the threshold
-    sets = [(0, 1, 12, 637), (3, 2, 5, 1655), (1, 0, 16, 121), (2, 3, 1, 22419), (0, 1, 9, 1850)]
+    sets = [(0, 1, 9, 637), (3, 2, 4, 1655), (1, 0, 12, 121), (2, 3, 1, 22419), (0, 1, 7, 1850)]
     channels = [1, 1, 1, 1, 2]
     spreads = [3, 1, 3, 1, 2]
     for number, (values, count, spread) in enumerate(zip(sets, channels, spreads)):
         case.commit(*values)
         pattern = noise(0x4000 + number, attenuation=number % 3, spread=spread)
         random_targets(pattern, 0x4100 + number, 40, 3000, 32000)
-        case.tile(pattern, count)
+        last = case.tile(pattern, count)
+
+        # Lane counts read while the pass on the tile before sends its records
+        if number == 1:
+            case.wait_beat(last, 40)
+            case.poll_lane_counts(240)
+            case.flush()
 
     # Ties: coarse I and Q give few magnitudes
-    case.commit(0, 2, 14, 0x0100)
+    case.commit(0, 2, 11, 0x0100)
     case.tile(noise(0x4200, attenuation=0, spread=1, mask=0xE000), 1)
     case.counts(stalls=False)
     return case
 
 
 def limits():
-    case = Case("limits", "settings at their limits", ring_ps=4100, seed=14, cycle_limit=40000)
+    case = Case("limits", "settings at their limits", ring_ps=4100, seed=14, cycle_limit=50000)
 
     # Shift 15, G 0, k 1, alpha 0xFFFF
     case.commit(15, 0, 1, 0xFFFF)
@@ -533,27 +671,32 @@ def limits():
     pattern.targets[(2047, 7)] = (-32768, -32768)
     case.tile(pattern, 1)
 
-    # K written as 0 reads 1, with ties
-    case.commit(0, 3, 0, 0xFFFF)
-    case.read(K)
-    case.flush()
-    case.tile(noise(0x6002, attenuation=0, spread=0, mask=0xF000), 1)
-
     # G 0 with k = 2N on two full-scale channels: about one sum in sixteen saturates, and a
     # saturated cell is a detection only while no reference of it is saturated or outside the tile
-    case.commit(0, 0, 16, 0x0100)
+    case.commit(0, 0, 12, 0x0100)
     case.tile(noise(0x6006, attenuation=0, spread=0, mask=0x8000), 2)
 
     # G 3, k 1
-    case.commit(7, 3, 1, 0x0800)
-    case.tile(noise(0x6004, attenuation=0, spread=0), 2)
+    case.commit(7, 3, 1, 0x4000)
+    case.tile(noise(0x6004, attenuation=0, spread=0), 1)
+
+    # Sums exactly at the threshold, with K written as 0 and as 13
+    for number, (k, alpha, shift) in enumerate([(0, 0x6666, 0), (13, 0x9998, 0), (9, 0x6601, 3)]):
+        case.commit(shift, 0, k, alpha)
+        if number < 2:
+            case.read(K)
+            case.flush()
+        pattern = noise(0x6200 + number, attenuation=0, mask=0)
+        case.tile(boundary_targets(pattern, 0x6300 + number, alpha, shift), 1)
 
     # Field widths on write
     case.write(SHIFT, 0xFFFFFFF3)
     case.write(GUARD, 0x00000006)
+    case.write(K, 0xFFFFFFED)
     case.write(ALPHA, 0x12345678)
     case.read(SHIFT)
     case.read(GUARD)
+    case.read(K)
     case.read(ALPHA)
     case.flush()
     case.counts(stalls=False)
@@ -565,13 +708,14 @@ def full_scale():
                 ring_ps=9100, seed=20, cycle_limit=1200000)
 
     # 256 full-scale channels: most sums saturate, the quiet positions don't
-    case.commit(0, 2, 8, 0x0101)
+    case.commit(0, 2, 6, 0x0101)
     case.no_stall(True)
     case.tile(noise(0x6005, attenuation=0, spread=15), 256)
     case.drain()
     case.no_stall(False)
 
-    # BLOCKS: a 257th block
+    # BLOCKS: a 257th block, whose tile_start also restarts a short open tile
+    case.tile(noise(0xA00E, attenuation=3, spread=1), 1, kind=RESTART, error_beat=50)
     pattern = noise(0xA00F, attenuation=3, spread=1)
     case.tile(random_targets(pattern, 0xA10F, 150), 256, kind=BLOCKS, extra=64)
     case.tile(random_targets(noise(0xA010, attenuation=3, spread=1), 0xA110, 150), 1)
@@ -586,7 +730,7 @@ def full_scale():
 def bubbles():
     case = Case("bubbles", "input gaps of one to four cycles at range-bin and block boundaries",
                 ring_ps=5300, seed=13, cycle_limit=30000)
-    case.commit(1, 1, 12, 0x0800)
+    case.commit(1, 1, 9, 0x0800)
     case.no_stall(True)
     case.gaps(GAPS_BOUNDARY, 160)
     pattern = noise(0x5000, attenuation=3, spread=1)
@@ -599,8 +743,8 @@ def bubbles():
     return case
 
 
-SWEEP_SETS = [(0, 1, 12, 1080), (1, 2, 9, 1750), (2, 0, 14, 630), (0, 3, 6, 3220),
-              (3, 1, 11, 1300), (1, 0, 16, 340), (2, 2, 4, 6700), (0, 1, 13, 860)]
+SWEEP_SETS = [(0, 1, 9, 1080), (1, 2, 7, 1750), (2, 0, 11, 630), (0, 3, 5, 3220),
+              (3, 1, 8, 1300), (1, 0, 12, 340), (2, 2, 3, 6700), (0, 1, 10, 860)]
 
 
 def commit():
@@ -612,16 +756,16 @@ def commit():
         return spread_targets(p, 0x7100 + number)
 
     # A pass on tile T runs while T + 1 loads with another set, and a commit lands meanwhile
-    first = case.commit(0, 1, 12, 1080)
+    first = case.commit(0, 1, 9, 1080)
     t0 = case.tile(pattern(0), 1, first)
     case.wait_beat(t0, 600)
-    second = case.commit(2, 3, 5, 4300, wait=False)
+    second = case.commit(2, 3, 4, 4300, wait=False)
     t1 = case.tile(pattern(1), 1, second)
     case.wait_beat(t1, 300)
 
     # Of two commits in quick succession, the later one counts
-    case.commit(3, 2, 8, 2090, wait=False)
-    third = case.commit(1, 0, 16, 340, wait=False)
+    case.commit(3, 2, 6, 2090, wait=False)
+    third = case.commit(1, 0, 12, 340, wait=False)
     last = case.tile(pattern(2), 1, third)
 
     # Sweep: the commit lands at a different distance before each tile start
@@ -655,8 +799,8 @@ def resets():
         p = noise(0x8000 + number, attenuation=3, spread=1)
         return random_targets(p, 0x8100 + number, 300)
 
-    values = [(1, 1, 12, 1080), (0, 2, 6, 3220), (2, 0, 14, 630), (3, 3, 9, 1750),
-              (1, 0, 3, 11000), (0, 1, 15, 500)]
+    values = [(1, 1, 9, 1080), (0, 2, 5, 3220), (2, 0, 11, 630), (3, 3, 7, 1750),
+              (1, 0, 2, 11000), (0, 1, 12, 500)]
     sets = [model.Settings(*value) for value in values]
 
     # Closed before the first commit, with a beat offered all the while
@@ -675,7 +819,7 @@ def resets():
     case.ring_cycles(3)
     case.ring_reset()
     case.tile(pattern(2), 1, sets[0], alternative=sets[1])
-    case.ring_cycles(12)
+    case.ring_cycles(18)
 
     # The first command after the release may be ignored whole, never in part
     case.command(Case.header(True, 0, SHIFT), 0x5, optional=True)
@@ -700,9 +844,11 @@ def resets():
     case.tile(pattern(6), 1, sets[2])
     case.cycles(40)
     case.core_release()
-    case.counts(stalls=False)
 
-    # Core reset in mid-transfer after the fourth commit: the held set is sent again
+    # Core reset in mid-transfer after the fourth commit, while the pass on the last tile runs: the
+    # held set is sent again
+    case.wait_sent()
+    case.cycles(300)
     case.set_registers(*values[3])
     case.flush()
     case.send_commit(wait=False)
@@ -711,7 +857,7 @@ def resets():
     case.cycles(30)
     case.tile(pattern(8), 1, sets[3])
     case.core_release()
-    case.drain()
+    case.counts(stalls=False)
 
     # Ring reset after the fifth commit, then a core reset with no set held: closed until a commit
     case.set_registers(*values[4])
@@ -719,7 +865,7 @@ def resets():
     case.send_commit(wait=False)
     case.ring_cycles(4)
     case.ring_reset()
-    case.ring_cycles(6)
+    case.ring_cycles(18)
     case.ring_release()
     case.ring_cycles(12)
     case.read(COMMIT)
@@ -741,22 +887,25 @@ def resets():
 def backpressure():
     case = Case("backpressure", "long and random output back-pressure across tile ends",
                 ring_ps=5900, seed=17, cycle_limit=40000)
-    case.commit(1, 1, 12, 0x0400)
+    case.commit(1, 1, 9, 0x0400)
 
     def pattern(number):
         p = noise(0x9000 + number, attenuation=2, spread=1)
         return random_targets(p, 0x9100 + number, 400, 8000, 32000)
 
+    # The third tile waits for the pass on the first
     t0 = case.tile(pattern(0), 1)
     case.wait_beat(t0, 1500)
     case.ready(READY_LOW)
     case.tile(pattern(1), 1)
-    case.tile(pattern(2), 1)
+    t2 = case.tile(pattern(2), 1)
     case.cycles(4000)
     case.ready(READY_RANDOM, 96)
-    t3 = case.tile(pattern(3), 1)
-    case.wait_beat(t3, 1000)
+
+    # The fourth waits for the pass on the second, so both buffers have held the input
+    case.wait_beat(t2, 1000)
     case.ready(READY_LOW)
+    case.tile(pattern(3), 1)
     case.cycles(2500)
     case.ready(READY_RUNS, 12)
     case.wait_sent()
@@ -770,12 +919,18 @@ def backpressure():
 def framing():
     case = Case("framing", "each framing error in turn, its status bit and count, and the good tiles around it",
                 ring_ps=3900, seed=18, cycle_limit=40000)
-    case.commit(2, 1, 12, 0x0800)
+    case.commit(2, 1, 9, 0x0800)
     case.no_stall(True)
 
     def pattern(number):
         p = noise(0xA000 + number, attenuation=3, spread=1)
         return random_targets(p, 0xA100 + number, 150)
+
+    def clear_status(bits):
+        case.write(STATUS, bits)
+        case.flush()
+        case.read(STATUS)
+        case.flush()
 
     # RESTART: a tile cut short by the next tile_start, which starts a good tile
     case.tile(pattern(1), 1, kind=RESTART, error_beat=1200)
@@ -785,32 +940,53 @@ def framing():
     # LAST in mid-block, with the rest of the tile dropped
     case.tile(pattern(3), 2, kind=LAST, error_beat=700, extra=100)
     case.error_registers()
-    case.write(STATUS, 0x1)
-    case.flush()
-    case.read(STATUS)
-    case.flush()
+    clear_status(0x1)
 
-    # ORDER mid-block, at a block boundary and on a tile_start beat, then beats with no tile open
+    # ORDER mid-block, at a block boundary, on a tile_start beat, and on a tile_start beat that also
+    # restarts an open tile, then beats with no tile open
     case.tile(pattern(5), 1, kind=ORDER, error_beat=900, error_channel=2, extra=30)
     case.tile(pattern(7), 2, kind=ORDER, error_beat=2048, error_channel=2, extra=20)
     case.tile(pattern(8), 1, kind=ORDER, error_beat=0, error_channel=1, extra=30)
+    case.tile(pattern(15), 1, kind=RESTART, error_beat=300)
+    case.tile(pattern(16), 1, kind=ORDER, error_beat=0, error_channel=3, extra=30)
     case.tile(pattern(9), 1, kind=NOSTART, error_beat=200)
     case.tile(pattern(10), 1)
     case.error_registers()
-    case.write(STATUS, 0x6)
-    case.flush()
-    case.read(STATUS)
-    case.flush()
+
+    # Each bit cleared alone
+    for bits in (0x8, 0x2, 0x4, 0x1):
+        clear_status(bits)
 
     # Counts wrap at 256
     case.tile(pattern(11), 257, kind=BURST, burst_last=True)
     case.tile(pattern(12), 258, kind=BURST, error_channel=5)
     case.tile(pattern(13), 258, kind=BURST)
+    case.error_registers()
+
+    # Core reset alone: the counts restart from 0 and STATUS keeps what it held
+    clear_status(0x5)
+    case.core_reset()
+    case.cycles(20)
+    case.core_release()
+    case.error_registers()
+    case.tile(pattern(17), 1, kind=ORDER, error_beat=100, error_channel=1, extra=10)
+    case.error_registers()
+
+    # Ring reset alone: STATUS reads 0, and the next copy of the counts sets no bit
+    case.ring_reset()
+    case.ring_cycles(20)
+    case.ring_release()
+    case.ring_cycles(24)
+    case.read(STATUS)
+    case.read(ERRORS)
+    case.read(TILES, expect=EXPECT_TILES)
+    case.flush()
+    case.ring_cycles(40)
+    case.read(STATUS)
+    case.flush()
+    case.tile(pattern(18), 1, kind=RESTART, error_beat=150)
     case.tile(pattern(14), 1)
     case.error_registers()
-    case.write(STATUS, 0xF)
-    case.flush()
-    case.read(STATUS)
     case.counts()
     return case
 
@@ -863,14 +1039,14 @@ def ring():
     case.flush()
 
     # Traffic, then the counts of every lane
-    settings = case.commit(1, 2, 10, 0x0500)
+    settings = case.commit(1, 2, 8, 0x0500)
     case.read(COMMIT)
     case.flush()
     case.ready(READY_RANDOM, 180)
     for number in range(2):
         pattern = noise(0xB000 + number, attenuation=2, spread=2)
         random_targets(pattern, 0xB100 + number, 300)
-        case.tile(pattern, 1 + number, settings)
+        case.tile(pattern, 1, settings)
     case.counts()
     case.read(LANE_RECORDS, broadcast=True, expect=EXPECT_LANE_RECORDS, lane=7)
     case.read(LANE_PASSES, broadcast=True, expect=EXPECT_LANE_PASSES, lane=7)

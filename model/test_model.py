@@ -59,6 +59,8 @@ class Window(unittest.TestCase):
 
     def test_reference_positions(self):
         sums = column_of(range(100, 164))
+        self.assertEqual(sorted(model.reference_values(sums, 20, 0, 1, 6)),
+                         sorted([100 + r for r in list(range(13, 19)) + list(range(22, 28))]))
         self.assertEqual(sorted(model.reference_values(sums, 20, 0, 1, 8)),
                          sorted([100 + r for r in list(range(11, 19)) + list(range(22, 30))]))
         self.assertEqual(sorted(model.reference_values(sums, 20, 0, 3, 8)),
@@ -73,17 +75,20 @@ class Window(unittest.TestCase):
         self.assertEqual(refs.count(7), 11)
 
     def test_k_one_and_two_n(self):
+        # At N = 6 and G = 1 the references of range 32 are ranges 25 to 30 and 34 to 39
         values = [50] * 64
-        values[28] = 3
-        values[40] = 900
+        values[25] = 3
+        values[39] = 900
+        values[24] = 1
+        values[40] = 1000
         sums = column_of(values)
         self.assertEqual(model.kth_reference(sums, 32, 0, 1, 1), 3)
-        self.assertEqual(model.kth_reference(sums, 32, 0, 1, 16), 900)
+        self.assertEqual(model.kth_reference(sums, 32, 0, 1, 12), 900)
         self.assertEqual(model.kth_reference(sums, 32, 0, 1, 2), 50)
 
     def test_ties_count(self):
         values = [10] * 64
-        for r in (24, 25, 26):
+        for r in (26, 27, 38):
             values[r] = 4
         sums = column_of(values)
         self.assertEqual(model.kth_reference(sums, 32, 0, 0, 3), 4)
@@ -97,7 +102,14 @@ class Window(unittest.TestCase):
             model.tile_records(sums, model.Settings(k=12), ref_cells=5)
         with self.assertRaises(ValueError):
             model.tile_records(sums, model.Settings(k=17), ref_cells=8)
+        with self.assertRaises(ValueError):
+            model.tile_records(sums, model.Settings(k=13))
+        model.tile_records(sums, model.Settings(k=12))
         model.tile_records(sums, model.Settings(k=24), ref_cells=12)
+
+    def test_defaults(self):
+        self.assertEqual(model.DEFAULT_REF_CELLS, 6)
+        self.assertEqual(model.DEFAULTS, model.Settings(shift=0, guard=1, k=9, alpha=0x0400))
 
 
 class Threshold(unittest.TestCase):
@@ -114,30 +126,39 @@ class Threshold(unittest.TestCase):
         self.assertFalse(model.is_detection(MAX, 16777472, 0xFFFF))
         self.assertTrue(model.is_detection(MAX, 16777471, 0xFFFF))
 
+    def test_threshold_cuts(self):
+        self.assertEqual(model.threshold_cuts(4, 0x140), (5, 6))
+        self.assertEqual(model.threshold_cuts(4, 0x13F), (4, 5))
+        self.assertEqual(model.threshold_cuts(7, 0), (0, 1))
+        for xk, alpha in ((12345, 0x6666), (MAX, 0xFFFF), (1, 1), (999999, 0x9998)):
+            below, above = model.threshold_cuts(xk, alpha)
+            self.assertFalse(model.is_detection(below, xk, alpha))
+            self.assertTrue(model.is_detection(above, xk, alpha))
+
     def test_single_bright_cell(self):
         sums = blank()
         sums[30][9] = 1000
-        records, summary = model.tile_records(sums, model.Settings(guard=1, k=12, alpha=0x400), tile=5)
+        records, summary = model.tile_records(sums, model.Settings(guard=1, k=9, alpha=0x400), tile=5)
         self.assertEqual(records, [model.detection_record(5, 9, 30, 1000)])
         self.assertEqual(model.record_fields(summary), {"summary": True, "tile": 5, "count": 1})
 
     def test_bright_cell_at_the_edge(self):
-        # At range 0 the eight lagging positions read as the largest value, so X_12 is the largest
+        # At range 0 the six lagging positions read as the largest value, so X_7 is the largest
         sums = blank()
         sums[0][3] = 1000
-        self.assertEqual(model.tile_records(sums, model.Settings(k=12, alpha=0x400))[0], [])
+        self.assertEqual(model.tile_records(sums, model.Settings(k=7, alpha=0x400))[0], [])
         sums[0][3] = 2**31
-        self.assertEqual(model.tile_records(sums, model.Settings(k=12, alpha=0x0001))[0],
+        self.assertEqual(model.tile_records(sums, model.Settings(k=7, alpha=0x0001))[0],
                          [model.detection_record(0, 3, 0, 2**31)])
-        self.assertEqual(model.tile_records(sums, model.Settings(k=12, alpha=0x0100))[0], [])
-        self.assertEqual(len(model.tile_records(sums, model.Settings(k=8, alpha=0x0400))[0]), 1)
+        self.assertEqual(model.tile_records(sums, model.Settings(k=7, alpha=0x0100))[0], [])
+        self.assertEqual(len(model.tile_records(sums, model.Settings(k=6, alpha=0x0400))[0]), 1)
 
     def test_alpha_zero_detects_every_non_zero_sum(self):
         sums = blank()
         sums[0][0] = 1
         sums[63][255] = MAX
         sums[17][100] = 12
-        records, summary = model.tile_records(sums, model.Settings(guard=3, k=16, alpha=0))
+        records, summary = model.tile_records(sums, model.Settings(guard=3, k=12, alpha=0))
         self.assertEqual(len(records), 3)
         self.assertEqual(model.record_fields(summary)["count"], 3)
 
@@ -162,16 +183,16 @@ class Records(unittest.TestCase):
         picks = [(20, 2), (5, 8 * 16 + 2), (3, 8 * 17 + 2), (60, 8 + 2), (3, 8 + 2), (0, 2)]
         for r, d in picks:
             sums[r][d] = 1000
-        records = model.lane_records(sums, model.Settings(guard=0, k=8, alpha=0x100), 2)
+        records = model.lane_records(sums, model.Settings(guard=0, k=6, alpha=0x100), 2)
         order = [(model.record_fields(x)["range"], model.record_fields(x)["doppler"]) for x in records]
         self.assertEqual(order, [(0, 2), (5, 130), (20, 2), (3, 10), (3, 138), (60, 10)])
 
     def test_target_in_the_window_masks_a_cell(self):
-        # With k = 8 the other bright cell is the eighth smallest reference, and equal is no detection
+        # With k = 6 the other bright cell is the sixth smallest reference, and equal is no detection
         sums = blank()
         sums[0][2] = 1000
         sums[5][2] = 1000
-        records = model.lane_records(sums, model.Settings(guard=0, k=8, alpha=0x100), 2)
+        records = model.lane_records(sums, model.Settings(guard=0, k=6, alpha=0x100), 2)
         self.assertEqual([model.record_fields(x)["range"] for x in records], [5])
 
     def test_lanes_grouped(self):
@@ -186,14 +207,15 @@ class Settings(unittest.TestCase):
 
     def test_k_clamps(self):
         self.assertEqual(model.stored_k(0), 1)
-        self.assertEqual(model.stored_k(31), 16)
-        self.assertEqual(model.stored_k(16), 16)
+        self.assertEqual(model.stored_k(31), 12)
+        self.assertEqual(model.stored_k(13), 12)
+        self.assertEqual(model.stored_k(12), 12)
         self.assertEqual(model.stored_k(31, ref_cells=12), 24)
         self.assertEqual(model.stored_settings(0x13, 0x7, 0, 0x12345), model.Settings(3, 3, 1, 0x2345))
 
     def test_packing(self):
-        settings = model.Settings(shift=15, guard=3, k=16, alpha=0xFFFF)
-        self.assertEqual(settings.packed(), (0xFFFF << 11) | (16 << 6) | (3 << 4) | 15)
+        settings = model.Settings(shift=15, guard=3, k=12, alpha=0xFFFF)
+        self.assertEqual(settings.packed(), (0xFFFF << 11) | (12 << 6) | (3 << 4) | 15)
         self.assertEqual(model.Settings.unpack(settings.packed()), settings)
 
 
@@ -236,7 +258,7 @@ class CaseFiles(unittest.TestCase):
             self.assertTrue(path.read_text().startswith("// Generated by model/gen_cases.py"))
             read, channels, read_settings = g.read_tile(path, 0)
         self.assertEqual(channels, 2)
-        self.assertEqual(read_settings, model.Settings(2, 3, 16, 0x0123))
+        self.assertEqual(read_settings, model.Settings(2, 3, 12, 0x0123))
         self.assertEqual(g.pattern_key(read), g.pattern_key(pattern))
 
     def test_framing_counts(self):
@@ -251,6 +273,76 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(case.errors, [1 + 2 + 1, 1 + 257, 1, 0])
         self.assertEqual(case.top_value(g.ERRORS), (1 << 16) | (2 << 8) | 4)
         self.assertEqual(case.top_value(g.STATUS), 0x7)
+
+    def test_status_bits(self):
+        case = g.Case("probe", "status")
+        case.core = model.Settings()
+        case.tile(g.noise(1), 1, kind=g.LAST, error_beat=5)
+        case.tile(g.noise(1), 1, kind=g.ORDER, error_beat=9, error_channel=2)
+        self.assertEqual(case.top_value(g.STATUS), 0x6)
+        case.write(g.STATUS, 0x4)
+        self.assertEqual(case.top_value(g.STATUS), 0x2)
+
+        # A core reset clears the counts and leaves STATUS alone
+        case.core_reset()
+        self.assertEqual(case.top_value(g.ERRORS), 0)
+        self.assertEqual(case.top_value(g.STATUS), 0x2)
+        case.core = model.Settings()
+        case.tile(g.noise(1), 1, kind=g.ORDER, error_beat=3, error_channel=1)
+        self.assertEqual(case.top_value(g.STATUS), 0x6)
+
+        # A ring reset clears STATUS and leaves the counts
+        case.ring_reset()
+        self.assertEqual(case.top_value(g.STATUS), 0)
+        self.assertEqual(case.top_value(g.ERRORS), 1 << 16)
+
+    def test_order_on_a_restarting_tile_start(self):
+        case = g.Case("probe", "double error")
+        case.core = model.Settings()
+        case.tile(g.noise(1), 1, kind=g.RESTART, error_beat=10)
+        case.tile(g.noise(1), 1, kind=g.ORDER, error_beat=0, error_channel=4)
+        self.assertEqual(case.errors, [1, 0, 1, 0])
+        self.assertEqual(case.top_value(g.STATUS), 0x5)
+
+    def test_short_wrap_to_zero_is_refused(self):
+        case = g.Case("probe", "wrap")
+        case.core = model.Settings()
+        case.tile(g.noise(1), 255, kind=g.BURST, burst_last=True)
+        with self.assertRaises(ValueError):
+            case.tile(g.noise(1), 1, kind=g.LAST, error_beat=5)
+
+
+class Boundaries(unittest.TestCase):
+
+    def test_booth_digits(self):
+        for value in (0, 1, 0x6666, 0x9998, 0x8000, 0xFFFF, 12345):
+            digits = g.booth_digits(value)
+            self.assertEqual(sum(d * 4 ** j for j, d in enumerate(digits)), value)
+            self.assertTrue(all(-2 <= d <= 2 for d in digits))
+        self.assertEqual(g.booth_digits(0x6666)[:8], [-2, 2] * 4)
+        self.assertEqual(g.booth_digits(0x9998)[1:8], [-2, 2, -2, 2, -2, 2, -2])
+
+    def test_magnitude_cell(self):
+        self.assertIn(g.magnitude_cell(25, 0), ((5, 0), (4, 3)))
+        self.assertIsNone(g.magnitude_cell(21, 0))
+        self.assertIsNone(g.magnitude_cell(g.LARGEST_MAGNITUDE + 1, 0))
+        for value, shift in ((1, 0), (2 * 32767 ** 2, 0), (21, 3), (2 ** 26 + 12345, 4)):
+            i, q = g.magnitude_cell(value, shift)
+            self.assertEqual(model.magnitude(i, q, shift), value)
+
+    def test_boundary_tile(self):
+        alpha = 0x6666
+        pattern = g.boundary_targets(g.noise(3, attenuation=0, mask=0), 4, alpha, 0)
+        sums = model.accumulate(pattern, 1, 0)
+        margins = set()
+        for d in {beat % model.BEATS_PER_RANGE * model.LANES + cell for beat, cell in pattern.targets}:
+            for r in g.BOUNDARY_RANGES:
+                xk = model.kth_reference(sums, r, d, 0, 1)
+                self.assertEqual(xk, model.kth_reference(sums, r, d, 0, 12))
+                self.assertEqual(xk % 2, 1)
+                self.assertIn(sums[r][d], model.threshold_cuts(xk, alpha))
+                margins.add(256 * sums[r][d] - alpha * xk)
+        self.assertEqual(margins, {2, -254, 250, -6})
 
 
 if __name__ == "__main__":

@@ -9,6 +9,16 @@ module dvu_tb;
     localparam int RING_LATENCY = 10;
     localparam int RING_QUEUE = 256;
     localparam int HANG_CYCLES = 60000;
+    localparam int RESET_CYCLES = 16;
+    localparam int HOLD_SLACK = 8;
+    localparam int HISTORY = 64;
+
+    // A copy of the core's counts reaches the ring registers within this many ring cycles
+    localparam int COPY_LAG = 24;
+
+    // Records a lane has sent but the port has not shown: 8 credits, the 16-entry output FIFO, the
+    // output register, and a few pipeline registers of the merge that the ports don't reveal
+    localparam int RECORDS_IN_FLIGHT = 32;
 
     localparam int BLOCK_BEATS = 2048;
     localparam logic [63:0] MAGIC = 64'h4456_5543_4153_4531;
@@ -60,6 +70,8 @@ module dvu_tb;
     localparam int EXPECT_CAPTURE = 7;
     localparam int EXPECT_NONZERO = 8;
     localparam int EXPECT_EITHER = 10;
+    localparam int EXPECT_LIVE_RECORDS = 11;
+    localparam int EXPECT_LIVE_PASSES = 12;
 
     // Ring output slots
     localparam int SLOT_NONE = 0;
@@ -434,6 +446,8 @@ module dvu_tb;
     int tiles_seen = 0;
     int records_seen = 0;
     int lane_records [8];
+    int tiles_accepted = 0;
+    int lane_accepted [8];
     longint records_total = 0;
     longint tiles_total = 0;
 
@@ -451,6 +465,11 @@ module dvu_tb;
                 if (tile_kind[drive_tile] == GOOD) begin
                     pending[pending_tail % MAX_TILES] = drive_tile;
                     pending_tail++;
+                    tiles_accepted++;
+                    for (int lane = 0; lane < 8; lane++) begin
+                        lane_accepted[lane] += tile_lane_count[drive_tile][0][lane] > tile_lane_count[drive_tile][1][lane]
+                                               ? tile_lane_count[drive_tile][0][lane] : tile_lane_count[drive_tile][1][lane];
+                    end
                 end
                 tile_done[drive_tile] = 1'b1;
                 drive_active = 1'b0;
@@ -511,6 +530,7 @@ module dvu_tb;
     logic hold_last = 1'b0;
     logic was_in_reset = 1'b1;
     int idle_cycles = 0;
+    int held_cycles = 0;
     logic input_opened = 1'b0;
     longint stall_cycles = 0;
     logic expect_closed = 1'b0;
@@ -718,6 +738,18 @@ module dvu_tb;
                 if (idle_cycles > 64 && !s_axis_tready) begin
                     fail("s_axis_tready low with the input idle and every tile reported");
                 end
+
+                // Only a pass on the tile before the last one that ended may hold a beat, and that
+                // pass has issued its last read before its summary leaves
+                if (input_opened && s_axis_tvalid && !s_axis_tready && pending_tail - pending_head <= 1) begin
+                    held_cycles++;
+                end else begin
+                    held_cycles = 0;
+                end
+                if (held_cycles > HOLD_SLACK) begin
+                    fail($sformatf("s_axis_tready low for %0d cycles on beat %0d of case tile %0d with no pass behind",
+                                   held_cycles, drive_beat, drive_tile));
+                end
             end
             was_in_reset = core_in_reset;
 
@@ -748,6 +780,7 @@ module dvu_tb;
     logic [31:0] slot_alternative [RING_SLOTS];
     int slot_expect [RING_SLOTS];
     logic [31:0] slot_header [RING_SLOTS];
+    int slot_lane [RING_SLOTS];
     int ring_outstanding = 0;
     logic ring_in_reset = 1'b1;
     int ring_reset_age = 0;
@@ -758,6 +791,23 @@ module dvu_tb;
     logic [31:0] captured = '0;
     longint ring_commands = 0;
 
+    // Port counts at every ring edge since the last core reset, and the last live read of each lane
+    int records_history [8][HISTORY];
+    int tiles_history [HISTORY];
+    longint history_start = 0;
+    int live_last [8][2];
+
+    function automatic int live_floor(input int entry);
+        longint then;
+        int h;
+        then = ring_edge - longint'(COPY_LAG);
+        if (then < history_start) begin
+            return 0;
+        end
+        h = int'(then % longint'(HISTORY));
+        return command_expect[entry] == EXPECT_LIVE_PASSES ? tiles_history[h] : records_history[command_lane[entry]][h];
+    endfunction
+
     function automatic logic [31:0] expected_data(input int entry);
         case (command_expect[entry])
             EXPECT_PASS: return command_data[entry];
@@ -767,6 +817,7 @@ module dvu_tb;
             EXPECT_RECORDS: return 32'(records_seen);
             EXPECT_LANE_RECORDS: return 32'(lane_records[command_lane[entry]]);
             EXPECT_LANE_PASSES: return 32'(tiles_seen);
+            EXPECT_LIVE_RECORDS, EXPECT_LIVE_PASSES: return 32'(live_floor(entry));
             default: return command_value[entry];
         endcase
     endfunction
@@ -779,10 +830,11 @@ module dvu_tb;
     endfunction
 
     task automatic set_slot(input int kind, input logic [31:0] word, input logic [31:0] alternative,
-                            input int expect_kind, input logic [31:0] header);
+                            input int expect_kind, input logic [31:0] header, input int lane = 0);
         int s;
         s = int'((ring_edge + longint'(RING_LATENCY)) % longint'(RING_SLOTS));
         slot_kind[s] = kind;
+        slot_lane[s] = lane;
         slot_header[s] = header;
         slot_word[s] = word;
         slot_alternative[s] = alternative;
@@ -790,6 +842,33 @@ module dvu_tb;
         if (kind >= SLOT_HEADER) begin
             ring_outstanding++;
         end
+    endtask
+
+    // A lane count read while it changes lies between what the port showed COPY_LAG ring cycles
+    // before the read and what the lane can have sent when the word returns, and it never falls
+    task automatic check_live(input int s, input logic [31:0] seen);
+        int lane;
+        int which;
+        longint ceiling;
+        lane = slot_lane[s];
+        which = slot_expect[s] == EXPECT_LIVE_PASSES ? 1 : 0;
+        if (which == 1) begin
+            ceiling = longint'(tiles_accepted);
+        end else begin
+            ceiling = longint'(lane_records[lane] + RECORDS_IN_FLIGHT);
+            if (lane_accepted[lane] < ceiling) begin
+                ceiling = longint'(lane_accepted[lane]);
+            end
+        end
+        if (longint'(seen) < longint'(slot_word[s]) || longint'(seen) > ceiling) begin
+            fail($sformatf("%s of lane %0d read %0d while it changed, outside %0d to %0d", which == 1 ? "LANE_PASSES" : "LANE_RECORDS",
+                           lane, seen, slot_word[s], ceiling));
+        end
+        if (int'(seen) < live_last[lane][which]) begin
+            fail($sformatf("%s of lane %0d fell from %0d to %0d", which == 1 ? "LANE_PASSES" : "LANE_RECORDS", lane,
+                           live_last[lane][which], seen));
+        end
+        live_last[lane][which] = int'(seen);
     endtask
 
     task automatic check_slot();
@@ -811,6 +890,7 @@ module dvu_tb;
             SLOT_DATA: begin
                 case (slot_expect[s])
                     EXPECT_CAPTURE: captured = seen;
+                    EXPECT_LIVE_RECORDS, EXPECT_LIVE_PASSES: check_live(s, seen);
                     EXPECT_NONZERO: begin
                         if (seen == 0) begin
                             fail($sformatf("ring command %08h returned 0 where a non-zero count was due", slot_header[s]));
@@ -855,6 +935,10 @@ module dvu_tb;
 
     always @(posedge ring_clk) begin
         ring_edge++;
+        tiles_history[int'(ring_edge % longint'(HISTORY))] = tiles_seen;
+        for (int lane = 0; lane < 8; lane++) begin
+            records_history[lane][int'(ring_edge % longint'(HISTORY))] = lane_records[lane];
+        end
 
         if (ring_in_reset) begin
             ring_reset_age++;
@@ -888,7 +972,7 @@ module dvu_tb;
             ring_in <= command_data[data_entry];
             set_slot(command_optional[data_entry] ? SLOT_OPTIONAL_DATA : SLOT_DATA, expected_data(data_entry),
                      command_optional[data_entry] ? command_data[data_entry] : command_alternative[data_entry],
-                     command_expect[data_entry], command_header[data_entry]);
+                     command_expect[data_entry], command_header[data_entry], command_lane[data_entry]);
             data_next = 1'b0;
         end else if (command_head != command_tail) begin
             data_entry = command_head % RING_QUEUE;
@@ -971,9 +1055,14 @@ module dvu_tb;
         tile_number = 0;
         tiles_seen = 0;
         records_seen = 0;
+        tiles_accepted = 0;
         for (int lane = 0; lane < 8; lane++) begin
             lane_records[lane] = 0;
+            lane_accepted[lane] = 0;
+            live_last[lane][0] = 0;
+            live_last[lane][1] = 0;
         end
+        history_start = ring_edge;
         input_opened = 1'b0;
         stall_cycles = 0;
         hold_valid = 1'b0;
@@ -981,6 +1070,9 @@ module dvu_tb;
 
     task automatic core_release();
         @(negedge clk);
+        if (core_reset_age < RESET_CYCLES) begin
+            fail($sformatf("core reset released after %0d cycles, under the %0d required", core_reset_age, RESET_CYCLES));
+        end
         core_release_request = 1'b1;
         while (core_release_request) begin
             @(posedge clk);
@@ -1003,6 +1095,10 @@ module dvu_tb;
 
     task automatic ring_release();
         @(negedge ring_clk);
+        if (ring_reset_age < RESET_CYCLES) begin
+            fail($sformatf("ring reset released after %0d ring cycles, under the %0d required", ring_reset_age,
+                           RESET_CYCLES));
+        end
         ring_release_request = 1'b1;
         while (ring_release_request) begin
             @(posedge ring_clk);
@@ -1120,15 +1216,17 @@ module dvu_tb;
         end
         for (int lane = 0; lane < 8; lane++) begin
             lane_records[lane] = 0;
+            lane_accepted[lane] = 0;
+            live_last[lane][0] = 0;
+            live_last[lane][1] = 0;
         end
         load_case();
         config_done = 1'b1;
 
         // Both resets from time zero, released apart
-        repeat (8) @(posedge ring_clk);
+        repeat (RESET_CYCLES + 4) @(posedge ring_clk);
         checks_on = 1'b1;
-        core_reset_age = 10;
-        ring_reset_age = 10;
+        core_reset_age = int'(cycle);
         ring_release();
         repeat (2) @(posedge ring_clk);
         core_release();
