@@ -111,13 +111,23 @@ module dvu_bank_crossing #(
         .sync_out (request_sync)
     );
 
-    assign dst_update = request_sync && !acknowledge;
+    // The take is registered, so that the bank's load enable starts at a flop and not behind the
+    // synchronizer's logic; the held bank stays still for ring cycles after the request rises.
+    always_ff @(posedge dst_clk) begin
+        if (!dst_rst_n) begin
+            dst_update <= 1'b0;
+        end else begin
+            dst_update <= request_sync && !acknowledge && !dst_update;
+        end
+    end
 
     always_ff @(posedge dst_clk) begin
         if (!dst_rst_n) begin
             acknowledge <= 1'b0;
-        end else begin
-            acknowledge <= request_sync;
+        end else if (dst_update) begin
+            acknowledge <= 1'b1;
+        end else if (!request_sync) begin
+            acknowledge <= 1'b0;
         end
     end
 
