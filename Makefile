@@ -25,10 +25,14 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/lib/kit.tcl flow/lib/abc.script
 LANE_SETUP := flow/dvu_lane/setup.tcl
 TOP_SETUP := flow/dvu/setup.tcl
 
-.PHONY: all kit rules lane top synth-lane floorplan-lane place-lane lane-views \
+.PHONY: all ci kit rules lane top synth-lane floorplan-lane place-lane lane-views \
 	synth-top floorplan-top place-top test-rules clean-lane clean-top FORCE
 
 all: place-lane
+
+# checks of every landing
+ci:
+	bash scripts/ci.sh
 
 # content stamps
 # A stage's stamp holds the sha256 of its inputs and is rewritten only when that changes, so a

@@ -1,4 +1,4 @@
-"""Picture of a placed level from its DEF: $PYTHON_EXE flow/lib/picture.py DEF PNG"""
+"""Picture of a placed level from its DEF: $PYTHON_EXE flow/lib/picture.py DEF PNG [WIDTH]"""
 
 import os
 import re
@@ -79,7 +79,7 @@ def main():
     view.max_hier()
     view.zoom_fit()
     box = top.dbbox()
-    width = 900
+    width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
     height = max(200, int(width * box.height() / box.width()))
     view.save_image(png_file, width, height)
 
