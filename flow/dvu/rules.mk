@@ -1,0 +1,29 @@
+# Floorplan and scan checks of the placed levels, included by the Makefile
+
+.PHONY: check-floorplan check-floorplan-top test-check-floorplan
+
+CHECK_FLOORPLAN := openroad -no_splash -python -exit scripts/check_floorplan.py
+CHECK_FLOORPLAN_INPUTS := scripts/check_floorplan.py scripts/utilization.py $(RULES)/rules.tcl
+
+check-floorplan: $(LANE)/reports/3_place_floorplan.txt
+
+$(LANE)/reports/3_place_floorplan.txt: $(LANE)/3_place.odb $(CHECK_FLOORPLAN_INPUTS) $(LANE_SETUP) \
+		signoff/dvu_lane.limits.toml
+	$(CHECK_FLOORPLAN) dvu_lane $< > $@.part 2>&1 || { cat $@.part; rm $@.part; exit 1; }
+	@mv $@.part $@
+	@grep -E "^(PASS|FAIL|CHECK_)" $@
+
+check-floorplan-top: $(TOP)/reports/3_place_floorplan.txt
+
+$(TOP)/reports/3_place_floorplan.txt: $(TOP)/3_place.odb $(CHECK_FLOORPLAN_INPUTS) $(TOP_SETUP) \
+		signoff/dvu.limits.toml
+	$(CHECK_FLOORPLAN) dvu $< > $@.part 2>&1 || { cat $@.part; rm $@.part; exit 1; }
+	@mv $@.part $@
+	@grep -E "^(PASS|FAIL|CHECK_)" $@
+
+# The faulty lane must fail on exactly the breaches it was written with.
+test-check-floorplan: $(RULES)/rules.tcl
+	@mkdir -p $(TOP)/logs
+	! $(CHECK_FLOORPLAN) dvu_lane tests/cases/check_floorplan/bad_lane.def > $(TOP)/logs/test_check_floorplan.log 2>&1
+	grep -x "CHECK_FLOORPLAN FAIL: utilization, macros, keep-outs, pins, layers, chains" \
+		$(TOP)/logs/test_check_floorplan.log

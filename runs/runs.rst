@@ -1,0 +1,48 @@
+Runs
+====
+
+One row a run that reached a stage of the flow. Slack is at SS with the functional SDC, 28 ps of setup uncertainty and 5% derates, with ideal clocks before the clock tree. Overflow and DRC count need global and detailed routing, which no run has reached yet. Area is the standard-cell area reported by the placement stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lane-1
+     - ``dvu_lane``, N = 8, one ABC pass
+     - placement
+     - -301.6
+     - -195,843
+     - +15.7
+     - not routed
+     - not routed
+     - 9,275 (72% of the core, macros included)
+     - ``lane-placement.rst``
+   * - lane-2
+     - ``dvu_lane``, N = 8, SRAM inputs mapped first
+     - placement
+     - +48.0
+     - 0
+     - +8.7
+     - not routed
+     - not routed
+     - not recorded
+     - ``lane-placement.rst``
+   * - lane-3
+     - ``dvu_lane``, N = 6
+     - placement
+     - -2.1
+     - -47.3
+     - +11.1
+     - not routed
+     - not routed
+     - 10,028 (68% of the core, macros included)
+     - ``lane-placement.rst``

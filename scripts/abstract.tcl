@@ -1,0 +1,88 @@
+# dvu_lane views for the top level: openroad -exit scripts/abstract.tcl, with VIEW set to lef, SS, TT or FF
+
+source flow/lib/kit.tcl
+source flow/dvu_lane/setup.tcl
+source build/rules/rules.tcl
+set_thread_count 4
+
+set view $::env(VIEW)
+set lane_db build/dvu_lane/3_place.odb
+if {[info exists ::env(LANE_DB)]} {
+    set lane_db $::env(LANE_DB)
+}
+set view_dir build/dvu_lane/views
+file mkdir $view_dir
+
+read_db $lane_db
+
+# abstract
+# Every layer that the lane uses is closed to the top, M6 too because of the reserved-track
+# obstructions. We then open the reserved M6 tracks again, each with one spacing either side, so
+# that the top can land its power stacks and route there.
+if {$view eq "lef"} {
+    set lef_file $view_dir/dvu_lane.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    set layer [[[ord::get_db] getTech] findLayer $rule_reserved_layer($design)]
+    set block [ord::get_db_block]
+    set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+    set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+    set clearance [expr {$rule_reserved_width($design) / 2 + [ord::dbu_to_microns [$layer getSpacing]]}]
+    set strips "    LAYER $rule_reserved_layer($design) ;\n"
+    set bottom 0.0
+    for {set y $rule_reserved_first($design)} {$y < $height} {set y [expr {$y + $rule_reserved_pitch($design)}]} {
+        if {$y - $clearance > $bottom} {
+            append strips [format "     RECT  0 %.3f %.3f %.3f ;\n" $bottom $width [expr {$y - $clearance}]]
+        }
+        set bottom [expr {$y + $clearance}]
+    }
+    if {$bottom < $height} {
+        append strips [format "     RECT  0 %.3f %.3f %.3f ;\n" $bottom $width $height]
+    }
+
+    set channel [open $lef_file]
+    set text [read $channel]
+    close $channel
+    set pattern "    LAYER $rule_reserved_layer($design) ;\n(\\s+RECT\[^\n\]*\n)+"
+    if {![regsub $pattern $text $strips text]} {
+        error "abstract: $lef_file has no $rule_reserved_layer($design) obstruction to open"
+    }
+    set channel [open $lef_file w]
+    puts -nonewline $channel $text
+    close $channel
+    exit
+}
+
+# timing model, one corner a session
+# With several corners loaded, every view gets the slow corner's clock-to-output.
+foreach lib [concat [liberty_files $view] $macro_libs] {
+    read_liberty $lib
+}
+
+# The lane's clocks are ideal until its tree is built.
+if {[file rootname [file tail $lane_db]] ni {2_floorplan 3_place}} {
+    set ::clock_tree_built 1
+}
+
+# write_timing_model folds the clock port's driving cell into every arc, which made boundary
+# hold at the top read about 23 ps better than flat timing. The lane's SDC must not set one.
+set sdc_file constraints/dvu_lane/func.sdc
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+if {[regexp -line {^\s*set_driving_cell} $sdc_text]} {
+    error "abstract: $sdc_file sets a driving cell, which would be folded into the lane's arcs"
+}
+read_sdc $sdc_file
+
+# parasitics
+# A routed lane brings its own SPEF beside the database. Until then, placement estimates serve.
+source $rc_tcl
+set spef_file [file rootname $lane_db].spef
+if {[file exists $spef_file]} {
+    read_spef $spef_file
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name dvu_lane_$view -cell_name dvu_lane $view_dir/dvu_lane_$view.lib
