@@ -1,6 +1,8 @@
 Lane placement at REF_CELLS = 6
 ================================
 
+The figures in the first two sections are from run lane-3; the last row of the table is lane-4, the current database (core 86.454 x 169.020 um, 51.96%, placement 313 s), whose worst endpoints are again scan enables (-0.3 ps).
+
 ``make place-lane`` on eight threads: synthesis 63 s, floorplan 10 s, placement 234 s. The placement stage swaps every flop for its scan twin, places globally with timing, stitches the chains by location, repairs design rules, runs ``repair_timing -setup`` and legalizes. Timing is read at SS with the functional SDC, ideal clocks, 28 ps uncertainty and 5% derates.
 
 Floorplan
@@ -75,5 +77,11 @@ The first placement of the lane missed by 301.6 ps. The worst paths ended on the
      - -2.1
      - -47.3
      - +11.1
+   * - registered take in the bank crossing (lane-4)
+     - 6
+     - 28,876
+     - -0.3
+     - -1.3
+     - +8.2
 
 Not checked at this stage: hold at FF, the clock tree and its insertion delay, routing congestion, and the clock-layer rule (no clock net is routed yet, so the rule script had nothing to judge there). The rule script found no violation of the padding rule or of the reserved M6 tracks on the placed database.

@@ -46,3 +46,33 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - not routed
      - 10,028 (68% of the core, macros included)
      - ``lane-placement.rst``
+   * - lane-4
+     - ``dvu_lane``, N = 6, registered crossing take
+     - placement
+     - -0.3
+     - -1.3
+     - +8.2
+     - not routed
+     - not routed
+     - 9,983 (68% of the core, macros included)
+     - ``lane-placement.rst``
+   * - top-0
+     - ``dvu``, lanes from lane-3's abstract
+     - placement
+     - -185.7
+     - -2,437.9
+     - +9.5
+     - not routed
+     - not routed
+     - not recorded
+     - ``top-placement.rst``
+   * - top-1
+     - ``dvu``, timing repair after legalization
+     - placement
+     - +56.3
+     - 0
+     - +9.5
+     - not routed
+     - not routed
+     - 131,724 (76% of the core, lanes included)
+     - ``top-placement.rst``
