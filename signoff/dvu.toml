@@ -24,6 +24,15 @@ sdc = ["constraints/dvu/func.sdc"]
 name = "shift"
 sdc = ["constraints/dvu/shift.sdc"]
 
+# Every other port, and every port in shift mode: scan and test pins, clocks and resets come from
+# the same neighbours as the streams, so they get the streams' budgets, driver and load.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
