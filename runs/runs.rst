@@ -76,3 +76,13 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - not routed
      - 131,724 (76% of the core, lanes included)
      - ``top-placement.rst``
+   * - top-2
+     - ``dvu``, own tie cells, registered crossing take, placement from the quick placement
+     - placement
+     - +5.7
+     - 0
+     - +12.4 (FF before repair +0.9)
+     - not routed
+     - not routed
+     - 17,471 placed cells
+     - ``top-placement.rst``

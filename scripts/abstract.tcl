@@ -64,16 +64,14 @@ if {[file rootname [file tail $lane_db]] ni {2_floorplan 3_place}} {
     set ::clock_tree_built 1
 }
 
-# write_timing_model folds the clock port's driving cell into every arc, which made boundary
-# hold at the top read about 23 ps better than flat timing. The lane's SDC must not set one.
-set sdc_file constraints/dvu_lane/func.sdc
-set channel [open $sdc_file]
-set sdc_text [read $channel]
-close $channel
-if {[regexp -line {^\s*set_driving_cell} $sdc_text]} {
-    error "abstract: $sdc_file sets a driving cell, which would be folded into the lane's arcs"
-}
-read_sdc $sdc_file
+# The lane's SDC gives its inputs a driving cell for sign-off. write_timing_model would fold the
+# clock port's driver into every arc, which made boundary hold at the top read about 23 ps better
+# than flat timing, so the views are written from that SDC with set_driving_cell left out.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc constraints/dvu_lane/func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
 # parasitics
 # A routed lane brings its own SPEF beside the database. Until then, placement estimates serve.

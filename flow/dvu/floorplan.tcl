@@ -1,4 +1,4 @@
-# dvu floorplan: scan flops, outline, lanes, taps, lane port registers, pins, reserved tracks and power grid
+# dvu floorplan: scan flops, outline, lanes, taps, spine stages, pins, reserved tracks and power grid
 source flow/lib/flow.tcl
 source flow/dvu/setup.tcl
 source build/rules/rules.tcl
@@ -18,6 +18,15 @@ set tech [$db getTech]
 # scan flops
 set swapped [swap_scan_flops scan_en]
 puts "floorplan: $swapped flops swapped for scan flops"
+
+# tie cells
+# Synthesis leaves one tie cell of each kind for the whole block. Every constant pin gets its own
+# instead, which the placer then puts beside it.
+foreach tie [list $tie_high $tie_low] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
+}
 
 proc common_multiple {a b} {
     set x $a
@@ -96,31 +105,30 @@ for {set i 0} {$i < [llength $lanes]} {incr i} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $lane_halo -halo_width_y $lane_halo
 
-# lane port registers
-# The registers on each lane's cell_ and det_ pins are kept in a band along that lane's edge: the
-# spine's second stage below it and the merge's first stage above it, so that every path across
-# the boundary is one short hop. The kit's flops drive QN, so we look through inverters and
-# buffers to find them.
-proc port_registers {net direction {depth 3}} {
+# spine lane stages
+# The registers on each lane's cell_ pins, the spine's second stage, are kept in a band along the
+# lane's south edge, so that the spine's last hop is short and equal for every lane. The merge's
+# registers on the det_ pins are left to the placer: the wire from a lane to them carries no logic,
+# and the merge's round robin wants them near the FIFO at the centre. The kit's flops drive QN,
+# so we look through inverters and buffers to find them.
+proc driving_registers {net {depth 3}} {
     set found {}
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne $direction} continue
+        if {[$iterm getIoType] ne "OUTPUT"} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
         if {[$master isSequential]} {
             lappend found $inst
             continue
         }
         set inputs {}
-        set outputs {}
         foreach other [$inst getITerms] {
-            if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
-            lappend [expr {[$other getIoType] eq "INPUT" ? "inputs" : "outputs"}] $other
+            if {[$other getSigType] eq "SIGNAL" && [$other getIoType] eq "INPUT" && [$other getNet] ne "NULL"} {
+                lappend inputs $other
+            }
         }
-        if {$depth > 1 && [llength $inputs] == 1 && [llength $outputs] == 1} {
-            set next [expr {$direction eq "OUTPUT" ? [lindex $inputs 0] : [lindex $outputs 0]}]
-            lappend found {*}[port_registers [$next getNet] $direction [expr {$depth - 1}]]
+        if {$depth > 1 && [llength $inputs] == 1} {
+            lappend found {*}[driving_registers [[lindex $inputs 0] getNet] [expr {$depth - 1}]]
         }
     }
     return $found
@@ -136,38 +144,24 @@ proc keep_region {name x1 y1 x2 y2} {
 }
 
 set halo [ord::microns_to_dbu $lane_halo]
-set north_start [expr {$south_strip + $lane_height + $halo}]
-set band [ord::microns_to_dbu $port_band]
+set band [ord::microns_to_dbu $spine_band]
 set kept 0
 for {set i 0} {$i < [llength $lanes]} {incr i} {
     set lane_inst [lindex $lanes $i]
     set x_min [expr {$margin_x + $i * $lane_pitch}]
-    set x_max [expr {$x_min + $lane_width}]
-    set below [keep_region lane${i}_south $x_min [expr {$south_strip - $halo - $band}] $x_max \
-        [expr {$south_strip - $halo}]]
-    set above [keep_region lane${i}_north $x_min $north_start $x_max [expr {$north_start + $band}]]
+    set band_group [keep_region lane${i}_spine $x_min [expr {$south_strip - $halo - $band}] \
+        [expr {$x_min + $lane_width}] [expr {$south_strip - $halo}]]
     foreach iterm [$lane_inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[string match cell_* $pin]} {
-            set registers [port_registers $net OUTPUT]
-            set region $below
-        } elseif {[string match det_* $pin]} {
-            set registers [port_registers $net [expr {[$iterm getIoType] eq "INPUT" ? "OUTPUT" : "INPUT"}]]
-            set region $above
-        } else {
-            continue
-        }
-        foreach inst $registers {
+        if {![string match cell_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach inst [driving_registers [$iterm getNet]] {
             if {[$inst getGroup] eq "NULL"} {
-                $region addInst $inst
+                $band_group addInst $inst
                 incr kept
             }
         }
     }
 }
-puts "floorplan: $kept lane port registers kept beside their lanes"
+puts "floorplan: $kept spine registers kept beside their lanes"
 
 # pins
 # The streams and the test pins gather at the middle of the south and north edges, with clk at

@@ -19,7 +19,9 @@ global_placement -density $place_density
 stitch_scan_chains $scan_chains $scan_chain_limit $report_dir/scan_chains.txt
 
 # global placement
-global_placement -timing_driven -density $place_density
+# The timing-driven pass starts from the quick placement. Started afresh with the port bands in,
+# it diverged (GPL-0307).
+global_placement -timing_driven -skip_initial_place -density $place_density
 
 # electrical repair
 # Repair leaves nets under case analysis alone, so test_mode and scan_en are freed while it runs.

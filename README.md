@@ -13,18 +13,18 @@ The RTL, its testbench and both levels' floorplans and placements are in place. 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | lane size (`REF_CELLS` chosen nearest the plan) | about 28,000 cells | 28,876 cells at `REF_CELLS` = 6 | lane-4, `runs/lane-placement.rst` |
-| top level's own logic | at most 28,000 cells | 15,864 cells (lanes as black boxes, before scan) | top-1, `runs/top-placement.rst` |
+| top level's own logic | at most 28,000 cells | 15,883 cells (lanes as black boxes, before scan) | top-2, `runs/top-placement.rst` |
 | lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.96% (core 86.454 x 169.020 um) | lane-4, `runs/lane-placement.rst` |
-| block outline | eight lanes in a row, channels at most 12 um | die 813.348 x 216.810 um, channels 11.772 um | top-1, `runs/top-placement.rst` |
-| setup at SS, placed, 938 ps, 28 ps uncertainty, 5% OCV | within 47 ps of met at this stage | lane WNS -0.3 ps (TNS -1.3 ps), top +56.3 ps | lane-4, top-1 |
-| hold at SS, placed | met | lane +8.2 ps, top +9.5 ps | lane-4, top-1 |
-| SLVT share | at most 28% at each level | lane 13.0%, top 11.1% (synthesis) | lane-4, top-1 |
+| block outline | eight lanes in a row, channels at most 12 um | die 792.774 x 212.490 um, channels 11.610 um | top-2, `runs/top-placement.rst` |
+| setup at SS, placed, 938 ps, 28 ps uncertainty, 5% OCV | within 47 ps of met at this stage | lane WNS -0.3 ps (TNS -1.3 ps), top +5.7 ps | lane-4, top-2 |
+| hold at SS, placed | met | lane +8.2 ps, top +12.4 ps | lane-4, top-2 |
+| SLVT share | at most 28% at each level | lane 13.0%, top 9.2% (synthesis) | lane-4, top-2 |
 | scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,226 and 1 x 144; top 3 x 2,153 and 1 x 300 | `make check-floorplan` |
 | sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst` |
 | testbench on the RTL | every run passes | 9 of 9 signoff runs, and the long full-scale run | `runs/bench.rst` |
 | RTL coverage | 90% of lines and branches | lane 100% / 100%, block 100% / 99.6% | `runs/bench.rst` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% / 90%, block 90% / 90% | `runs/bench.rst` |
-| manufacturability rules on the placed databases | 0 violations | 0 at both levels (clock layers not judged yet: no clock net is routed) | lane-4, top-1 |
+| manufacturability rules on the placed databases | 0 violations | 0 at both levels (clock layers not judged yet: no clock net is routed) | lane-4, top-2 |
 | setup at 938 ps and hold at SS and FF, routed, every mode | met | not measured yet | routing and sign-off come next |
 | clock insertion and skew | 595 ps, 100 ps | not measured yet (no clock tree) | routing and sign-off come next |
 | static IR drop | 0.75% lane, 2.25% top | not measured yet | routing and sign-off come next |
