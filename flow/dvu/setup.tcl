@@ -17,7 +17,7 @@ set south_strip_target 20.0
 set north_strip_target 24.0
 set lane_halo 1.08
 set core_margin 1.0
-set port_band 4.32
+set spine_band 4.32
 set south_pins {s_axis_* clk rst_n scan_* test_mode}
 set north_pins {m_axis_*}
 set west_pins {ring_*}
