@@ -72,7 +72,10 @@
       "+test=resets",
       "+test=backpressure",
       "+test=framing",
-      "+test=ring"
+      "+test=ring",
+      "+test=edges",
+      "+test=reload",
+      "+test=crossing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -68,6 +68,38 @@ The plan was reviewed against the requirements before design work started. Each 
      - Lane hold is repaired to 10 ps. The views are written from an SDC without ``set_driving_cell``, one corner a session.
      - The flat timing script, hold at FF across the hierarchy, at a later stage (routing and sign-off).
 
+A second reading of the plan against the requirements gave six more cases, R12 to R17. Each was turned into a directed test or a timing check and run on the design as it then stood, before any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R13
+     - With N = 6, G = 2, k = 12 and a strong target at range 3, the lagging window lies almost wholly outside the tile and reads 2\ :sup:`32` − 1 five times, so X_k was the largest value and nothing could exceed α·X_k. Ranges near both edges of every tile were blind whenever k exceeded the reference cells inside the tile. The model had the same rule, so the bench passed. The ``edges`` run failed on the old design: no detection of the target at range 0.
+     - serious
+     - The rank is scaled to the reference cells inside the tile, ⌈k·V / 2N⌉, in the specification, the model and the engine. The rank travels with the cell through the merge.
+     - The ``edges`` run, which requires a record at every planted target near both edges, beside the model's records.
+   * - R14
+     - After a commit was taken by one tile and the ring was reset before the next repeated transfer, alternate tiles could keep the old and the new set.
+     - serious
+     - Already handled in the RTL: the sequencer loads the set it holds into the loading buffer's set at every tile start, not only after a transfer. The ``reload`` run passed on the design as it stood, and the rule is now written in the specification.
+     - The ``reload`` run, with ring resets just before and just after a tile's first beat and four tiles after each.
+   * - R15
+     - A ring reset that ended between a header and its data word made the top's stop decode the data word as a header, and a later word landed in a register. On the old design the ``ring`` run saw a data word become a broadcast write to ``COMMIT``.
+     - serious
+     - After a ring reset the top's stop discards words on ``ring_in`` and sends idle words until it has received one idle word. The host sends at least one idle word after the release, and a command cut by the reset has no effect.
+     - The ``ring`` run, with gapless commands across the release, cut at a header and at a data word, and a command in the first cycle after the idle word.
+   * - R17
+     - A core reset of 16 cycles while a status copy was in flight dropped the request for less than one ring cycle. The lane reloaded its held counts and raised the request again while the ring side was still capturing, so a copy could mix old and new counts. Zero-delay simulation shows no mixed value, so a handshake checker bound into every crossing was used. It found the held counts changing while the ring side still acted on the old request.
+     - serious
+     - The held counts have no reset. After a core reset the source keeps the request low and the counts frozen for 128 core cycles, and never loads or raises while its synchronized acknowledge is high.
+     - The ``crossing`` run at the ports, and the same run with the handshake checker in ``tests/run_long.sh`` (the checker reaches inside the design, which sign-off's bench does not allow).
+
 The review found no fault in the other parts it recomputed. These were the bank map, which is one to one and keeps the read and the write apart for any bubble pattern across range-bin and channel-block boundaries, the pass lengths (1,232 cycles at N = 8 and 1,296 at N = 12) against the 2,048-cycle load, the sum width and saturation at 256 full-scale channels, the framing checks, the ring's hop addressing, the two-entry skid buffer, the accumulator cycles and the sorted-window update within 938 ps, the clock insertion estimate against 595 ps, the port budgets, the pin counts on every edge, the spine tracks in the south strip, the four core chains a lane, the size tables and the IR split.
 
 A later change to the architecture gets the same review, and its findings are added to this table.

@@ -69,7 +69,7 @@ Block ports (``dvu``)
    * - ``ring_in``
      - in
      - 32
-     - control ring word in, on ``ring_clk``
+     - control ring word in, on ``ring_clk``. After a ring reset every word up to and including the first idle word is discarded, so the host sends at least one idle word before its first command (see Resets)
    * - ``ring_out``
      - out
      - 32
@@ -149,10 +149,13 @@ Each lane runs ordered-statistic CFAR along range on the finished tile's sums, s
 
 - the lagging window is ranges ``r-G-N`` to ``r-G-1`` and the leading window ranges ``r+G+1`` to ``r+G+N``;
 - a reference position outside 0 to 63 reads as ``2**32 - 1``;
-- ``X_k`` is the k-th smallest of the ``2N`` reference values, counting ties, with ``k = 1`` the smallest;
-- the cell is a detection when ``256 * CUT > alpha * X_k``, where ``CUT`` is its own sum and ``alpha`` is the 16-bit register value (8 fractional bits).
+- ``V`` is the number of the ``2N`` reference positions that lie inside 0 to 63, and the rank used is ``k_eff = ceil(k * V / (2N))``;
+- ``X`` is the ``k_eff``-th smallest of the ``2N`` reference values, counting ties, with rank 1 the smallest;
+- the cell is a detection when ``256 * CUT > alpha * X``, where ``CUT`` is its own sum and ``alpha`` is the 16-bit register value (8 fractional bits).
 
 The comparison is exact (a 40-bit value against a 48-bit product).
+
+Away from the tile edges ``V = 2N`` and ``k_eff = k``. Near an edge the rank shrinks with the share of the reference positions inside the tile. The far window always lies inside, so ``V`` is at least ``N``, and ``1 <= k_eff <= V``. The positions outside sort last, so ``X`` is always one of the values inside the tile, and a strong cell at any range can be a detection at any ``k`` and ``G``. For example, with ``N`` = 6, ``G`` = 2 and ``k`` = 12 the cell at range 3 has one lagging position inside (range 0) and six leading ones (6 to 11). Then ``V`` = 7, ``k_eff`` = 7, and ``X`` is the largest of those seven sums.
 
 Records
 -------
@@ -296,7 +299,7 @@ Top-level registers (hop 0)
      - 0
      - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, counted from the first rise of ``s_axis_tready`` after core reset
 
-A write keeps only the register's own bits, and the other bits read as 0. Registers 0x06 to 0x0A are copies of core-domain counts, renewed in the ring domain a few ring cycles after they change, and all values in one copy are from the same core cycle. A ``STATUS`` bit is set when a new copy shows its error count changed to a value other than 0, and stays set until a 1 is written to it. A core reset (counts back to 0) sets no bit, and the first copy after a ring reset sets none either. When a copy sets a bit in the cycle that a clear is written, the bit stays set.
+A write keeps only the register's own bits, and the other bits read as 0. Registers 0x06 to 0x0A are copies of core-domain counts, renewed in the ring domain a few ring cycles after they change, and all values in one copy are from the same core cycle, also across a core reset. After a core reset the core side sends no copy for 128 core cycles, so that a transfer cut by the reset ends whole. The copies therefore show the counts from before the reset until the first copy after it arrives, which is within 140 core cycles and four ring cycles of the rise of ``rst_n``. A ``STATUS`` bit is set when a new copy shows its error count changed to a value other than 0, and stays set until a 1 is written to it. A core reset (counts back to 0) sets no bit, and the first copy after a ring reset sets none either. When a copy sets a bit in the cycle that a clear is written, the bit stays set.
 
 Lane registers (hops 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,11 +329,12 @@ These are copies of core-domain counts, renewed like the top level's.
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
 
-The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high. The sequencer applies the newest set that the core has taken at the next ``tile_start`` beat that it takes from the input buffer, and a tile is accumulated and tested with that one set in every lane. So:
+The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high, and it keeps the last set it has taken. Every ``tile_start`` beat that the sequencer takes from the input buffer loads that set for the new tile in every lane, whether or not a transfer has arrived since the tile before. A tile is therefore accumulated and tested with the newest set that the core took before the tile's first beat, in every lane. So:
 
 - A commit during a tile's load changes nothing in that tile or in any CFAR pass already started, and applies from a later tile.
 - Two commits before the first one's set is sent give one set, the later one.
 - A write to ``SHIFT`` to ``ALPHA`` without a commit changes nothing in the core.
+- Once the core has taken a set, every later tile uses it until the core takes another, also when transfers stop because of a ring reset.
 
 Resets
 ------
@@ -348,7 +352,7 @@ Resets
      - returns the ring registers to their reset values, drops the held set (``COMMIT`` bit 0 reads 0), and every stop sends idle words
      - the core keeps running on the set it took until the host commits again; no tile is disturbed
 
-Neither stream accepts a transfer while its logic is in reset: ``s_axis_tready`` stays low during a core reset and until the input opens, and ``m_axis_tvalid`` stays low during a core reset. Words on ``ring_in`` are ignored while the ring is in reset and in the two ``ring_clk`` cycles after ``ring_rst_n`` rises, which the reset synchronizer takes. After a ring reset, registers 0x06 to 0x0A read 0 until the next copy of the core's counts arrives, a few ring cycles later. Each reset pin must be held low for at least 16 cycles of its own clock. Because the handshake is four-phase and the core takes a set only while the request is high, a reset of either side during a transfer leaves the core with a whole old set or a whole new one.
+Neither stream accepts a transfer while its logic is in reset: ``s_axis_tready`` stays low during a core reset and until the input opens, and ``m_axis_tvalid`` stays low during a core reset. Words on ``ring_in`` are ignored while the ring is in reset and in the two ``ring_clk`` cycles after ``ring_rst_n`` rises, which the reset synchronizer takes. After that the top level's stop discards every word on ``ring_in``, and sends idle words on to the lanes, until it has received one idle word. The word after that idle word is taken as a header. The host must therefore send at least one idle word after a ring reset before its first command, and a command whose header directly follows that idle word is carried out. A command cut by a ring reset has no effect, and no word of it is taken as a header. After a ring reset, registers 0x06 to 0x0A read 0 until the next copy of the core's counts arrives, a few ring cycles later. Each reset pin must be held low for at least 16 cycles of its own clock. Because the handshake is four-phase and the core takes a set only while the request is high, a reset of either side during a transfer leaves the core with a whole old set or a whole new one.
 
 After power-up the input stays closed until the host has committed once.
 

@@ -106,9 +106,11 @@ A magnitude is at most 2 × 32,768² = 2^31, when both parts are −32,768, and 
 CFAR pass
 ---------
 
-An engine takes one sum per cycle along one Doppler column. For the cell under test (CUT) at range r, the lagging window covers ranges r − G − N to r − G − 1 and the leading window r + G + 1 to r + G + N, where N is ``REF_CELLS``, a parameter of ``dvu_lane`` that is never overridden. The architecture planned 8 and accepts 6 to 12. The first synthesis gave 31,939 cells a lane at 8 and 29,288 at 6, so we set 6, the value nearest the planned 28,000 (see ``runs/``). Positions outside 0 to 63 read as 2^32 − 1. The engine keeps a delay line for the guard cells and the CUT, and two sorted windows of N entries. Every cycle the leading window inserts the newest sum and the lagging window the sum that leaves the delay line, and each drops its oldest entry, in a single-cycle update. A pipelined compare-exchange merge of the two windows gives X_k, the k-th smallest of the 2N reference values, and a two-stage multiply and compare decides whether 256 · CUT > α · X_k.
+An engine takes one sum per cycle along one Doppler column. For the cell under test (CUT) at range r, the lagging window covers ranges r − G − N to r − G − 1 and the leading window r + G + 1 to r + G + N, where N is ``REF_CELLS``, a parameter of ``dvu_lane`` that is never overridden. The architecture planned 8 and accepts 6 to 12. The first synthesis gave 31,939 cells a lane at 8 and 29,288 at 6, so we set 6, the value nearest the planned 28,000 (see ``runs/``). Positions outside 0 to 63 read as 2^32 − 1. The engine keeps a delay line for the guard cells and the CUT, and two sorted windows of N entries. Every cycle the leading window inserts the newest sum and the lagging window the sum that leaves the delay line, and each drops its oldest entry, in a single-cycle update. A pipelined compare-exchange merge of the two windows gives X, the value of the cell's rank among the 2N reference values, and a two-stage multiply and compare decides whether 256 · CUT > α · X.
 
-Out-of-tile positions take the highest ranks. Near the tile edges a large k then pushes X_k to 2^32 − 1, and nothing can pass for α of 1.0 or more. A cell can be a detection only while at most 2N − k of its reference positions lie outside the tile. With the reset settings (G = 1, k = 9, α = 4.0) and N = 6, at most 3 may lie outside, and only ranges 4 to 59 can give detections.
+Out-of-tile positions read as 2^32 − 1 and take the highest ranks. With the plain rank k, a cell near a tile edge whose reference positions inside the tile number fewer than k would get X = 2^32 − 1, and nothing could pass for α of 1.0 or more. At N = 6, G = 2 and k = 12 every range below 8 and above 55 would be blind. The rank is therefore scaled by the share of reference positions inside the tile. With V of them inside, the merge picks rank ⌈k · V / 2N⌉, which is k away from the edges and never more than V near them, so X is always a value from the tile. The far window always lies inside, so V is at least N and the rank at least 1.
+
+The engine counts the positions outside from its place in the column. Only one window can reach outside at a time: the leading window once its newest sample is beyond range 63, and the lagging window while its oldest position is below range 0. The count is registered with the cell under test, beside k, and a small table gives the rank from the two. The table sits in front of the first merge level, in parallel with its 32-bit compares, and the rank then travels down the merge with the cell.
 
 For each column the reader sends the 64 sums and then N + 3 padding samples of all ones, 3 being the largest G, so that the leading window of r = 63 fills at any setting. Two more cycles a column are allowed for turning to the next column. Each read serves both engines, and a pass of 16 column pairs takes 16 × (64 + N + 3 + 2) cycles. We size the padding for the largest G whatever the setting, so that the pass length does not depend on the settings.
 
@@ -200,9 +202,13 @@ The ring moves one 32-bit word each ``ring_clk`` cycle (20 ns) through nine stop
 
 The settings live only at the top's stop. A broadcast write would reach ``u_lane0`` and ``u_lane7`` seven ring cycles apart (140 ns, about 149 core cycles), and with settings written into each lane about 7% of such writes would split a tile between old and new values. Instead, a write to ``COMMIT`` copies the four setting registers (27 bits) into a held set, and ``dvu_bank_crossing`` sends it to the core with a four-phase request and acknowledge. The ring side keeps the set still while its request is high, and the core captures it only while it sees the request high. The ring side starts a new transfer after each completed one, for as long as it holds a set. A core that has just left reset thus receives the set again without help from the host.
 
-One handshake loop takes about six ring cycles, most of them spent by the acknowledge in the ring side's synchronizer as it rises and falls. The core has a new set within about eight ring cycles (160 ns, about 170 core cycles) of the ``COMMIT`` write. The sequencer stamps the next tile-start beat it accepts with the set, and each lane loads it on that beat for the buffer being filled. A write that arrives while a tile is loading changes nothing in that tile or in any pass, and all eight lanes change on one beat. Since the shortest tile lasts 2,048 cycles (1.92 us), a commit applies from the next tile start, or from the one after when it lands in the last 170 or so cycles before a tile start.
+One handshake loop takes about six ring cycles, most of them spent by the acknowledge in the ring side's synchronizer as it rises and falls. The core has a new set within about eight ring cycles (160 ns, about 170 core cycles) of the ``COMMIT`` write. The core keeps the last set it took, and every tile-start beat that the sequencer accepts carries that set down the spine. Each lane loads it on that beat into the set of the buffer being filled. A write that arrives while a tile is loading changes nothing in that tile or in any pass, and all eight lanes change on one beat. Since the shortest tile lasts 2,048 cycles (1.92 us), a commit applies from the next tile start, or from the one after when it lands in the last 170 or so cycles before a tile start.
 
-The lanes' stops hold only their status counts (records, passes, stalls). These cross from the core to the ring domain through the same kind of crossing in the other direction, and the top's counts likewise.
+Loading the set on every tile start, rather than only on the first tile after a transfer, keeps the two buffers' sets equal. If only the first tile took a new set, a ring reset that stopped the transfers right after it would leave the other buffer on the old set, and the tiles would alternate between the old and the new set until the next commit.
+
+The lanes' stops hold only their status counts (records, passes, stalls). These cross from the core to the ring domain through the same kind of crossing in the other direction, and the top's counts likewise. Here the source is the fast side, and a core reset of 16 cycles (15 ns) can end before the ring side has seen the request fall. If the core then reloaded its held counts and raised the request again while the ring side was still taking the old bank, a copy could mix bits of the two. After a core reset the source therefore keeps the request low and the held bank still for 128 core cycles, about six ring cycles, which lets the ring side see the request low and drop its acknowledge. It never loads the bank or raises the request while it sees the acknowledge high, and the held bank has no reset.
+
+After a ring reset the top's stop cannot tell whether the word in front of it is a header or the data word of a command that the reset cut in two. It therefore discards every word on ``ring_in``, and passes idle words on to the lanes, until an idle word arrives, and it takes the word after that idle word as a header. The lanes see only idle words until then, so the whole ring restarts in step. The host sends at least one idle word after a ring reset for this reason (see ``interface.rst``).
 
 Clocks
 ------
@@ -243,7 +249,7 @@ Both reset pins are asynchronous at the top. ``dvu_reset_sync`` asserts at once 
    * - ``rst_n``
      - clears the datapath, the tile state and the taken set. The ring keeps its registers and its held set, and sends the set again. ``s_axis_tready`` stays low until the release has reached all lanes and the core has taken a set.
    * - ``ring_rst_n``
-     - returns the ring registers to their defaults, drops the held set and makes all stops send idle words. The core keeps running on the set it took until the host commits again.
+     - returns the ring registers to their defaults, drops the held set and makes all stops send idle words. The top's stop then waits for an idle word on ``ring_in`` before it takes a header. The core keeps running on the set it took, and every later tile uses it, until the host commits again.
 
 Because the handshake is four-phase and the core captures only on a raised request, a reset of either side during a transfer leaves the core with a whole old set or a whole new one. The resets run of the testbench applies each reset alone in mid-traffic and in mid-transfer, and makes an access in the first cycle after each reset ends.
 

@@ -146,8 +146,23 @@ def reference_values(sums, r, d, guard, ref_cells):
     return values
 
 
+def positions_inside(r, guard, ref_cells=DEFAULT_REF_CELLS):
+    """Reference positions of the cell at range r that lie in the tile, V."""
+    lagging = min(ref_cells, max(0, r - guard))
+    leading = min(ref_cells, max(0, RANGES - 1 - r - guard))
+    return lagging + leading
+
+
+def rank_used(r, guard, k, ref_cells=DEFAULT_REF_CELLS):
+    """The rank of X at range r: k scaled by V / 2N and rounded up."""
+    inside = positions_inside(r, guard, ref_cells)
+    return -(-k * inside // (2 * ref_cells))
+
+
 def kth_reference(sums, r, d, guard, k, ref_cells=DEFAULT_REF_CELLS):
-    return sorted(reference_values(sums, r, d, guard, ref_cells))[k - 1]
+    """X for the cell at (r, d): the value of the rank used there among the 2N reference values."""
+    rank = rank_used(r, guard, k, ref_cells)
+    return sorted(reference_values(sums, r, d, guard, ref_cells))[rank - 1]
 
 
 def is_detection(cut, xk, alpha):

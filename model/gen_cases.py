@@ -31,6 +31,7 @@ OP_WAIT_RING = 0x06
 OP_RING = 0x10
 OP_RING_FLUSH = 0x11
 OP_WAIT_TAKEN = 0x12
+OP_RING_STREAM = 0x13
 OP_CORE_RESET = 0x20
 OP_CORE_RELEASE = 0x21
 OP_RING_RESET = 0x22
@@ -234,6 +235,17 @@ def boundary_targets(pattern, seed, alpha, shift):
     return pattern
 
 
+def edge_targets(pattern, seed):
+    """Two strong targets at each of ranges 0 to 5 and 58 to 63 and at four ranges between, each alone in
+    its Doppler bin. The bins step by 37, so the targets fall in every lane and in both engines."""
+    rng = random.Random(seed)
+    ranges = list(range(6)) + [17, 31, 32, 46] + list(range(58, 64))
+    for number, r in enumerate(ranges * 2):
+        d = (37 * number + 11) % model.DOPPLERS
+        pattern.targets[beat_of(r, d)] = target_value(rng)
+    return pattern
+
+
 def pattern_key(pattern):
     return (pattern.seed, pattern.attenuation, pattern.spread, pattern.mask,
             tuple(sorted(pattern.targets.items())))
@@ -263,6 +275,7 @@ class Case:
         self.status = 0
         self.open = False
         self.unstarted = None
+        self.released = False
 
     # Records
 
@@ -278,10 +291,10 @@ class Case:
     # Tiles
 
     def tile(self, pattern, channels=1, settings=None, alternative=None, link=False, kind=GOOD,
-             error_beat=0, error_channel=0, extra=0, burst_last=False, limit=None):
+             error_beat=0, error_channel=0, extra=0, burst_last=False, limit=None, detect_all=False):
         entry = {"pattern": pattern, "channels": channels, "kind": kind, "error_beat": error_beat,
                  "error_channel": error_channel, "extra": extra, "burst_last": burst_last,
-                 "link": link, "sets": [], "records": []}
+                 "link": link, "detect_all": detect_all, "sets": [], "records": []}
         if kind == GOOD:
             if settings is None:
                 settings = self.core
@@ -295,12 +308,32 @@ class Case:
             for records in entry["records"]:
                 if limit is not None and len(records) > limit:
                     raise ValueError(f"{self.name}: tile {len(self.tiles)} has {len(records)} records")
+
+                # The testbench requires a record at every target of such a tile on its own, so the
+                # model must agree before the case is written.
+                if detect_all:
+                    found = {(record >> 32 & 0x3F, record >> 40 & 0xFF) for record in records}
+                    for beat, cell in pattern.targets:
+                        if model.position(beat, cell) not in found:
+                            raise ValueError(f"{self.name}: tile {len(self.tiles)} misses its target at "
+                                             f"beat {beat}, cell {cell}")
         self.frame(entry)
         index = len(self.tiles)
         self.tiles.append(entry)
         self.actions.append([(OP_TILE << 56) | index])
         self.unstarted = index
         return index
+
+    def lanes_differ(self, index, settings):
+        """Raises unless every lane of a good tile has other records under the given set, so that a lane
+        that used it would fail the scoreboard."""
+        entry = self.tiles[index]
+        other = self.records(entry["pattern"], entry["channels"], settings)
+        for lane in range(model.LANES):
+            mine = [record for record in entry["records"][0] if record >> 40 & 7 == lane]
+            theirs = [record for record in other if record >> 40 & 7 == lane]
+            if mine == theirs:
+                raise ValueError(f"{self.name}: tile {index} gives lane {lane} the same records under both sets")
 
     def frame(self, entry):
         """Framing errors that the tile raises, as the sequencer counts them."""
@@ -448,6 +481,16 @@ class Case:
     def flush(self):
         self.op(OP_RING_FLUSH)
 
+    def ring_stream(self, words, after, phase):
+        """Sends the words over and over, with no idle word, from now until `after` words past the ring
+        reset's release, then one idle word, then the queued commands. The release is moved to the edge
+        at which the word sent is a header (phase 0) or a data word (phase 1). The top's stop must drop
+        all of them, so they change no register here."""
+        if len(words) % 2 or not 0 < len(words) < 256 or not 0 < after < 256:
+            raise ValueError("the stream is header and data pairs, under 256 words")
+        self.actions.append([(OP_RING_STREAM << 56) | (phase << 16) | (after << 8) | len(words)]
+                            + list(words))
+
     def set_registers(self, shift, guard, k, alpha):
         self.write(SHIFT, shift)
         self.write(GUARD, guard)
@@ -472,10 +515,18 @@ class Case:
         self.core = self.held
         return self.held
 
+    def settle(self):
+        """Waits until the copies of the counts have caught up, also after a core reset, which holds
+        back the first copy for up to 140 core cycles and four ring cycles."""
+        self.drain()
+        if self.released:
+            self.cycles(140)
+            self.released = False
+        self.ring_cycles(24)
+
     def counts(self, stalls=True, lanes=range(8), lane_stalls=None):
         """Reads the count registers once the output has drained and the copies have caught up."""
-        self.drain()
-        self.ring_cycles(24)
+        self.settle()
         self.read(TILES, expect=EXPECT_TILES)
         self.read(RECORDS, expect=EXPECT_RECORDS)
         if stalls:
@@ -500,8 +551,7 @@ class Case:
                 self.command(self.header(False, lane + 1, LANE_RECORDS), 0, EXPECT_LIVE_RECORDS, lane=lane)
 
     def error_registers(self):
-        self.drain()
-        self.ring_cycles(24)
+        self.settle()
         self.read(STATUS)
         self.read(ERRORS)
         self.flush()
@@ -519,6 +569,7 @@ class Case:
     def core_release(self):
         self.op(OP_CORE_RELEASE)
         self.core = self.held
+        self.released = True
 
     def ring_reset(self):
         self.op(OP_RING_RESET)
@@ -572,7 +623,7 @@ class Case:
         records = entry["records"]
         set_a = sets[0].packed() if sets else 0
         set_b = sets[1].packed() if len(sets) > 1 else 0
-        flags = (int(len(sets) > 1) << 60) | (int(entry["link"]) << 61)
+        flags = (int(len(sets) > 1) << 60) | (int(entry["link"]) << 61) | (int(entry["detect_all"]) << 62)
         targets = sorted(pattern.targets.items())
         words = [
             (TILE_TAG << 32) | index,
@@ -1038,6 +1089,24 @@ def ring():
     case.read(ALPHA, broadcast=True)
     case.flush()
 
+    # Writes with no gap across a ring reset's release, cut at a header and at a data word. Each data
+    # word read as a header is a broadcast write, and each header read as data is a legal value, so a
+    # misframed word would show in SHIFT, GUARD, K or COMMIT. The header sent right after the first idle
+    # word must work.
+    stream = [Case.header(True, 0, SHIFT), 0xE0000000 | GUARD,
+              Case.header(True, 0, GUARD), 0xE0000000 | K,
+              Case.header(True, 0, K), 0xE0000000 | COMMIT,
+              Case.header(True, 0, COMMIT), 0xE0000000 | SHIFT]
+    for phase, alpha in ((1, 0x0321), (0, 0x5A5A)):
+        case.ring_reset()
+        case.ring_stream(stream, 14, phase)
+        case.ring_cycles(18)
+        case.ring_release()
+        case.write(ALPHA, alpha)
+        for address in (SHIFT, GUARD, K, ALPHA, COMMIT, STATUS):
+            case.read(address)
+        case.flush()
+
     # Traffic, then the counts of every lane
     settings = case.commit(1, 2, 8, 0x0500)
     case.read(COMMIT)
@@ -1056,7 +1125,109 @@ def ring():
     return case
 
 
-RUNS = [workload, records, limits, bubbles, commit, resets, backpressure, framing, ring, full_scale]
+def edges():
+    case = Case("edges", "strong targets at both range edges, where a window reaches outside the tile",
+                ring_ps=4900, seed=21, cycle_limit=30000)
+
+    # k = 12 at G = 2 leaves ranges 0 to 7 and 56 to 63 with fewer than k reference cells inside,
+    # and k = 7 ranges 0 to 2 (G = 2) or 0 to 3 (G = 3) and their mirrors
+    for number, (guard, k) in enumerate([(2, 12), (3, 12), (2, 7), (3, 7)]):
+        case.commit(0, guard, k, 0x0800)
+        pattern = edge_targets(noise(0xC000 + number, attenuation=6, spread=1), 0xC100 + number)
+        case.tile(pattern, 1, detect_all=True)
+    case.counts()
+    return case
+
+
+def reload():
+    case = Case("reload", "ring resets after the core has taken a set, and the tiles that follow",
+                ring_ps=20000, seed=22, cycle_limit=40000)
+
+    def pattern(number):
+        p = noise(0xD000 + number, attenuation=3, spread=1)
+        return spread_targets(p, 0xD100 + number)
+
+    def ring_reset():
+        case.ring_reset()
+        case.ring_cycles(18)
+        case.ring_release()
+        case.ring_cycles(4)
+
+    # The core takes each set during the last tile's load. The ring is reset as the next tile starts,
+    # before the next repeated transfer can reach the core, and then before a tile starts. Four tiles
+    # follow each reset, and each tile's lanes would all give other records under the older set.
+    older = case.commit(0, 1, 9, 1080)
+    case.tile(pattern(0), 1, older)
+    for number, (values, at_start) in enumerate((((2, 3, 4, 4300), True), ((1, 0, 12, 340), False))):
+        newer = case.commit(*values)
+        if not at_start:
+            ring_reset()
+        tiles = [case.tile(pattern(4 * number + 1 + n), 1, newer) for n in range(4)]
+        if at_start:
+            case.wait_beat(tiles[0], 0)
+            ring_reset()
+        for index in tiles:
+            case.lanes_differ(index, older)
+        older = newer
+    case.counts()
+    return case
+
+
+def crossing():
+    case = Case("crossing", "16-cycle core resets while count copies cross to the ring, at offsets against ring_clk",
+                ring_ps=20000, seed=23, cycle_limit=40000)
+    case.commit(1, 1, 9, 0x0800)
+
+    def pattern(number):
+        p = noise(0xE000 + number, attenuation=3, spread=1)
+        return random_targets(p, 0xE100 + number, 200)
+
+    def pulse(offset, old=None):
+        """A core reset of 16 cycles, offset core cycles after a ring_clk edge. Until the first copy
+        after it, a count reads its last value or 0, and it reads 0 from 140 core cycles and four ring
+        cycles after the release."""
+        errors = case.top_value(ERRORS)
+        case.ring_cycles(1)
+        case.cycles(offset)
+        case.core_reset()
+        case.cycles(16)
+        case.core_release()
+        if old is not None:
+            tiles, records = old
+            case.command(Case.header(False, 0, TILES), 0, EXPECT_EITHER, tiles, 0)
+            case.command(Case.header(False, 0, RECORDS), 0, EXPECT_EITHER, records, 0)
+            case.command(Case.header(False, 0, ERRORS), 0, EXPECT_EITHER, errors, 0)
+        case.cycles(140)
+        case.ring_cycles(4)
+        case.read(TILES, expect=EXPECT_TILES)
+        case.read(RECORDS, expect=EXPECT_RECORDS)
+        case.read(ERRORS)
+        case.read(LANE_RECORDS, hop=8)
+        case.flush()
+
+    # A ring cycle is about 21 core cycles, and the copies are sent again and again, so every pulse
+    # meets one in flight. Each pulse follows a tile and a burst of ORDER errors, so that the copy
+    # differs from the zeros after reset in the lanes' counts and in the top's. The copies have
+    # caught up when it comes, so a read just after it gives the last counts or 0.
+    for number, offset in enumerate((0, 7, 14)):
+        index = case.tile(pattern(number), 1)
+        case.tile(pattern(10 + number), 3, kind=BURST, error_channel=5)
+        case.drain()
+        case.ring_cycles(12 + number % 2)
+        pulse(offset, (1, len(case.tiles[index]["records"][0])))
+
+    # Pulses while the top's error counts change
+    for offset in (3, 10, 17):
+        case.tile(pattern(20 + offset), 2, kind=BURST, error_channel=3)
+        case.cycles(offset)
+        pulse(offset)
+    case.error_registers()
+    case.counts(stalls=False)
+    return case
+
+
+RUNS = [workload, records, limits, bubbles, commit, resets, backpressure, framing, ring, edges, reload, crossing,
+        full_scale]
 
 
 def main(argv=None):

@@ -1,5 +1,6 @@
 """Unit tests of the reference model on small hand-worked cases."""
 
+import math
 import sys
 import tempfile
 import unittest
@@ -112,6 +113,90 @@ class Window(unittest.TestCase):
         self.assertEqual(model.DEFAULTS, model.Settings(shift=0, guard=1, k=9, alpha=0x0400))
 
 
+class EdgeRank(unittest.TestCase):
+
+    def test_positions_inside(self):
+        # N = 6: lagging r-G-6 to r-G-1, leading r+G+1 to r+G+6
+        self.assertEqual(model.positions_inside(0, 0), 6)
+        self.assertEqual(model.positions_inside(3, 0), 9)
+        self.assertEqual(model.positions_inside(3, 2), 7)
+        self.assertEqual(model.positions_inside(3, 3), 6)
+        self.assertEqual(model.positions_inside(9, 3), 12)
+        self.assertEqual(model.positions_inside(8, 3), 11)
+        self.assertEqual(model.positions_inside(54, 3), 12)
+        self.assertEqual(model.positions_inside(55, 3), 11)
+        self.assertEqual(model.positions_inside(63, 0), 6)
+        self.assertEqual(model.positions_inside(60, 1), 8)
+
+    def test_rank_at_the_edges(self):
+        # (r, G, k, rank used), worked by hand at N = 6
+        cases = [
+            (0, 0, 12, 6), (0, 1, 9, 5), (0, 2, 7, 4), (0, 3, 1, 1), (0, 3, 2, 1), (0, 0, 3, 2),
+            (3, 0, 12, 9), (3, 0, 1, 1), (3, 1, 9, 6), (3, 2, 12, 7), (3, 2, 5, 3), (3, 3, 5, 3),
+            (3, 1, 11, 8),
+            (63, 0, 12, 6), (63, 1, 2, 1), (63, 2, 9, 5), (63, 3, 11, 6), (63, 3, 7, 4),
+        ]
+        for r, guard, k, rank in cases:
+            with self.subTest(r=r, guard=guard, k=k):
+                self.assertEqual(model.rank_used(r, guard, k), rank)
+
+    def test_rank_picks_among_values_inside(self):
+        # Distinct values, so X shows which rank was taken; outside positions never win
+        sums = column_of([1000 + 17 * r for r in range(64)])
+        for r in (0, 3, 63):
+            for guard in range(4):
+                for k in (1, 2, 5, 9, 11, 12):
+                    with self.subTest(r=r, guard=guard, k=k):
+                        inside = sorted(v for v in model.reference_values(sums, r, 0, guard, 6) if v != MAX)
+                        rank = model.rank_used(r, guard, k)
+                        self.assertEqual(len(inside), model.positions_inside(r, guard))
+                        self.assertEqual(model.kth_reference(sums, r, 0, guard, k), inside[rank - 1])
+
+    def test_example_near_range_zero(self):
+        # N = 6, G = 2, k = 12 at r = 3: one lagging position (range 0) and six leading ones inside,
+        # so V = 7 and X is the largest real value
+        values = [5] * 64
+        values[0] = 300
+        values[9] = 200
+        sums = column_of(values)
+        self.assertEqual(model.rank_used(3, 2, 12), 7)
+        self.assertEqual(model.kth_reference(sums, 3, 0, 2, 12), 300)
+        values[0] = 2
+        self.assertEqual(model.kth_reference(column_of(values), 3, 0, 2, 12), 200)
+
+    def test_inside_ranges_keep_k(self):
+        sums = column_of([1] * 64)
+        for guard in range(4):
+            for r in range(6 + guard, 64 - 6 - guard):
+                for k in range(1, 13):
+                    self.assertEqual(model.rank_used(r, guard, k), k)
+
+    def test_rank_bounds(self):
+        for ref_cells in range(6, 13):
+            for guard in range(4):
+                for r in range(model.RANGES):
+                    inside = model.positions_inside(r, guard, ref_cells)
+                    self.assertTrue(ref_cells <= inside <= 2 * ref_cells)
+                    for k in range(1, 2 * ref_cells + 1):
+                        rank = model.rank_used(r, guard, k, ref_cells)
+                        self.assertTrue(1 <= rank <= inside)
+                        self.assertEqual(rank, math.ceil(k * inside / (2 * ref_cells)))
+
+    def test_target_at_every_range(self):
+        # One strong target in each of 64 Doppler columns, at range r in column 4r, on a quiet
+        # background; at k = 2N and G = 3 every one must be found, and nothing else
+        sums = blank()
+        for r in range(model.RANGES):
+            for d in range(model.DOPPLERS):
+                sums[r][d] = 40 + (r * 7 + d * 3) % 23
+        for r in range(model.RANGES):
+            sums[r][4 * r] = 1_000_000
+        records, summary = model.tile_records(sums, model.Settings(guard=3, k=12, alpha=0x0400))
+        found = sorted((model.record_fields(x)["range"], model.record_fields(x)["doppler"]) for x in records)
+        self.assertEqual(found, [(r, 4 * r) for r in range(model.RANGES)])
+        self.assertEqual(model.record_fields(summary)["count"], 64)
+
+
 class Threshold(unittest.TestCase):
 
     def test_exact_compare(self):
@@ -143,15 +228,22 @@ class Threshold(unittest.TestCase):
         self.assertEqual(model.record_fields(summary), {"summary": True, "tile": 5, "count": 1})
 
     def test_bright_cell_at_the_edge(self):
-        # At range 0 the six lagging positions read as the largest value, so X_7 is the largest
+        # At range 0 with G = 1 only the leading ranges 2 to 7 are in the tile, so k = 7 becomes
+        # rank 4 and X is the fourth of 10 to 60
         sums = blank()
+        for r, value in zip(range(2, 8), (60, 10, 50, 20, 40, 30)):
+            sums[r][3] = value
         sums[0][3] = 1000
-        self.assertEqual(model.tile_records(sums, model.Settings(k=7, alpha=0x400))[0], [])
-        sums[0][3] = 2**31
-        self.assertEqual(model.tile_records(sums, model.Settings(k=7, alpha=0x0001))[0],
-                         [model.detection_record(0, 3, 0, 2**31)])
-        self.assertEqual(model.tile_records(sums, model.Settings(k=7, alpha=0x0100))[0], [])
-        self.assertEqual(len(model.tile_records(sums, model.Settings(k=6, alpha=0x0400))[0]), 1)
+        self.assertEqual(model.kth_reference(sums, 0, 3, 1, 7), 40)
+
+        def at_range_zero(alpha):
+            records = model.lane_records(sums, model.Settings(k=7, alpha=alpha), 3)
+            return [x for x in records if model.record_fields(x)["range"] == 0]
+
+        self.assertEqual(at_range_zero(0x1900), [])
+        self.assertEqual(at_range_zero(0x18FF), [model.detection_record(0, 3, 0, 1000)])
+        self.assertEqual(model.kth_reference(sums, 0, 3, 1, 12), 60)
+        self.assertEqual(model.kth_reference(sums, 0, 3, 1, 1), 10)
 
     def test_alpha_zero_detects_every_non_zero_sum(self):
         sums = blank()
@@ -188,12 +280,15 @@ class Records(unittest.TestCase):
         self.assertEqual(order, [(0, 2), (5, 130), (20, 2), (3, 10), (3, 138), (60, 10)])
 
     def test_target_in_the_window_masks_a_cell(self):
-        # With k = 6 the other bright cell is the sixth smallest reference, and equal is no detection
+        # With k = 12 the other bright cell is the largest reference, and equal is no detection
         sums = blank()
-        sums[0][2] = 1000
-        sums[5][2] = 1000
-        records = model.lane_records(sums, model.Settings(guard=0, k=6, alpha=0x100), 2)
-        self.assertEqual([model.record_fields(x)["range"] for x in records], [5])
+        sums[30][2] = 1000
+        sums[35][2] = 1000
+        sums[50][2] = 999
+        records = model.lane_records(sums, model.Settings(guard=0, k=12, alpha=0x100), 2)
+        self.assertEqual([model.record_fields(x)["range"] for x in records], [50])
+        records = model.lane_records(sums, model.Settings(guard=0, k=11, alpha=0x100), 2)
+        self.assertEqual([model.record_fields(x)["range"] for x in records], [30, 35, 50])
 
     def test_lanes_grouped(self):
         sums = blank()

@@ -1,9 +1,11 @@
 // Carries a bank of register values from one clock domain to another with a four-phase request and
 // acknowledge. The source holds the bank still while its request is high, and the destination takes
 // it only while it sees the request high, so a reset of either side leaves the destination with a
-// whole bank. The source sends its held bank again after every acknowledge, for as long as it holds one.
+// whole bank. The source sends its held bank again after every acknowledge, for as long as it holds one,
+// and after its own reset it waits RESET_HOLD of its cycles before it loads the bank or raises the request.
 module dvu_bank_crossing #(
-    parameter int WIDTH = 32
+    parameter int WIDTH = 32,
+    parameter int RESET_HOLD = 0
 ) (
     input  logic             src_clk,
     input  logic             src_rst_n,
@@ -37,7 +39,32 @@ module dvu_bank_crossing #(
         .sync_out (acknowledge_sync)
     );
 
-    assign source_idle = !request && !acknowledge_sync;
+    // hold after a source reset
+    // A source reset can be shorter than one destination cycle, so the destination may never have
+    // seen the request fall and may still be taking the bank. The wait lets it see the request low
+    // and drop its acknowledge before the bank changes, and by its end the acknowledge synchronizer,
+    // cleared by the reset, shows the true level again.
+    logic settled;
+
+    if (RESET_HOLD > 0) begin : g_hold
+        localparam int HOLD_BITS = $clog2(RESET_HOLD + 1);
+
+        logic [HOLD_BITS-1:0] hold_count;
+
+        always_ff @(posedge src_clk) begin
+            if (!src_rst_n) begin
+                hold_count <= HOLD_BITS'(RESET_HOLD);
+            end else if (hold_count != '0) begin
+                hold_count <= hold_count - 1'b1;
+            end
+        end
+
+        assign settled = hold_count == '0;
+    end else begin : g_no_hold
+        assign settled = 1'b1;
+    end
+
+    assign source_idle = settled && !request && !acknowledge_sync;
     assign load_held = source_idle && staged && !fresh;
 
     always_ff @(posedge src_clk) begin
@@ -56,7 +83,7 @@ module dvu_bank_crossing #(
         end
     end
 
-    // The held bank has no reset: after a source reset the destination may still take it for two
+    // The held bank has no reset: after a source reset the destination may still take it for a few
     // of its cycles, and it must then take the old bank whole rather than a cleared one.
     always_ff @(posedge src_clk) begin
         if (load_held) begin

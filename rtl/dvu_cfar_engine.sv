@@ -1,8 +1,8 @@
 // OS-CFAR along range for one Doppler column at a time. Each taken sample enters the leading
 // window, the value it pushes out walks a short guard delay line, and a tap of that line feeds the
 // lagging window, so after sample s both windows hold the reference cells of cell s - G - N. The
-// merge picks the k-th smallest of them, and the threshold stage compares the cell with alpha times
-// that value.
+// merge picks the value of the cell's rank, k scaled down by the share of its reference positions
+// that lie inside the tile, and the threshold stage compares the cell with alpha times that value.
 module dvu_cfar_engine #(
     parameter int REF_CELLS = 6
 ) (
@@ -26,6 +26,30 @@ module dvu_cfar_engine #(
     localparam int LEVELS = $clog2(HALF) + 1;
     localparam int DELAY = 6;
     localparam logic [6:0] LAST_POSITION = 7'h7f;
+    localparam int MISSING_BITS = $clog2(REF_CELLS + 1);
+    localparam int RANK_ENTRIES = 1 << (MISSING_BITS + LEVELS);
+
+    // Rank of each {missing, rank} pair: with k = rank + 1 and V = 2N - missing reference
+    // positions inside the tile, the cell takes the ceil(k * V / 2N)-th smallest value.
+    function automatic logic [RANK_ENTRIES*LEVELS-1:0] rank_table();
+        logic [RANK_ENTRIES*LEVELS-1:0] ranks;
+        int order;
+        int counted;
+        int scaled;
+
+        for (int entry = 0; entry < RANK_ENTRIES; entry++) begin
+            order = entry % (1 << LEVELS) + 1;
+            counted = 2 * REF_CELLS - entry / (1 << LEVELS);
+            scaled = (order * counted + 2 * REF_CELLS - 1) / (2 * REF_CELLS);
+            if (scaled < 1) begin
+                scaled = 1;
+            end
+            ranks[entry*LEVELS +: LEVELS] = LEVELS'(scaled - 1);
+        end
+        return ranks;
+    endfunction
+
+    localparam logic [RANK_ENTRIES*LEVELS-1:0] RANKS = rank_table();
 
     // stage valids
     logic              control_clk;
@@ -132,6 +156,36 @@ module dvu_cfar_engine #(
     assign lagging_blank = !rst_n
                          | ({1'b0, position_next} < 8'(REF_CELLS) + 8'({sample_guard, 1'b0}));
 
+    // reference positions outside the tile
+    // Whenever a cell is under test the sample is at position + 1, so the counts start from the
+    // registered position. The leading window is outside beyond range 63 and the lagging window
+    // before range 0, and only one of them can be at a time.
+    logic [7:0]              lagging_edge;
+    logic [MISSING_BITS-1:0] leading_outside;
+    logic [MISSING_BITS-1:0] lagging_outside;
+
+    assign lagging_edge = 8'(2 * REF_CELLS - 1) + 8'({sample_guard, 1'b0});
+
+    always_comb begin
+        if (position < 7'd63) begin
+            leading_outside = '0;
+        end else if (position >= 7'(62 + REF_CELLS)) begin
+            leading_outside = MISSING_BITS'(REF_CELLS);
+        end else begin
+            leading_outside = MISSING_BITS'(position - 7'd62);
+        end
+    end
+
+    always_comb begin
+        if ({1'b0, position} >= lagging_edge) begin
+            lagging_outside = '0;
+        end else if ({1'b0, position} + 8'(REF_CELLS) <= lagging_edge) begin
+            lagging_outside = MISSING_BITS'(REF_CELLS);
+        end else begin
+            lagging_outside = MISSING_BITS'(lagging_edge - {1'b0, position});
+        end
+    end
+
     // sorted windows
     logic [REF_CELLS-1:0][31:0] leading;
     logic [REF_CELLS-1:0][31:0] lagging;
@@ -189,16 +243,31 @@ module dvu_cfar_engine #(
     end
 
     // cell under test settings
-    logic              window_first;
-    logic [1:0]        window_guard;
-    logic [LEVELS-1:0] window_rank;
-    logic [15:0]       window_alpha;
+    logic                    window_first;
+    logic [1:0]              window_guard;
+    logic [LEVELS-1:0]       window_rank;
+    logic [MISSING_BITS-1:0] window_missing;
+    logic [15:0]             window_alpha;
+    logic [LEVELS-1:0]       cut_rank;
 
     always_ff @(posedge step_clk) begin
         window_first <= cut_position == 8'd0;
         window_guard <= sample_guard;
         window_rank <= sample_rank;
+        window_missing <= leading_outside | lagging_outside;
         window_alpha <= sample_alpha;
+    end
+
+    // The lookup runs beside the first merge level's 32-bit compares, which are longer. It is
+    // written as a sum of products because Yosys turns an indexed constant into a ROM and moves
+    // these registers behind it, onto the longer path from the position.
+    always_comb begin
+        cut_rank = '0;
+        for (int entry = 0; entry < RANK_ENTRIES; entry++) begin
+            cut_rank = cut_rank
+                     | ({LEVELS{{window_missing, window_rank} == (MISSING_BITS+LEVELS)'(entry)}}
+                        & RANKS[entry*LEVELS +: LEVELS]);
+        end
     end
 
     // merge levels
@@ -240,7 +309,7 @@ module dvu_cfar_engine #(
         .level_clk (level_clk),
         .lagging   (lagging),
         .leading   (leading),
-        .rank      (window_rank),
+        .rank      (cut_rank),
         .selected  (reference_value)
     );
 

@@ -71,8 +71,11 @@ module dvu_lane_status (
     // crossing to the ring
     logic [95:0] ring_counts;
 
+    // 128 core cycles are six ring cycles, enough for the ring side to see a request drop that a
+    // 16-cycle core reset alone would hide from it.
     dvu_bank_crossing #(
-        .WIDTH (96)
+        .WIDTH      (96),
+        .RESET_HOLD (128)
     ) u_counts_crossing (
         .src_clk    (clk),
         .src_rst_n  (rst_n),

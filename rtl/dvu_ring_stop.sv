@@ -38,6 +38,23 @@ module dvu_ring_stop (
     localparam logic [7:0] ADDRESS_RECORDS = 8'h09;
     localparam logic [7:0] ADDRESS_STALLS = 8'h0A;
 
+    // framing after a ring reset
+    // A ring reset can end between a header and its data word, and the data word would then be
+    // read as a header. Until the first idle word on ring_in the stop passes idle words to the
+    // node, so the lanes see idle words too, and the word after that idle word is a header.
+    logic        framed;
+    logic [31:0] node_in;
+
+    always_ff @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            framed <= 1'b0;
+        end else if (ring_in == 32'd0) begin
+            framed <= 1'b1;
+        end
+    end
+
+    assign node_in = framed ? ring_in : 32'd0;
+
     // ring node
     logic        reg_write;
     logic [7:0]  reg_address;
@@ -47,7 +64,7 @@ module dvu_ring_stop (
     dvu_ring_node u_node (
         .clk            (ring_clk),
         .rst_n          (ring_rst_n),
-        .ring_in        (ring_in),
+        .ring_in        (node_in),
         .ring_out       (ring_out),
         .reg_write      (reg_write),
         .reg_address    (reg_address),
@@ -136,8 +153,10 @@ module dvu_ring_stop (
     logic [31:0]  stall_copy;
     logic         copy_valid;
 
+    // As in the lanes, the core side waits 128 cycles after its reset before it sends a copy.
     dvu_bank_crossing #(
-        .WIDTH (128)
+        .WIDTH      (128),
+        .RESET_HOLD (128)
     ) u_status_crossing (
         .src_clk    (clk),
         .src_rst_n  (rst_n),

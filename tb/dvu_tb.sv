@@ -8,6 +8,7 @@ module dvu_tb;
     localparam int RING_SLOTS = 16;
     localparam int RING_LATENCY = 10;
     localparam int RING_QUEUE = 256;
+    localparam int STREAM_WORDS = 256;
     localparam int HANG_CYCLES = 60000;
     localparam int RESET_CYCLES = 16;
     localparam int HOLD_SLACK = 8;
@@ -42,6 +43,7 @@ module dvu_tb;
     localparam int OP_RING = 'h10;
     localparam int OP_RING_FLUSH = 'h11;
     localparam int OP_WAIT_TAKEN = 'h12;
+    localparam int OP_RING_STREAM = 'h13;
     localparam int OP_CORE_RESET = 'h20;
     localparam int OP_CORE_RELEASE = 'h21;
     localparam int OP_RING_RESET = 'h22;
@@ -157,6 +159,7 @@ module dvu_tb;
     logic [26:0] tile_set [MAX_TILES][2];
     int tile_has_alternative [MAX_TILES];
     int tile_link [MAX_TILES];
+    int tile_detect_all [MAX_TILES];
     int tile_target_base [MAX_TILES];
     int tile_target_count [MAX_TILES];
     int tile_record_count [MAX_TILES][2];
@@ -277,6 +280,7 @@ module dvu_tb;
             tile_set[t][1] = case_mem[at + 4][58:32];
             tile_has_alternative[t] = int'(case_mem[at + 4][60]);
             tile_link[t] = int'(case_mem[at + 4][61]);
+            tile_detect_all[t] = int'(case_mem[at + 4][62]);
             tile_target_count[t] = int'(case_mem[at + 5][15:0]);
             tile_record_count[t][0] = int'(case_mem[at + 5][31:16]);
             tile_record_count[t][1] = int'(case_mem[at + 5][47:32]);
@@ -441,6 +445,7 @@ module dvu_tb;
     logic head_open = 1'b0;
     logic alive [2];
     int lane_pointer [2][8];
+    logic detected [64][256];
     int previous_choice = 2;
     int tile_number = 0;
     int tiles_seen = 0;
@@ -566,7 +571,32 @@ module dvu_tb;
                 lane_pointer[c][lane] = 0;
             end
         end
+        if (tile_detect_all[t] != 0) begin
+            for (int r = 0; r < 64; r++) begin
+                for (int d = 0; d < 256; d++) begin
+                    detected[r][d] = 1'b0;
+                end
+            end
+        end
         head_open = 1'b1;
+    endtask
+
+    // Every target of such a tile must be a detection, whatever the model says
+    task automatic check_targets(input int t);
+        for (int i = 0; i < tile_target_count[t]; i++) begin
+            logic [63:0] target;
+            int beat;
+            int r;
+            int d;
+            target = case_mem[tile_target_base[t] + i];
+            beat = int'(target[50:40]);
+            r = beat / 32;
+            d = 8 * (beat % 32) + int'(target[34:32]);
+            if (!detected[r][d]) begin
+                fail($sformatf("case tile %0d (tile number %0d, %s): no detection of the target at range %0d, Doppler %0d (lane %0d)",
+                               t, tile_number, describe_set(tile_set[t][0]), r, d, d % 8));
+            end
+        end
     endtask
 
     task automatic score(input logic [63:0] record, input logic last);
@@ -618,12 +648,16 @@ module dvu_tb;
                     alive[c] = 1'b0;
                 end
             end
+            detected[int'(record[37:32])][int'(record[47:40])] = 1'b1;
             records_seen++;
             records_total++;
             lane_records[lane]++;
         end else begin
             if (record[39:0] != 0) begin
                 fail($sformatf("case tile %0d: low bits set in summary %s", t, describe(record)));
+            end
+            if (tile_detect_all[t] != 0) begin
+                check_targets(t);
             end
             for (int c = 0; c < 2; c++) begin
                 if (alive[c]) begin
@@ -791,6 +825,15 @@ module dvu_tb;
     logic [31:0] captured = '0;
     longint ring_commands = 0;
 
+    // Gapless words across a ring reset's release
+    logic [31:0] stream_word [STREAM_WORDS];
+    int stream_length = 0;
+    int stream_after = 0;
+    int stream_phase = 0;
+    int stream_position = 0;
+    int stream_left = 0;
+    logic stream_on = 1'b0;
+
     // Port counts at every ring edge since the last core reset, and the last live read of each lane
     int records_history [8][HISTORY];
     int tiles_history [HISTORY];
@@ -950,14 +993,29 @@ module dvu_tb;
             check_slot();
         end
 
-        if (ring_release_request) begin
+        // A stream holds the release until the word sent at the release edge has its phase
+        if (ring_release_request && !(stream_on && stream_position % 2 != stream_phase)) begin
             ring_rst_n <= 1'b1;
             ring_release_request = 1'b0;
             ring_in_reset = 1'b0;
             data_next = 1'b0;
+            stream_left = stream_after;
         end
 
-        if (ring_in_reset) begin
+        // The top's stop must drop every stream word, and pass idle words, until its first idle word
+        if (stream_on) begin
+            if (ring_in_reset || stream_left > 0) begin
+                ring_in <= stream_word[stream_position % stream_length];
+                stream_position++;
+                if (!ring_in_reset) begin
+                    stream_left--;
+                end
+            end else begin
+                ring_in <= '0;
+                stream_on = 1'b0;
+            end
+            set_slot(SLOT_ZERO, '0, '0, 0, '0);
+        end else if (ring_in_reset) begin
             // Commands during a reset must be ignored: send writes and commits that would show.
             logic [31:0] r;
             r = next_random();
@@ -1181,6 +1239,20 @@ module dvu_tb;
                 end
                 OP_RING_FLUSH: ring_flush();
                 OP_WAIT_TAKEN: wait_taken(int'(word[15:0]));
+                OP_RING_STREAM: begin
+                    if (!ring_in_reset) begin
+                        fail("a ring stream must start during a ring reset");
+                    end
+                    stream_length = int'(word[7:0]);
+                    stream_after = int'(word[15:8]);
+                    stream_phase = int'(word[16]);
+                    for (int i = 0; i < stream_length; i++) begin
+                        stream_word[i] = case_mem[pc + i][31:0];
+                    end
+                    pc += stream_length;
+                    stream_position = 0;
+                    stream_on = 1'b1;
+                end
                 OP_CORE_RESET: core_reset();
                 OP_CORE_RELEASE: core_release();
                 OP_RING_RESET: ring_reset();
