@@ -25,7 +25,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/lib/kit.tcl flow/lib/abc.script
 LANE_SETUP := flow/dvu_lane/setup.tcl
 TOP_SETUP := flow/dvu/setup.tcl
 
-.PHONY: all ci kit rules lane top synth-lane floorplan-lane place-lane lane-views \
+.PHONY: all ci kit rules lane top synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane final-lane lane-views \
 	synth-top floorplan-top place-top test-rules clean-lane clean-top FORCE
 
 all: place-lane
@@ -111,6 +111,7 @@ place-lane: $(LANE)/3_place.odb $(LANE)/reports/3_place_rules.txt $(LANE)/report
 
 $(LANE)/3_place.sha256: $(LANE)/2_floorplan.odb $(LANE)/reports/2_floorplan_utilization.txt \
 		$(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/place.tcl scripts/scan.tcl constraints/dvu_lane/func.sdc \
+		flow/dvu_lane/flow.sdc \
 		$(RULES)/rules.tcl FORCE
 	$(stamp)
 
@@ -126,19 +127,70 @@ $(LANE)/reports/3_place_rules.txt: $(LANE)/3_place.odb scripts/rules.py
 $(LANE)/reports/3_place.png: $(LANE)/3_place.odb flow/lib/picture.py
 	$(KLAYOUT_PYTHON) flow/lib/picture.py $(LANE)/3_place.def $@
 
+# lane: clock tree
+cts-lane: $(LANE)/4_cts.odb
+
+$(LANE)/4_cts.sha256: $(LANE)/3_place.odb $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/clock.tcl \
+		constraints/dvu_lane/func.sdc flow/dvu_lane/flow.sdc $(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(LANE)/4_cts.odb: $(LANE)/4_cts.sha256 | kit
+	$(call run,4_cts,$(OPENROAD) flow/dvu_lane/clock.tcl)
+	@head -3 $(LANE)/reports/4_cts_timing.txt
+
+# lane: routing
+grt-lane: $(LANE)/5_1_grt.odb
+route-lane: $(LANE)/5_route.odb
+
+$(LANE)/5_1_grt.sha256: $(LANE)/4_cts.odb $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/global_route.tcl \
+		constraints/dvu_lane/func.sdc flow/dvu_lane/flow.sdc $(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.sha256 | kit
+	$(call run,5_1_grt,$(OPENROAD) flow/dvu_lane/global_route.tcl)
+	@head -3 $(LANE)/reports/5_1_grt_timing.txt
+
+$(LANE)/5_route.sha256: $(LANE)/5_1_grt.odb $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/route.tcl \
+		$(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_route.odb: $(LANE)/5_route.sha256 | kit
+	$(call run,5_route,$(OPENROAD) flow/dvu_lane/route.tcl)
+	@tail -3 $(LANE)/logs/5_route.log
+
+# lane: fill, netlist, parasitics and GDS
+final-lane: $(LANE)/6_final.gds $(LANE)/reports/6_final_rules.txt $(LANE)/reports/6_final.png
+
+$(LANE)/6_final.sha256: $(LANE)/5_route.odb $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/final.tcl FORCE
+	$(stamp)
+
+$(LANE)/6_final.odb: $(LANE)/6_final.sha256 | kit
+	$(call run,6_final,$(OPENROAD) flow/dvu_lane/final.tcl)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb flow/lib/stream.sh
+	$(call run,6_gds,bash flow/lib/stream.sh dvu_lane $(LANE) $(PLATFORM)/lef/fakeram_256x64.lef)
+
+$(LANE)/reports/6_final_rules.txt: $(LANE)/6_final.odb scripts/rules.py
+	$(PYTHON) scripts/rules.py check --level dvu_lane --rules $(RULES)/rules.json --report $@.part \
+		$(LANE)/6_final.def || { rm $@.part; exit 1; }
+	@mv $@.part $@
+
+$(LANE)/reports/6_final.png: $(LANE)/6_final.odb flow/lib/picture.py
+	$(KLAYOUT_PYTHON) flow/lib/picture.py $(LANE)/6_final.def $@
+
 # lane views for the top level, one corner a session
 LANE_VIEWS := $(LANE)/views/dvu_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/dvu_lane_$(corner).lib)
 lane-views: $(LANE_VIEWS)
 
-$(LANE)/views.sha256: $(LANE)/3_place.odb scripts/abstract.tcl constraints/dvu_lane/func.sdc \
+$(LANE)/views.sha256: $(LANE)/6_final.odb scripts/abstract.tcl constraints/dvu_lane/func.sdc \
 		flow/lib/kit.tcl $(LANE_SETUP) $(RULES)/rules.tcl FORCE
 	$(stamp)
 
 $(LANE)/views/dvu_lane.lef: $(LANE)/views.sha256 | kit
-	$(call run,view_lef,VIEW=lef $(OPENROAD) scripts/abstract.tcl)
+	$(call run,view_lef,VIEW=lef LANE_DB=$(LANE)/6_final.odb $(OPENROAD) scripts/abstract.tcl)
 
 $(LANE)/views/dvu_lane_%.lib: $(LANE)/views.sha256 | kit
-	$(call run,view_$*,VIEW=$* $(OPENROAD) scripts/abstract.tcl)
+	$(call run,view_$*,VIEW=$* LANE_DB=$(LANE)/6_final.odb $(OPENROAD) scripts/abstract.tcl)
 
 # top level: synthesis, with dvu_lane as a black box
 top: place-top
@@ -181,3 +233,5 @@ clean-top:
 	rm -rf $(TOP)
 
 -include flow/dvu/rules.mk
+-include flow/lib/timing.mk
+-include flow/lib/checks.mk

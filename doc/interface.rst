@@ -93,6 +93,8 @@ Block ports (``dvu``)
 
 Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk`` with valid and ready high. A source holds valid, data, user and last until the beat moves. ``m_axis_tdata`` and ``m_axis_tlast`` also hold their last values while ``m_axis_tvalid`` is low. ``s_axis_tready`` and all ``m_axis_`` outputs come from registers, so there is no combinational path between the two streams.
 
+The stream ports meet the input and output delays of the plan (Timing budgets) against the neighbours' registers, which are clocked 595 ps after the ``clk`` pin at SS and proportionally earlier at the faster corners, wherever the block's own registers sit in its tree.
+
 Scan chain ``n`` of lane ``i`` is on bit ``5*i + n`` of ``scan_in`` and ``scan_out`` (``n`` = 0 to 3 are core chains, 4 is the ring chain). Bits 40 to 42 are the top level's core chains and bit 43 its ring chain. In the RTL the scan outputs are tied low. The chains are stitched by the flow.
 
 Input cells

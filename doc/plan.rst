@@ -402,12 +402,40 @@ Timing budgets
      - 470 ps max, 0 min
    * - ``ring_in`` and ``ring_out``
      - 9 ns, on ``ring_clk``
+   * - stream ports, also against ``neighbour_clk``
+     - the same delays, from 595 ps after the ``clk`` pin at SS
    * - lane hold repaired to
      - 10 ps
    * - Vt mix
      - SLVT at most 28% of the cells at each level, LVT unrestricted
 
 The requirements give the input stream's budget to its inputs and the detection stream's to its outputs. We apply 375 ps to each input from a neighbour and 470 ps to each output to one, which also covers both ready signals. An input then has 938 − 375 − 28 = 535 ps to its first register, and an output register has 938 − 470 − 28 = 440 ps to the pin. The stream ports are registered next to their pins. Every lane port is registered inside the lane, and the spine and merge are registered at the top, so no combinational path crosses a level boundary.
+
+Sign-off counts these budgets from the mean clock arrival of our own registers, but the neighbours clock theirs 595 ps after the ``clk`` pin, whatever our tree does. A stream register early in our tree then loses against them. If a port register sits at 480 ps, an ``m_axis_`` output launched there changes at about 540 ps, while the neighbour captures the same edge at 595 ps, so hold fails by 55 ps plus the neighbour's hold time. On an input the same register loses 115 ps of its budget, and a register late in our tree loses in the same way on input hold and output setup. Every stream port (``s_axis_`` and ``m_axis_``) is therefore timed twice in both modes' SDC, against our mean arrival and against a virtual clock ``neighbour_clk`` with the neighbours' latency, both with the budgets above. Sign-off and the flow's repair see both sets. Before our own tree is built both clocks are ideal.
+
+The specification gives the neighbours' arrival at SS only. We scale it to the other corners as a chain of ten BUFx12 scales, in which each buffer drives 50 um of clock wire (the platform's estimate for clock wire, 51.4 ohm and 0.145 fF a micron) and three more BUFx12 inputs. The 500 um of wire are about the route from the ``clk`` pin to the far corner of an outer lane, and the chain takes 590 ps at SS, close to the limit. It is timed with the kit's LVT tables at each corner. The wire matters, because the kit has one RC set and wire delay does not scale with the corner. The same chain without wire scales to 0.53 at FF, while the first clock trees of both levels, timed flat on placement estimates, came out at 0.69 to 0.73.
+
+.. list-table:: Latency of ``neighbour_clk``
+   :header-rows: 1
+
+   * - corner
+     - chain of ten BUFx12
+     - ratio to SS
+     - latency
+   * - SS
+     - 589.5 ps
+     - 1
+     - 595 ps
+   * - TT
+     - 484.3 ps
+     - 0.822
+     - 489 ps
+   * - FF
+     - 418.2 ps
+     - 0.709
+     - 422 ps
+
+The SDC picks the latency by the corner that sign-off names. A session with several corners loaded and no name, such as the flow's, takes 595 ps for setup and 422 ps for hold.
 
 Flat timing reads hold inside a block 4 to 6 ps worse than the block alone. The lane therefore repairs hold to 10 ps, which still leaves at least 4 ps when read flat. Timing views written with ``set_driving_cell`` read boundary hold about 23 ps too kind, and the lane's views are written from an SDC without it, one corner a session.
 

@@ -16,9 +16,9 @@ file mkdir $view_dir
 read_db $lane_db
 
 # abstract
-# Every layer that the lane uses is closed to the top, M6 too because of the reserved-track
-# obstructions. We then open the reserved M6 tracks again, each with one spacing either side, so
-# that the top can land its power stacks and route there.
+# Every layer that the lane uses is closed to the top, M6 included, so the reserved M6 tracks stay
+# clear of top metal too. The M6 obstruction is then opened only over the supply pins, each with
+# one spacing either side, where the top lands its power stacks.
 if {$view eq "lef"} {
     set lef_file $view_dir/dvu_lane.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
@@ -27,26 +27,45 @@ if {$view eq "lef"} {
     set block [ord::get_db_block]
     set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
     set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-    set clearance [expr {$rule_reserved_width($design) / 2 + [ord::dbu_to_microns [$layer getSpacing]]}]
+    set spacing [ord::dbu_to_microns [$layer getSpacing]]
+    set openings {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] ne $layer} continue
+                lappend openings [list [expr {[ord::dbu_to_microns [$box yMin]] - $spacing}] \
+                    [expr {[ord::dbu_to_microns [$box yMax]] + $spacing}]]
+            }
+        }
+    }
+    if {[llength $openings] == 0} {
+        error "abstract: no supply pins on $rule_reserved_layer($design)"
+    }
     set strips "    LAYER $rule_reserved_layer($design) ;\n"
     set bottom 0.0
-    for {set y $rule_reserved_first($design)} {$y < $height} {set y [expr {$y + $rule_reserved_pitch($design)}]} {
-        if {$y - $clearance > $bottom} {
-            append strips [format "     RECT  0 %.3f %.3f %.3f ;\n" $bottom $width [expr {$y - $clearance}]]
-        }
-        set bottom [expr {$y + $clearance}]
+    foreach opening [lsort -real -index 0 $openings] {
+        lassign $opening low high
+        append strips [format "     RECT  0 %.3f %.3f %.3f ;\n" $bottom $width $low]
+        set bottom $high
     }
-    if {$bottom < $height} {
-        append strips [format "     RECT  0 %.3f %.3f %.3f ;\n" $bottom $width $height]
-    }
+    append strips [format "     RECT  0 %.3f %.3f %.3f ;\n" $bottom $width $height]
 
     set channel [open $lef_file]
     set text [read $channel]
     close $channel
+    # Only the obstruction is opened: the supply pins are M6 shapes as well.
+    set obstruction [string first "\n  OBS\n" $text]
+    if {$obstruction < 0} {
+        error "abstract: $lef_file has no obstruction section"
+    }
+    set pins [string range $text 0 $obstruction]
+    set obstructions [string range $text [expr {$obstruction + 1}] end]
     set pattern "    LAYER $rule_reserved_layer($design) ;\n(\\s+RECT\[^\n\]*\n)+"
-    if {![regsub $pattern $text $strips text]} {
+    if {![regsub $pattern $obstructions $strips obstructions]} {
         error "abstract: $lef_file has no $rule_reserved_layer($design) obstruction to open"
     }
+    set text $pins$obstructions
     set channel [open $lef_file w]
     puts -nonewline $channel $text
     close $channel

@@ -20,6 +20,20 @@ lib = { slow = "build/dvu_lane/views/dvu_lane_SS.lib", typical = "build/dvu_lane
 name = "func"
 sdc = ["constraints/dvu/func.sdc"]
 
+# The stream neighbours' clock, a virtual clock at their register arrival, with the core clock's
+# period and uncertainties (see the plan's timing budgets).
+[[timing.clock]]
+name = "neighbour_clk"
+modes = ["func"]
+period_ns = 0.938
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "neighbour_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/dvu/shift.sdc"]

@@ -10,7 +10,25 @@ set_clock_uncertainty -setup 500 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [get_clocks {clk ring_clk}]
+}
+
+# The stream neighbours clock their registers 595 ps after our clk pin at SS, however our own
+# tree comes out. The typical and fast figures scale 595 ps as a chain of ten BUFx12, each
+# driving 50 um of clock wire, scales (590 ps at SS, 484 ps at TT, 418 ps at FF). A session
+# without SIGNOFF_CORNER, such as the flow's, takes the slow figure for setup and the fast one
+# for hold. Before our own tree is built, both clocks are ideal.
+create_clock -name neighbour_clk -period 938
+set_clock_uncertainty -setup 28 [get_clocks neighbour_clk]
+set_clock_uncertainty -hold 8 [get_clocks neighbour_clk]
+set neighbour_latency {SS 595 TT 489 FF 422}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    if {[info exists ::SIGNOFF_CORNER]} {
+        set_clock_latency [dict get $neighbour_latency $::SIGNOFF_CORNER] [get_clocks neighbour_clk]
+    } else {
+        set_clock_latency -max [dict get $neighbour_latency SS] [get_clocks neighbour_clk]
+        set_clock_latency -min [dict get $neighbour_latency FF] [get_clocks neighbour_clk]
+    }
 }
 
 # test controls
@@ -39,6 +57,17 @@ set_input_delay {*}$core_edge -min 0 [get_ports m_axis_tready]
 set detection_out [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
 set_output_delay {*}$core_edge -max 470 $detection_out
 set_output_delay {*}$core_edge -min 0 $detection_out
+
+# neighbour_clk: both streams
+# The budgets above count from our own mean arrival. The same budgets against the neighbours'
+# clock catch a stream register that sits away from their 595 ps in our tree. An early one loses
+# setup on an input and hold on an output, a late one the reverse.
+set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast m_axis_tready}]
+set stream_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+set_input_delay -clock neighbour_clk -add_delay -max 375 $stream_inputs
+set_input_delay -clock neighbour_clk -add_delay -min 0 $stream_inputs
+set_output_delay -clock neighbour_clk -add_delay -max 470 $stream_outputs
+set_output_delay -clock neighbour_clk -add_delay -min 0 $stream_outputs
 
 # ring_clk: control ring, west edge
 set ring_edge [at_mean_arrival ring_clk]

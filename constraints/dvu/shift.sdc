@@ -10,7 +10,22 @@ set_clock_uncertainty -setup 500 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [get_clocks {clk ring_clk}]
+}
+
+# The stream neighbours shift on the same tree as in functional mode, so their clock keeps its
+# latency here.
+create_clock -name neighbour_clk -period 10000
+set_clock_uncertainty -setup 28 [get_clocks neighbour_clk]
+set_clock_uncertainty -hold 8 [get_clocks neighbour_clk]
+set neighbour_latency {SS 595 TT 489 FF 422}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    if {[info exists ::SIGNOFF_CORNER]} {
+        set_clock_latency [dict get $neighbour_latency $::SIGNOFF_CORNER] [get_clocks neighbour_clk]
+    } else {
+        set_clock_latency -max [dict get $neighbour_latency SS] [get_clocks neighbour_clk]
+        set_clock_latency -min [dict get $neighbour_latency FF] [get_clocks neighbour_clk]
+    }
 }
 
 # test controls
@@ -36,6 +51,12 @@ set_input_delay {*}$core_edge -max 5000 $core_in
 set_input_delay {*}$core_edge -min 0 $core_in
 set_output_delay {*}$core_edge -max 5000 $core_out
 set_output_delay {*}$core_edge -min 0 $core_out
+
+# neighbour_clk: both streams, as in functional mode
+set_input_delay -clock neighbour_clk -add_delay -max 5000 $core_in
+set_input_delay -clock neighbour_clk -add_delay -min 0 $core_in
+set_output_delay -clock neighbour_clk -add_delay -max 5000 $core_out
+set_output_delay -clock neighbour_clk -add_delay -min 0 $core_out
 
 # ring_clk: control ring, west edge
 set_input_delay {*}$ring_edge -max 5000 [get_ports {ring_in[*]}]

@@ -18,9 +18,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # test controls
-# test_mode is tied low in operation. scan_en stays free here, so that the flow repairs hold on the
-# scan paths as well.
+# test_mode and scan_en are low in operation. The flow reads this file without the sign-off mode
+# set and leaves scan_en free, so that it repairs hold on the shift paths as well.
 set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # port electrical
 # Timing views of the lane must be written without these drivers, because write_timing_model

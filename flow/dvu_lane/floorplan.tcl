@@ -57,6 +57,36 @@ while {1} {
     if {$core_height / $core_width >= $target_aspect - $aspect_tolerance} break
     incr rows 2
 }
+# The east stack stands unmirrored, so its pins face west at the core's east edge less a macro
+# width, and that place moves with the site count. Where an M5 track crossed those pins, detailed
+# routing took some of them from M5, through the macro's M4 obstruction, and failed (DRT-0255 on
+# run lane-5). No M5 track crosses the west stack's pins, which are all reached along M4, so we add
+# sites until none crosses the east stack's either.
+set channel [open $tracks_tcl]
+set tracks [read $channel]
+close $channel
+if {![regexp {make_tracks M5 -x_offset (\S+) -x_pitch (\S+)} $tracks -> m5_offset m5_pitch]} {
+    error "floorplan: no M5 track grid in $tracks_tcl"
+}
+set pin_width 0.0
+foreach mpin [[$macro findMTerm clk] getMPins] {
+    foreach box [$mpin getGeometry] {
+        set pin_width [expr {max($pin_width, [ord::dbu_to_microns [$box xMax]])}]
+    }
+}
+proc crosses_m5 {pin_x} {
+    upvar m5_offset offset m5_pitch pitch pin_width width
+    set track [expr {ceil(($pin_x - $offset) / $pitch - 1e-6)}]
+    return [expr {$offset + $track * $pitch <= $pin_x + $width + 1e-6}]
+}
+if {[crosses_m5 [expr {$core_margin + $macro_width - $pin_width}]]} {
+    error "floorplan: an M5 track crosses the west stack's pins"
+}
+while {[crosses_m5 [expr {$core_margin + $sites * $site_width - $macro_width}]]} {
+    incr sites
+}
+set core_width [expr {$sites * $site_width}]
+
 puts [format "floorplan: cell area %.1f um2, core %d sites x %d rows (%.2f x %.2f um)" \
     $cell_area $sites $rows $core_width $core_height]
 

@@ -7,6 +7,7 @@ source scripts/scan.tcl
 set_thread_count $thread_count
 open_stage $design 2_floorplan SS
 read_sdc constraints/$design/func.sdc
+source flow/$design/flow.sdc
 source $rc_tcl
 set_dont_use $dont_use_cells
 apply_rules $design $signal_layers

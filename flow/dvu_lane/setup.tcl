@@ -26,6 +26,9 @@ set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
+set pin_layer M6
+set pin_first_group 21
+set pin_groups_apart 84
 
 # placement
 set place_density 0.62
@@ -33,3 +36,19 @@ set signal_layers M2-M6
 set max_fanout 16
 set scan_chains {clk {0 1 2 3} ring_clk {4}}
 set scan_chain_limit 2500
+
+# clock tree
+# LVT buffers on an M5 estimate. The SRAM clock pins leave the tree builder's view and are hung
+# on the nearest leaf of the ungated register tree afterwards.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set hold_margin_ps 15
+
+# routing
+set routing_adjustment 0.25
+set routing_top_layer M6
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

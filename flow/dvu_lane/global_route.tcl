@@ -1,0 +1,40 @@
+# dvu_lane global route, and repair on its parasitics
+source flow/lib/flow.tcl
+source flow/dvu_lane/setup.tcl
+source build/rules/rules.tcl
+
+set_thread_count $thread_count
+open_stage $design 4_cts {SS FF}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/$design/func.sdc
+source flow/$design/flow.sdc
+source $rc_tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+apply_rules $design $signal_layers
+set report_dir build/$design/reports
+
+# global route
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_1_congestion.rpt \
+    -verbose
+
+# repair on routed parasitics
+# Setup and hold are mended again on the global routes, with test_mode free for slew as before.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_after_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing $design 5_1_grt
+write_db build/$design/5_1_grt.odb
