@@ -55,7 +55,7 @@ The plan was reviewed against the requirements before design work started. Each 
    * - R9
      - With one M6 track in four reserved, the gap between reserved wires (0.256 um pitch) is narrower than any M6 strap above minimum width with its spacing. The lane's M6 power straps, planned as its pins, broke the reservation about 78 times a lane, and the top's M7 joins broke the M7 reservation in the same way.
      - serious
-     - The lane lays no power on M6, and its pins are its M5 straps. The top's via stacks land on the lanes' reserved M6 tracks and on free M7 tracks. One script fixes the track offsets for the grid, the router blockages and the checker.
+     - The lane lays no power strap on M6. The top's via stacks land on free M7 tracks, and on the lanes' M6 only as R16 now gives. One script fixes the track offsets for the grid, the router blockages and the checker.
      - The rule script's report on each routed database, zero at every level, at a later stage (routing and sign-off). Its seeded failing case runs now.
    * - R10
      - The 52% was undefined. Counted as sign-off counts it (cells and macros over the core) the planned lane read 71%, and padding, hold buffers at the macro pins, scan and repair add 15 to 23 points to the band.
@@ -99,6 +99,11 @@ A second reading of the plan against the requirements gave six more cases, R12 t
      - serious
      - After a ring reset the top's stop discards words on ``ring_in`` and sends idle words until it has received one idle word. The host sends at least one idle word after the release, and a command cut by the reset has no effect.
      - The ``ring`` run, with gapless commands across the release, cut at a header and at a data word, and a command in the first cycle after the idle word.
+   * - R16
+     - The fix of R9 landed the top's M5-to-M8 via stacks on the lanes' reserved M6 tracks, so every landing put a VDD or VSS shape on a track kept for chip routing. The lane's rule report stayed clean because the shapes belong to the top, and the top's rule covered only M7. The lane also had no M6 supply, although its drop limit is judged at M6 pins.
+     - serious
+     - The lane now has minimum-width M6 supply pins on the middle free track of a reserved group, every 10.752 um, joined to its M5 straps. The top's M8 straps lie over them and land on them through M7 on free M7 tracks, and the lane's abstract closes M6 to the top everywhere except over those pins. This replaces the landing of R9.
+     - The rule script's top-level check of the lanes' reserved M6 tracks against the top's own metal, with its seeded failing case, and sign-off's ir check of the lane fed at its M6 pins.
    * - R17
      - A core reset of 16 cycles while a status copy was in flight dropped the request for less than one ring cycle. The lane reloaded its held counts and raised the request again while the ring side was still capturing, so a copy could mix old and new counts. Zero-delay simulation shows no mixed value, so a handshake checker bound into every crossing was used. It found the held counts changing while the ring side still acted on the old request.
      - serious

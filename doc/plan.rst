@@ -353,16 +353,18 @@ The rules only tighten the kit. One script generates them from the installed kit
 Reserved tracks
 ~~~~~~~~~~~~~~~
 
-M6 tracks have a pitch of 0.064 um, and reserved M6 tracks are 0.256 um apart. A reserved wire is 0.032 um wide, which leaves 0.224 um between two of them. An M6 strap wider than a minimum wire must be at least 0.16 um wide in the kit's width table and keep 0.072 um from its neighbours, 0.304 um in all. No power strap fits there, and the lane lays no power on M6. At the top, reserved M7 tracks are 0.320 um apart and leave 0.288 um, which again is less than 0.304 um. The top lays no M7 straps either.
+M6 tracks have a pitch of 0.064 um, and reserved M6 tracks are 0.256 um apart. A reserved wire is 0.032 um wide, which leaves 0.224 um between two of them. An M6 strap wider than a minimum wire must be at least 0.16 um wide in the kit's width table and keep 0.072 um from its neighbours, 0.304 um in all. No power strap fits there, so the lane's only M6 power is its pins, each one minimum wire on the middle free track of a group (see Power). At the top, reserved M7 tracks are 0.320 um apart and leave 0.288 um, which again is less than 0.304 um. The top lays no M7 straps either.
 
 Power
 -----
 
-The lane's grid has M1 and M2 rails and M5 straps, and its power pins are the M5 straps. The top adds M8 and M9 straps over the whole block and joins M8 to the lanes' M5 straps with via stacks. Their M6 landings sit on the lanes' reserved M6 tracks, where no lane wire can be, and their M7 landings on free M7 tracks. The top's own cells in the strips and channels have M1 and M2 rails joined to the same mesh.
+The lane's grid has M1 and M2 rails and M5 straps (0.12 um, VDD and VSS pairs every 5.4 um). Its power pins are minimum-width M6 wires across the core, VDD and VSS alternating every 10.752 um (42 reserved groups), each on the middle free track of a group, two tracks from either reserved track. Two VIA56 cuts join each pin to every M5 strap of its net that it crosses. The lane's abstract closes M6 to the top except over these pins.
+
+The top adds M8 and M9 straps over the whole block. Its M8 straps lie over the lanes' M6 pins and land on them through short M7 pieces on free M7 tracks, so no top shape falls on a reserved M6 or M7 track. The top's own cells in the strips and channels have M1 and M2 rails joined to the same mesh.
 
 The block is fed at the points of its M9 straps under the flip-chip bumps, VDD and VSS alternating on a 40 um pitch (about 19 by 5 bump sites over the block), and not at the strap ends. Each SRAM counts 2.5 mW with all 64 active, which is 160 mW for the block, or about 254 mA at 0.63 V before any logic. The logic's share comes from the workload run on the final netlist (see ``runs/``).
 
-The static drop limit of 3% a rail (18.9 mV at 0.63 V) is split between the levels, because their drops add. The lane is fed along its M5 straps from above and its currents travel only short distances, while the top carries the current of the whole block from the bumps through M9 and M8.
+The static drop limit of 3% a rail (18.9 mV at 0.63 V) is split between the levels, because their drops add. The lane is fed at its M6 pins, at most 5.4 um from any point of its M5 straps, and its currents travel only short distances, while the top carries the current of the whole block from the bumps through M9 and M8.
 
 .. list-table:: IR drop budget, judged at SS
    :header-rows: 1

@@ -52,6 +52,10 @@ wait $flow_pid
 step flow_lane_to_placement bash -c 'tail -40 build/ci/flow_lane.log; test "$(cat build/ci/flow_lane.status 2>/dev/null)" = 0'
 step signoff_lane_early signoff_step signoff_lane_early signoff/dvu_lane.toml --early build/dvu_lane/3_place.odb
 step floorplan_check make check-floorplan
+step timing_scripts_selftest make test-timing-scripts
+step four_state_rtl make four-state-rtl
+step four_state_selftest make test-four-state
+step scan_shift_selftest make test-scan-shift SCAN_LANE_DB=build/dvu_lane/3_place.odb
 step synth_top make synth-top
 step signoff_top_early signoff_step signoff_top_early signoff/dvu.toml --early build/dvu/1_synth.v
 

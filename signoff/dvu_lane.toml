@@ -31,3 +31,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in by the flow and stitched after placement; the RTL ties scan_out low"
+
+# k is at most 2N = 12 at REF_CELLS = 6 (the top's ring stop clamps it), so the fifth bit of the
+# k field never reaches the rank table. The port keeps the width that N = 12 would need.
+[[allow]]
+what = "unread_input"
+names = ["cell_cfg[10]"]
+reason = "k[4] of the settings word is always 0 at REF_CELLS = 6"
+
+# status counts, core to ring: four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.u_counts_crossing.acknowledge", "u_status.u_counts_crossing.request"]
+reason = "request and acknowledge of the status crossing, each through a dvu_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.u_counts_crossing.held_bank"]
+to = ["u_status.ring_counts"]
+reason = "held counts, still while the request is high; the ring side takes them on its synchronized request"
