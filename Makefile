@@ -26,7 +26,7 @@ LANE_SETUP := flow/dvu_lane/setup.tcl
 TOP_SETUP := flow/dvu/setup.tcl
 
 .PHONY: all ci kit rules lane top synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane final-lane lane-views \
-	synth-top floorplan-top place-top test-rules clean-lane clean-top FORCE
+	synth-top rules-lane test-rules clean-lane clean-top FORCE
 
 all: place-lane
 
@@ -159,7 +159,8 @@ $(LANE)/5_route.odb: $(LANE)/5_route.sha256 | kit
 	@tail -3 $(LANE)/logs/5_route.log
 
 # lane: fill, netlist, parasitics and GDS
-final-lane: $(LANE)/6_final.gds $(LANE)/reports/6_final_rules.txt $(LANE)/reports/6_final.png
+final-lane: $(LANE)/6_final.gds rules-lane $(LANE)/reports/6_final.png
+rules-lane: $(LANE)/reports/6_final_rules.txt
 
 $(LANE)/6_final.sha256: $(LANE)/5_route.odb $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/final.tcl FORCE
 	$(stamp)
@@ -203,29 +204,6 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha256 | kit
 	$(call run,1_synth,LEVEL=dvu $(YOSYS) -c flow/synth.tcl)
 	@cat $(TOP)/reports/synth_cells.txt
 
-# top level: floorplan and placement
-floorplan-top: $(TOP)/2_floorplan.odb
-
-$(TOP)/2_floorplan.sha256: $(TOP)/1_synth.v $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
-		flow/dvu/floorplan.tcl flow/dvu/pdn.tcl scripts/scan.tcl $(RULES)/rules.tcl FORCE
-	$(stamp)
-
-$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha256 | kit
-	$(call run,2_floorplan,$(OPENROAD) flow/dvu/floorplan.tcl)
-
-place-top: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
-
-$(TOP)/3_place.sha256: $(TOP)/2_floorplan.odb $(LANE_VIEWS) $(FLOW_LIB) $(TOP_SETUP) \
-		flow/dvu/place.tcl scripts/scan.tcl constraints/dvu/func.sdc $(RULES)/rules.tcl FORCE
-	$(stamp)
-
-$(TOP)/3_place.odb: $(TOP)/3_place.sha256 | kit
-	$(call run,3_place,$(OPENROAD) flow/dvu/place.tcl)
-	@head -3 $(TOP)/reports/3_place_timing.txt
-
-$(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/lib/picture.py
-	$(KLAYOUT_PYTHON) flow/lib/picture.py $(TOP)/3_place.def $@
-
 clean-lane:
 	rm -rf $(LANE)
 
@@ -233,5 +211,6 @@ clean-top:
 	rm -rf $(TOP)
 
 -include flow/dvu/rules.mk
+-include flow/dvu/flow.mk
 -include flow/lib/timing.mk
 -include flow/lib/checks.mk

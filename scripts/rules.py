@@ -20,7 +20,7 @@ TRACKS_TCL = PLATFORM / "openRoad" / "make_tracks.tcl"
 # level's via stacks and this checker all find the same tracks.
 LEVELS = {
     "dvu_lane": {"clock_layers": ["M5", "M6"], "reserved_layer": "M6", "reserved_period": 4},
-    "dvu": {"clock_layers": ["M6", "M7"], "reserved_layer": "M7", "reserved_period": 5},
+    "dvu": {"clock_layers": ["M6", "M7"], "reserved_layer": "M7", "reserved_period": 5, "blocks": ["dvu_lane"]},
 }
 CLOCK_PORTS = ["clk", "ring_clk"]
 PADDING_PIN_COUNT = 5
@@ -543,6 +543,56 @@ def check_reserved(design, rules, layers, vias, level):
     return found
 
 
+def check_block_reserved(design, rules, layers, vias, level, cells):
+    """The top's own metal over each hardened block, against the block's reserved tracks."""
+    found = []
+    scale = design.units
+    for block in LEVELS[level].get("blocks", []):
+        reserved = rules["levels"][block]["reserved"]
+        layer = reserved["layer"]
+        horizontal = reserved["direction"] == "HORIZONTAL"
+        half = reserved["width"] / 2
+        pitch = reserved["pitch"]
+        instances = [(name, component) for name, component in design.components.items()
+                     if component["master"] == block and component["placed"]]
+        if instances and block not in cells:
+            raise SystemExit(f"rules: no LEF gives the size of {block}; pass it with --block-lef")
+        shapes = []
+        for name, net in design.nets.items():
+            shapes.extend((f"net {name}", shape) for shape in wire_shapes(design, layers, vias, net["wiring"])
+                          if shape[0] == layer)
+        for name, pin in design.pins.items():
+            shapes.extend((f"pin {name}", shape) for shape in pin_shapes(design, pin) if shape[0] == layer)
+        for instance, component in instances:
+            width, height = cells[block]["width"], cells[block]["height"]
+            orient = component["orient"]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x0, y0 = component["x"] / scale, component["y"] / scale
+            x1, y1 = x0 + width, y0 + height
+            # The tracks count from the block's own origin, which a flip moves to the far edge.
+            if horizontal:
+                flipped = orient in ("S", "FS", "E", "FW")
+                origin = y1 - reserved["first"] if flipped else y0 + reserved["first"]
+            else:
+                flipped = orient in ("S", "FN", "W", "FW")
+                origin = x1 - reserved["first"] if flipped else x0 + reserved["first"]
+            for owner, shape in shapes:
+                _, sx1, sy1, sx2, sy2, _ = shape
+                if sx2 <= x0 or sx1 >= x1 or sy2 <= y0 or sy1 >= y1:
+                    continue
+                low, high = (sy1, sy2) if horizontal else (sx1, sx2)
+                start = math.ceil((low - half - origin) / pitch - 1e-9)
+                stop = math.floor((high + half - origin) / pitch + 1e-9)
+                for k in range(start, stop + 1):
+                    track = origin + k * pitch
+                    inside = (y0 <= track <= y1) if horizontal else (x0 <= track <= x1)
+                    if inside and track + half > low + 1e-9 and track - half < high - 1e-9:
+                        found.append(f"{block} {instance}: {layer} track at {track:.3f} um: {owner}, shape "
+                                     f"({sx1:.3f} {sy1:.3f}) ({sx2:.3f} {sy2:.3f})")
+    return found
+
+
 def check_padding(design, rules, cells):
     scale = design.units
     site = rules["site_width"]
@@ -626,10 +676,11 @@ def check_clock_layers(design, rules, cells, layers, vias, level):
 def check(args):
     rules = json.loads(Path(args.rules).read_text()) if args.rules else derive_rules()
     layers, vias, _ = read_tech(TECH_LEF)
-    cells = read_cells(CELL_LEFS + MACRO_LEFS)
+    cells = read_cells(CELL_LEFS + MACRO_LEFS + [Path(lef) for lef in args.block_lef])
     design = read_def(args.def_file)
 
     reserved = check_reserved(design, rules, layers, vias, args.level)
+    block_reserved = check_block_reserved(design, rules, layers, vias, args.level, cells)
     padding = check_padding(design, rules, cells)
     clock, trunk_count, routed = check_clock_layers(design, rules, cells, layers, vias, args.level)
 
@@ -640,15 +691,20 @@ def check(args):
     lines.append(f"{'padding of ' + str(rules['padding_sites']) + ' site':<40}{len(padding):>12}")
     reserved_rule = f"reserved {entry['reserved']['layer']} tracks (1 in {entry['reserved']['period']})"
     lines.append(f"{reserved_rule:<40}{len(reserved):>12}")
+    for block in LEVELS[args.level].get("blocks", []):
+        inner = rules["levels"][block]["reserved"]
+        block_rule = f"{block} {inner['layer']} tracks (1 in {inner['period']})"
+        lines.append(f"{block_rule:<40}{len(block_reserved):>12}")
     lines.append("")
     if routed == 0:
         lines.append(f"note: {trunk_count} clock trunk nets, none routed yet, so the clock layer rule had nothing to judge")
-    for title, items in (("clock", clock), ("padding", padding), ("reserved", reserved)):
+    for title, items in (("clock", clock), ("padding", padding), ("reserved", reserved),
+                         ("block reserved", block_reserved)):
         for item in items[:args.limit]:
             lines.append(f"{title}: {item}")
         if len(items) > args.limit:
             lines.append(f"{title}: ... {len(items) - args.limit} more")
-    total = len(clock) + len(padding) + len(reserved)
+    total = len(clock) + len(padding) + len(reserved) + len(block_reserved)
     lines.append("")
     lines.append("RULES PASS" if total == 0 else f"RULES FAIL ({total} violations)")
     text = "\n".join(lines) + "\n"
@@ -670,6 +726,8 @@ def main():
     checking.add_argument("--rules", help="rules.json from 'generate' (default: derive afresh)")
     checking.add_argument("--report")
     checking.add_argument("--limit", type=int, default=20, help="items listed per rule")
+    checking.add_argument("--block-lef", action="append", default=[],
+                          help="LEF of a hardened block placed in the DEF (its size)")
     args = parser.parse_args()
     if args.command == "generate":
         write_rules(derive_rules(), Path(args.out))

@@ -214,6 +214,21 @@ for {set x [ord::microns_to_dbu $rule_reserved_first($design)]} {$x < $die_width
 }
 puts "floorplan: $reserved $rule_reserved_layer($design) tracks reserved"
 
+# The top closes the lanes' reserved M6 tracks over every lane itself, whatever the lane's abstract
+# leaves open there.
+set lane_reserved_layer [$tech findLayer $rule_reserved_layer($lane_master)]
+set half [ord::microns_to_dbu [expr {$rule_reserved_width($lane_master) / 2}]]
+set pitch [ord::microns_to_dbu $rule_reserved_pitch($lane_master)]
+set reserved 0
+foreach inst $lanes {
+    set box [$inst getBBox]
+    for {set y [expr {[$box yMin] + [ord::microns_to_dbu $rule_reserved_first($lane_master)]}]} {$y < [$box yMax]} {incr y $pitch} {
+        odb::dbObstruction_create $block $lane_reserved_layer [$box xMin] [expr {$y - $half}] [$box xMax] [expr {$y + $half}]
+        incr reserved
+    }
+}
+puts "floorplan: $reserved $rule_reserved_layer($lane_master) tracks closed over the lanes"
+
 # power grid
 source flow/$design/pdn.tcl
 

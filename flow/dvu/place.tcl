@@ -15,13 +15,15 @@ set report_dir build/$design/reports
 
 # scan chains
 # A quick placement without timing gives every flop a place, and the chains are stitched from it.
-global_placement -density $place_density
+# With the spine regions of the floorplan it diverged (GPL-0307, which names the phi coefficient)
+# at the default upper phi coefficient of 1.04, so both placements run at 1.03.
+global_placement -density $place_density -max_phi_coef 1.03
 stitch_scan_chains $scan_chains $scan_chain_limit $report_dir/scan_chains.txt
 
 # global placement
 # The timing-driven pass starts from the quick placement. Started afresh with the port bands in,
 # it diverged (GPL-0307).
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -skip_initial_place -density $place_density -max_phi_coef 1.03
 
 # electrical repair
 # Repair leaves nets under case analysis alone, so test_mode and scan_en are freed while it runs.

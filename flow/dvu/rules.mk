@@ -27,3 +27,12 @@ test-check-floorplan: $(RULES)/rules.tcl
 	! $(CHECK_FLOORPLAN) dvu_lane tests/cases/check_floorplan/bad_lane.def > $(TOP)/logs/test_check_floorplan.log 2>&1
 	grep -x "CHECK_FLOORPLAN FAIL: utilization, macros, keep-outs, pins, layers, chains" \
 		$(TOP)/logs/test_check_floorplan.log
+
+# The top's supply landing on a lane's reserved M6 track must fail, and the same landing one track
+# pair further must pass.
+.PHONY: test-rules-top
+test-rules-top: $(RULES)/rules.tcl
+	$(PYTHON) scripts/rules.py check --level dvu --rules $(RULES)/rules.json \
+		--block-lef tests/cases/rules/lane_block.lef tests/cases/rules/top_lane_clean.def
+	! $(PYTHON) scripts/rules.py check --level dvu --rules $(RULES)/rules.json \
+		--block-lef tests/cases/rules/lane_block.lef tests/cases/rules/top_lane_violations.def

@@ -10,6 +10,9 @@ set synth_blackboxes {dvu_lane}
 # lane views
 set lane_master dvu_lane
 set lane_view_dir build/dvu_lane/views
+if {[info exists ::env(LANE_VIEW_DIR)]} {
+    set lane_view_dir $::env(LANE_VIEW_DIR)
+}
 
 # floorplan
 set channel_limit 12.0
@@ -28,16 +31,17 @@ set tap_distance 25
 
 # power grid
 # M5 straps repeat every 17 gaps between reserved M7 tracks (5.44 um), close to the lane's 5.4 um.
+# M8 stays under 1.805 um, above which a via from below needs two cuts. A lane landing every 25 M7
+# tracks (1.6 um) gives each lane pin 54 of them.
 set rail_width 0.018
 set strap_width 0.12
 set strap_gaps 17
-set mesh_width 1.6
-set m8_pitch 10.8
-set m8_spacing 3.8
-set m8_offset 2.0
-set m9_pitch 20.0
-set m9_spacing 8.4
-set m9_offset 4.0
+set m8_width 1.6
+set m9_width 4.0
+set bump_pitch 40.0
+set landing_tracks 25
+set landing_first 2
+set landing_bar_half 0.064
 
 # placement
 set place_density 0.55
@@ -47,3 +51,31 @@ set max_fanout 24
 # scan
 set scan_chains {clk {40 41 42} ring_clk {43}}
 set scan_chain_limit 2500
+
+# clock trees
+# Until the lane views carry a clock tree, the lane's insertion delay is taken as the planned
+# 300 ps, and 100 ps on ring_clk. Port registers are clocked just inside the 595 ps limit, where
+# the neighbours clock theirs. A delay buffer is counted as 40 ps, more than the 26 ps it gives, so
+# the chains grow towards their target from below.
+set clock_trunk_y 8.0
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer_ps 40
+set balance_rounds 8
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set lane_clock_latency_ps 300
+set ring_lane_clock_latency_ps 100
+set port_register_arrival_ps 590
+set stream_input_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}
+set stream_output_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}
+set port_register_depth 6
+set hold_margin_ps 10
+set hold_buffer_percent 80
+
+# routing
+set routing_adjustment 0.2
+set route_iterations 64
+
+# final
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set bump_point_offsets {-5.0 0.0 5.0}

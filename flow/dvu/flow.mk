@@ -1,0 +1,104 @@
+# Top level from floorplan to GDS, included by the Makefile
+
+.PHONY: floorplan-top place-top clock-top global-route-top route-top final-top gds-top rules-top
+
+# The lane's views and GDS are used as they stand: they enter the stamps as content only, so that
+# no top target ever asks make to rebuild the lane.
+LANE_VIEW_DIR ?= $(LANE)/views
+export LANE_VIEW_DIR
+TOP_LANE_VIEWS = $(LANE_VIEW_DIR)/dvu_lane.lef $(foreach corner,SS TT FF,$(LANE_VIEW_DIR)/dvu_lane_$(corner).lib)
+TOP_FLOW = $(FLOW_LIB) $(TOP_SETUP) $(RULES)/rules.tcl
+
+# $(call stamp_with,files): a content stamp over the prerequisites and over files that have no rule here
+define stamp_with
+@mkdir -p $(@D)
+@for file in $(1); do [ -f $$file ] || { echo "missing $$file"; exit 1; }; done
+@sum=$$(sha256sum $(sort $(filter-out FORCE,$^) $(1)) | sha256sum | cut -c1-64); \
+	[ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+endef
+
+# floorplan and placement
+floorplan-top: $(TOP)/2_floorplan.odb
+
+$(TOP)/2_floorplan.sha256: $(TOP)/1_synth.v $(TOP_FLOW) flow/dvu/floorplan.tcl flow/dvu/pdn.tcl \
+		scripts/scan.tcl FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha256 | kit
+	$(call run,2_floorplan,$(OPENROAD) flow/dvu/floorplan.tcl)
+
+place-top: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
+
+$(TOP)/3_place.sha256: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/dvu/place.tcl scripts/scan.tcl \
+		constraints/dvu/func.sdc FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/3_place.odb: $(TOP)/3_place.sha256 | kit
+	$(call run,3_place,$(OPENROAD) flow/dvu/place.tcl)
+	@head -3 $(TOP)/reports/3_place_timing.txt
+
+$(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/lib/picture.py
+	$(KLAYOUT_PYTHON) flow/lib/picture.py $(TOP)/3_place.def $@
+
+# clock trees and repair
+clock-top: $(TOP)/4_cts.odb
+
+$(TOP)/4_cts.sha256: $(TOP)/3_place.odb $(TOP_FLOW) flow/dvu/clock.tcl constraints/dvu/func.sdc FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | kit
+	$(call run,4_cts,$(OPENROAD) flow/dvu/clock.tcl)
+	@cat $(TOP)/reports/4_cts_clock.txt
+	@head -3 $(TOP)/reports/4_cts_timing.txt
+
+# routing
+# Global routing is judged on its own (overflow and setup) before the detailed route starts.
+global-route-top: $(TOP)/5_1_global_route.odb
+
+$(TOP)/5_1_global_route.sha256: $(TOP)/4_cts.odb $(TOP_FLOW) flow/dvu/global_route.tcl \
+		constraints/dvu/func.sdc FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | kit
+	$(call run,5_1_global_route,$(OPENROAD) flow/dvu/global_route.tcl)
+	@head -3 $(TOP)/reports/5_1_global_route_timing.txt
+
+route-top: $(TOP)/5_route.odb $(TOP)/reports/5_route_rules.txt
+
+$(TOP)/5_route.sha256: $(TOP)/5_1_global_route.odb $(TOP_FLOW) flow/dvu/route.tcl FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/5_route.odb: $(TOP)/5_route.sha256 | kit
+	$(call run,5_route,$(OPENROAD) flow/dvu/route.tcl)
+	@tail -1 $(TOP)/reports/5_route_drc_count.txt
+
+$(TOP)/reports/5_route_rules.txt: $(TOP)/5_route.odb scripts/rules.py
+	$(PYTHON) scripts/rules.py check --level dvu --rules $(RULES)/rules.json --block-lef $(LANE_VIEW_DIR)/dvu_lane.lef \
+		--report $@.part $(TOP)/5_route.def || { rm $@.part; exit 1; }
+	@mv $@.part $@
+
+# final database, netlist, parasitics and GDS
+final-top: $(TOP)/6_final.odb gds-top rules-top
+
+$(TOP)/6_final.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/dvu/finish.tcl constraints/dvu/func.sdc FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/6_final.odb: $(TOP)/6_final.sha256 | kit
+	$(call run,6_final,$(OPENROAD) flow/dvu/finish.tcl)
+	@head -3 $(TOP)/reports/6_final_timing.txt
+
+rules-top: $(TOP)/reports/6_final_rules.txt
+
+$(TOP)/reports/6_final_rules.txt: $(TOP)/6_final.odb scripts/rules.py
+	$(PYTHON) scripts/rules.py check --level dvu --rules $(RULES)/rules.json --block-lef $(LANE_VIEW_DIR)/dvu_lane.lef \
+		--report $@.part $(TOP)/6_final.def || { rm $@.part; exit 1; }
+	@mv $@.part $@
+
+# The lanes' GDS comes from the lane's own flow, which must have run first.
+gds-top: $(TOP)/6_final.gds
+
+$(TOP)/6_final_gds.sha256: $(TOP)/6_final.odb flow/lib/stream.sh FORCE
+	$(call stamp_with,$(LANE_VIEW_DIR)/dvu_lane.lef $(LANE)/6_final.gds)
+
+$(TOP)/6_final.gds: $(TOP)/6_final_gds.sha256
+	$(call run,6_gds,bash flow/lib/stream.sh dvu $(TOP) $(LANE_VIEW_DIR)/dvu_lane.lef -- $(LANE)/6_final.gds)
