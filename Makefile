@@ -25,7 +25,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/lib/kit.tcl flow/lib/abc.script
 LANE_SETUP := flow/dvu_lane/setup.tcl
 TOP_SETUP := flow/dvu/setup.tcl
 
-.PHONY: all ci kit rules lane top synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane final-lane lane-views \
+.PHONY: all ci signoff kit rules lane top synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane final-lane lane-views \
 	synth-top rules-lane test-rules clean-lane clean-top FORCE
 
 all: place-lane
@@ -203,6 +203,11 @@ $(TOP)/1_synth.sha256: $(RTL_FILES) $(SYNTH_SCRIPTS) $(TOP_SETUP) FORCE
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha256 | kit
 	$(call run,1_synth,LEVEL=dvu $(YOSYS) -c flow/synth.tcl)
 	@cat $(TOP)/reports/synth_cells.txt
+
+# sign-off of both levels from a clean checkout: every stage to GDS, then signoff and the
+# project's own checks. It takes hours and runs outside CI.
+signoff: final-lane lane-views final-top
+	bash scripts/signoff.sh
 
 clean-lane:
 	rm -rf $(LANE)

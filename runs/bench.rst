@@ -1,7 +1,7 @@
 Testbench, coverage and mutants on the RTL
 ==========================================
 
-``signoff run signoff/dvu_lane.toml --only lock,design,bench,coverage,mutants -j 8`` and the same on ``signoff/dvu.toml``, on the RTL with ``REF_CELLS`` = 6. The lane is tested where it stands, through the block's testbench.
+``signoff run signoff/dvu_lane.toml --only lock,design,bench,coverage,mutants -j 3`` and the same on ``signoff/dvu.toml``, on the frozen RTL with ``REF_CELLS`` = 6 and the twelve runs of the testbench (``edges``, ``reload`` and ``crossing`` were added for R13, R14 and R17). The lane is tested where it stands, through the block's testbench.
 
 .. list-table::
    :header-rows: 1
@@ -10,14 +10,14 @@ Testbench, coverage and mutants on the RTL
      - ``dvu_lane``
      - ``dvu``
    * - bench runs passing
-     - 9 of 9
-     - 9 of 9
+     - 12 of 12
+     - 12 of 12
    * - ``input_stall_cycles`` (workload)
      - 0
      - 0
-   * - simulation time of the nine runs
-     - 14.1 s
-     - 16.0 s
+   * - simulation time of the twelve runs
+     - 18.0 s
+     - 22.2 s
    * - lines covered
      - 100%
      - 100%
@@ -25,13 +25,13 @@ Testbench, coverage and mutants on the RTL
      - 100%
      - 99.6% (the reset synchronizer's test-mode bypass is never taken)
    * - mutants caught, of 30
-     - 96.7%
+     - 100%
      - 90%
    * - control mutants caught, of 20
      - 90%
      - 90%
 
-The BLOCKS framing error and a 256-channel tile at full scale each need 524,288 input beats, more than the 40 s that all signoff runs may take together. They run in ``tests/run_long.sh`` (2 min 34 s with the build), which CI calls as well.
+The BLOCKS framing error and a 256-channel tile at full scale each need 524,288 input beats, more than the 40 s that all signoff runs may take together. They run in ``tests/run_long.sh``, which CI calls as well. The same build binds a handshake checker (``tb/dvu_crossing_check.sv``) into every bank crossing and runs ``crossing`` and ``resets`` with it. The checker reaches inside the design, which sign-off's bench does not allow, so it stays outside the signoff runs.
 
 Survivors
 ---------
@@ -48,11 +48,8 @@ Every survivor was answered with a test where one could reach it. The first lane
      - ``u_status.stalls[28]`` stuck at 0
      - bit 28 of a 32-bit count needs 2^28 stall cycles
    * - lane
-     - ``u_counts_crossing.staged`` stuck at 1
-     - with a load every cycle the staged flag is 1 after the first cycle anyway; only the first cycle after reset differs
-   * - lane
      - ``u_counts_crossing.load_held`` stuck at 1
-     - the held bank reloads while a copy is in flight; in a zero-delay simulation the destination takes the whole bank on one edge, so a copy is only newer, never torn. The hazard is real in silicon, and the crossing check of a whole sign-off run judges its structure
+     - the held bank reloads while a copy is in flight; in a zero-delay simulation the destination takes the whole bank on one edge, so a copy is only newer, never torn, and no port shows it. The handshake checker of ``tests/run_long.sh`` tests exactly this condition: with the mutant written into a scratch copy of ``dvu_bank_crossing.sv``, all three of its runs fail with "held bank changed while the request was high"
    * - block
      - ``u_sequencer.busy_any[1]`` stuck at 1 in the tile-end busy mark
      - a buffer is loaded again only 2,048 or more beats after its tile ends, by which time ``det_busy`` has long shown the pass; the mark is kept so that the hold does not depend on that distance

@@ -359,16 +359,34 @@ def check_layers(block, report, settings, limits, rules, level):
         problems.append(f"supply metal on {', '.join(sorted(supply_layers))} reaches above "
                         f"{limits['routing']['top_supply_layer']}")
     if "strap_layer" in settings:
-        # The lane's own grid stops at its straps; the top lands its stacks on the lane's M6 (R9).
+        # The lane's grid stops at its straps, apart from its pins: minimum M6 wires that keep off
+        # the reserved tracks, where the top lands its stacks (R16).
         strap = settings["strap_layer"]
-        above = sorted(layer for layer in supply_layers if layer_number(layer) > layer_number(strap))
+        pin_layer = settings.get("pin_layer", strap)
+        above = sorted(layer for layer in supply_layers
+                       if layer_number(layer) > layer_number(strap) and layer != pin_layer)
         if above:
             problems.append(f"supply metal above the {strap} straps: {', '.join(above)}")
-        pin_layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
-                      if bterm.getSigType() in ("POWER", "GROUND")
-                      for pin in bterm.getBPins() for box in pin.getBoxes()}
-        if pin_layers != {strap}:
-            problems.append(f"supply pins on {', '.join(sorted(pin_layers)) or 'no layer'}, expected {strap} alone")
+        pin_boxes = [box for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
+                     for pin in bterm.getBPins() for box in pin.getBoxes()]
+        pin_layers = {box.getTechLayer().getName() for box in pin_boxes}
+        if pin_layers != {pin_layer}:
+            problems.append(f"supply pins on {', '.join(sorted(pin_layers)) or 'no layer'}, "
+                            f"expected {pin_layer} alone")
+        reserved = rules["levels"][level]["reserved"]
+        if reserved["layer"] == pin_layer:
+            units = block.getDbUnitsPerMicron()
+            first = round(reserved["first"] * units)
+            pitch = round(reserved["pitch"] * units)
+            half = round(reserved["width"] * units / 2)
+            for box in pin_boxes:
+                low, high = (box.yMin(), box.yMax()) if reserved["direction"] == "HORIZONTAL" \
+                    else (box.xMin(), box.xMax())
+                track = first + pitch * (((low + high) // 2 - first) // pitch)
+                if any(low < centre + half and high > centre - half for centre in (track, track + pitch)):
+                    problems.append(f"a supply pin at {low / units:.3f} um lies on a reserved "
+                                    f"{pin_layer} track")
+                    break
     report.item("layers", problems,
                 f"signals {settings['signal_layers']}, clocks {'-'.join(clock)}, "
                 f"supply on {', '.join(sorted(supply_layers, key=layer_number)) or 'nothing yet'}")
