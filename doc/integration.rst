@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The DVU is delivered as one hard block, ``dvu``, of about 772 × 212 um, with eight hardened ``dvu_lane`` partitions inside. It sits between the Doppler FFT engine on its south side and the consumer of detections on its north side, and the host reaches it over the control ring on its west side. The ports, records and registers are specified in ``interface.rst``. The design, the floorplan and the derivation of the figures below are in ``plan.rst``.
+The DVU is delivered as one hard block, ``dvu``, of 796.230 × 213.030 um (fixed at RTL freeze), with eight hardened ``dvu_lane`` partitions inside. It sits between the Doppler FFT engine on its south side and the consumer of detections on its north side, and the host reaches it over the control ring on its west side. The ports, records and registers are specified in ``interface.rst``. The design, the floorplan and the derivation of the figures below are in ``plan.rst``.
 
 Ports and neighbours
 --------------------
@@ -57,7 +57,7 @@ Clocks
 
 ``clk`` runs at 938 ps in ``func`` and enters at the centre of the south edge. ``ring_clk`` runs at 20 ns, asynchronous to ``clk``, and enters at the west edge. In ``shift`` both clocks run at 10 ns. The block generates no clocks.
 
-The insertion delay from the ``clk`` pin to every flop and SRAM clock pin inside the block is at most 595 ps, and the spread across both levels is at most 100 ps. The neighbours balance their trees to the block's insertion delay, which the delivered Liberty view gives once the clock tree is built.
+The insertion delay from the ``clk`` pin to every flop and SRAM clock pin inside the block is at most 595 ps, and the spread across both levels is at most 100 ps. The neighbours balance their trees to 595 ps at SS, and the stream ports are timed against a clock at that arrival as well as against the block's own mean arrival (489 ps at TT and 422 ps at FF, derived in ``plan.rst``).
 
 Resets
 ------
@@ -68,6 +68,8 @@ What each reset does alone is given in ``interface.rst``. For integration the ma
 
 - After a core reset, ``s_axis_tready`` stays low until the core has taken a set of settings again. The ring side sends the held set again without help from the host.
 - A ring reset drops the held set but leaves the core running on the set it took. If the core may later be reset on its own, the host must commit again after every ring reset, or the input stays closed after that core reset.
+- After a ring reset the block ignores ``ring_in`` until it has received one idle (all-zero) word, so the host must send at least one idle word after the release before its first command. A command that the reset cut in two has no effect.
+- After a core reset the status copies in registers 0x06 to 0x0A keep their old values for about 140 core cycles and four ring cycles.
 
 Test
 ----
@@ -77,7 +79,7 @@ Scan is full, with 44 chains of at most 2,500 flops, one clock domain a chain. C
 Power hook-up
 -------------
 
-The block's supply pins are its M9 straps, which cover the whole outline, and the lanes' M5 straps are joined to them inside the block through M8. The chip must feed VDD and VSS through flip-chip bumps over the block, alternating on a 40 um pitch, onto the M9 straps. The static drop limit of 3% a rail counts from these bump points, and the drop in the chip's grid above them is outside it. ``plan.rst`` gives the split of the 3% between the top and the lanes.
+The block's supply pins are its M9 straps, which cover the whole outline, and the lanes' M6 pins are joined to them inside the block through M7 and M8. The chip must feed VDD and VSS through flip-chip bumps over the block, alternating on a 40 um pitch, onto the M9 straps. The static drop limit of 3% a rail counts from these bump points, and the drop in the chip's grid above them is outside it. ``plan.rst`` gives the split of the 3% between the top and the lanes.
 
 Each of the 64 SRAM macros counts 2.5 mW with all 64 active, which is 160 mW in all. The block's total power is measured on the final netlist with the activity of the testbench's workload run (see ``runs/``).
 
@@ -89,7 +91,7 @@ Block signals use M1 to M7, the lanes M1 to M6. M8 and M9 carry only power. Rout
 - One M7 track in five over the whole block, which holds no metal of the block.
 - One M6 track in four over each lane, which holds no lane metal.
 
-The top's power via stacks land on the lanes' reserved M6 tracks where an M8 strap crosses a lane's M5 strap. Reserved M6 tracks that lie under an M8 strap are therefore broken at those crossings, and the others are free along the whole lane. The track offsets are written by the project's rule script at build time, and the delivered LEF shows the free tracks.
+Every reserved M6 track is free along the whole lane. The lanes' supply pins are single minimum M6 wires between reserved tracks, and the top's power lands on them through M7 on free M7 tracks. The track offsets are written by the project's rule script at build time, and the delivered LEF shows the free tracks.
 
 Views delivered
 ---------------

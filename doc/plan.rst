@@ -304,7 +304,22 @@ The core must lie on the row and site grid (0.27 um rows, 0.054 um sites) and ho
    * - cell area at 52%
      - 0.52 × (8,574.8 − 336 · h) um², at most 4,459 um²
 
-This outline is a starting point only. The first synthesis gives the scan-inserted cell area (see ``runs/``), and the width is then recomputed in whole sites for 52%, with the height kept at 624 rows while the ratio stays near 2:1. The outline is fixed at RTL freeze.
+This outline is a starting point only. The first synthesis gives the scan-inserted cell area (see ``runs/``), and the width is then recomputed in whole sites for 52%, with the height kept at 624 rows while the ratio stays near 2:1. The floorplan script then adds sites until no M5 track crosses the east stack's pins, as none crosses the west stack's, because the router failed to reach some east pins from M5 through the macro's obstruction (``runs/lane-routing.rst``).
+
+The outline is fixed at RTL freeze. The frozen RTL (29,104 cells at synthesis) gives 628 rows by 1,609 sites:
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+
+   * - level
+     - core
+     - die
+   * - ``dvu_lane``
+     - 86.886 × 169.560 um (1,609 sites by 628 rows), 51.79% by the definition above
+     - 89.046 × 171.720 um
+   * - ``dvu``
+     - 793.638 × 210.870 um (14,697 sites by 781 rows)
+     - 796.230 × 213.030 um
 
 Utilization grows after the floorplan. Padding, hold buffers at the macro inputs (about five on each of the 74 inputs of each macro), the clock tree and timing repair add about 15 points, and the band ends near 67%.
 
@@ -328,7 +343,7 @@ The block is one row of the eight lanes, ``u_lane0`` at the west, all in the sam
      - 20 + 168.48 + 24 = 212.5 um
      - 212 um
 
-The end margins hold the ring pins on the west edge and keep the row symmetric about the ``clk`` pin. The top's floorplan script puts these figures on the top's grid from the lane outline in force.
+The end margins hold the ring pins on the west edge and keep the row symmetric about the ``clk`` pin. The top's floorplan script puts these figures on the top's grid from the lane outline in force. With the frozen lane (89.046 um wide) the block comes out at 796.230 × 213.030 um, with 11.610 um channels.
 
 The input pins, ``clk`` and the test pins sit at the centre of the south edge, with the skid buffer, the sequencer and the spine in the south strip. At its busiest point, on each side of the centre, the spine carries four lanes of 75 wires, which is 300 wires against about 416 horizontal M4 tracks and 312 horizontal M6 tracks in the 20 um strip. The merge, the FIFO and the output register are at the centre of the north strip next to the ``m_axis_`` pins. The ring enters on the west edge, passes the top's stop and the lanes from west to east along the north strip, and returns along it to the west edge. The top routes on M1 to M7.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage of the flow. Slack is at SS with the functional SDC, 28 ps of setup uncertainty and 5% derates, with ideal clocks before the clock tree. Overflow and DRC count need global and detailed routing, which no run has reached yet. Area is the standard-cell area reported by the placement stage.
+One row a run that reached a stage of the flow. Slack is at SS with the functional SDC, 28 ps of setup uncertainty and 5% derates, with ideal clocks before the clock tree and estimated parasitics before detailed routing; hold is the worst of SS and FF once both are loaded. Area is the standard-cell area reported by the stage named. Runs lane-5 and later and top-5 and later are on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +56,36 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - not routed
      - 9,983 (68% of the core, macros included)
      - ``lane-placement.rst``
+   * - lane-5
+     - ``dvu_lane``, frozen RTL, 1,606 sites
+     - detailed routing, stopped by ``DRT-0255`` on the east SRAM stack
+     - +0.4 (clock tree)
+     - 0
+     - +12.1
+     - 0
+     - not finished
+     - 71% of the core after the clock tree
+     - ``lane-routing.rst``
+   * - lane-6
+     - ``dvu_lane``, 1,607 sites (east pins on M3 tracks)
+     - detailed routing, stopped by ``DRT-0255`` again
+     - +0.01 (global route)
+     - 0
+     - +15.0
+     - 0
+     - not finished
+     - 71% of the core
+     - ``lane-routing.rst``
+   * - lane-7
+     - ``dvu_lane``, 1,609 sites (no M5 track over the east pins)
+     - detailed routing, stopped by ``DRT-0206`` after its fifth iteration (8 violations left)
+     - +2.2 (global route)
+     - 0
+     - +15.0
+     - 0
+     - 8 before the stop
+     - 10,469 um2 (71% of the core) after the clock tree
+     - ``lane-routing.rst``
    * - top-0
      - ``dvu``, lanes from lane-3's abstract
      - placement
@@ -86,3 +116,33 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - not routed
      - 17,471 placed cells
      - ``top-placement.rst``
+   * - top-3
+     - ``dvu``, mesh on the lanes' M6 pins, placed lane views
+     - placement
+     - -145.8
+     - not recorded
+     - +8.5
+     - not routed
+     - not routed
+     - not recorded
+     - ``top-3.rst``
+   * - top-4
+     - ``dvu``, planned clock trees, stand-in lane latency
+     - detailed routing, stopped at iteration 3 (obsolete lane outline)
+     - -80.7 (clock tree), -99.3 (global route)
+     - -248
+     - -22.2 at FF (clock tree)
+     - 0
+     - 981 at iteration 2
+     - 127,345 um2 with the lanes
+     - ``top-4.rst``
+   * - top-5
+     - ``dvu``, frozen RTL and lane outline, lane views from lane-7's global route
+     - global routing
+     - -3.2 (clock tree), -38.9 (global route)
+     - -98.3
+     - +9.7 (clock tree)
+     - 0
+     - not routed
+     - 127,059 um2 with the lanes (76%)
+     - ``top-5.rst``

@@ -1,0 +1,39 @@
+Top level run top-5: the frozen RTL on the frozen lane outline
+==============================================================
+
+Top-5 is the first top run on the frozen RTL and on the lane's frozen outline (89.046 x 171.720 um). Its lane views were written from the globally routed lane of run lane-7 (``runs/lane-routing.rst``), with the lane's clock tree in, so the lane latencies are the tree's rather than a stand-in; they are estimates until the views of the routed lane replace them. The run used the flow of top-4 through ``make global-route-top`` on four threads, from synthesis.
+
+Floorplan and placement
+-----------------------
+
+The floorplan put the eight lanes in one row with 11.610 um channels, on a die of 796.230 x 213.030 um (core 14,697 sites by 781 rows). The quick placement that gives the scan chains their order diverged at first::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+It diverged in the lane spine regions that top-4 added. Both global placements now run with ``-max_phi_coef 1.03`` in place of the default 1.04, and the next run placed without divergence. Placed timing at SS, ideal clocks: worst setup -22.1 ps, TNS -35.7 ps, hold +13.2 ps. The placement stage took 740 s.
+
+Clock trees
+-----------
+
+The lane's insertion delay, read from the lane's SS view, was 282.2 ps. Clock arrivals at SS after the tree and repair, on placement parasitics (``build/dvu/reports/4_cts_clock.txt``)::
+
+    clk                        min_ps  mean_ps   max_ps  count
+    top registers               549.1    621.1    651.7   6470
+    port registers              475.1    596.5    646.1    623
+    lane registers              563.9    576.9    586.9      8
+    all                         549.1    621.0    651.7   6478
+
+With the lane's real latency the spread over the top's registers and the lanes' is 102.6 ps, against 233 ps in top-4, but the top's registers still come out up to 56.7 ps beyond the 595 ps limit, and the lane's own spread adds to this (see ``runs/lane-routing.rst``). Repair added 7,549 hold buffers. After the tree: worst setup -3.2 ps, TNS -5.2 ps, hold +9.7 ps.
+
+Global route
+------------
+
+No overflow (``build/dvu/logs/5_1_global_route.log``)::
+
+    M2             1351294        219782           16.26%             0 /  0 /  0
+    M4             1259081        238072           18.91%             0 /  0 /  0
+    M6              976632        113209           11.59%             0 /  0 /  0
+    M7              715337          2220            0.31%             0 /  0 /  0
+    Total          7151954        695508            9.72%             0 /  0 /  0
+
+After repair on the global routes, setup at SS was -38.9 ps, on the ``scan_in`` ports of the far lanes, whose 375 ps input budget in the functional mode and the wire to ``u_lane0`` leave too little; the worst functional path is a clock gate enable in the sequencer at -11.0 ps. The worst hold figure of the two-corner session, -196.7 ps, is on the stream outputs against ``neighbour_clk``. A hold check there captures with the clock's SS latency (595 ps plus 8 ps of uncertainty, required 603 ps), while the data arrives with FF delays (378 to 408 ps). Sign-off times FF alone with the clock at 422 ps, where the same outputs would still miss by up to about 50 ps on these figures: the stream output registers sit early in the FF tree, and the flow leaves hold on ``neighbour_clk`` out of its repair. This is R12 still open at the top. The same session also showed hold misses of about -220 ps at the SI and D pins of ring-domain registers of the top's ring stop, on placement estimates; the clock stage had repaired hold in its own session to +9.7 ps, and this has not been traced further.
