@@ -1,4 +1,4 @@
-include = "signoff/dvu.limits.toml"
+include = ["signoff/dvu.limits.toml", "signoff/dvu.power.toml"]
 design = "designs/dvu.json"
 patience = 4
 
