@@ -294,9 +294,17 @@ def points_and_vias(words, start):
             index = close + 1
             continue
         if word == "RECT":
-            close = words.index(")", words.index(")", index) + 1)
-            values = [value for value in words[index + 1:close] if value not in ("(", ")")]
-            items.append(("rect", *(float(value) for value in values[:4])))
+            # A routed net's patch is RECT ( dx1 dy1 dx2 dy2 ) from the last point; a special
+            # wire's is RECT ( x1 y1 ) ( x2 y2 ).
+            close = words.index(")", index)
+            values = words[index + 2:close]
+            if len(values) == 4:
+                dx1, dy1, dx2, dy2 = (float(value) for value in values)
+                items.append(("rect", last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+            else:
+                close = words.index(")", close + 1)
+                values = [value for value in words[index + 1:close] if value not in ("(", ")")]
+                items.append(("rect", *(float(value) for value in values[:4])))
             index = close + 1
             continue
         if word in ("VIRTUAL", "TAPER"):

@@ -77,5 +77,9 @@ set routing_adjustment 0.2
 set route_iterations 64
 
 # final
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every Vt flavour, or the filler placer finds no filler beside a cell of another one (DPL-0050).
+set filler_cells {}
+foreach tag {L R SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 set bump_point_offsets {-5.0 0.0 5.0}

@@ -50,5 +50,9 @@ set hold_margin_ps 15
 # routing
 set routing_adjustment 0.25
 set routing_top_layer M6
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Plain filler after routing: a decap cell's metal could meet the routed wires. Every Vt flavour
+# is needed, or the filler placer finds no filler beside a cell of another one (DPL-0050).
+set fill_cells {}
+foreach tag {L R SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
