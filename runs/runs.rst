@@ -86,6 +86,16 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 8 before the stop
      - 10,469 um2 (71% of the core) after the clock tree
      - ``lane-routing.rst``
+   * - lane-8
+     - ``dvu_lane``, lane-7's global route, ten threads, no guide updates
+     - detailed routing, stopped by ``DRT-0206`` again (8 violations left)
+     - +2.2 (global route)
+     - 0
+     - +15.0
+     - 0
+     - 8 before the stop
+     - as lane-7
+     - ``lane-routing.rst``
    * - top-0
      - ``dvu``, lanes from lane-3's abstract
      - placement
@@ -138,11 +148,11 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - ``top-4.rst``
    * - top-5
      - ``dvu``, frozen RTL and lane outline, lane views from lane-7's global route
-     - global routing
+     - routed and filled (no GDS: no lane GDS yet)
      - -3.2 (clock tree), -38.9 (global route)
      - -98.3
      - +9.7 (clock tree)
      - 0
-     - not routed
+     - 0
      - 127,059 um2 with the lanes (76%)
      - ``top-5.rst``

@@ -1,7 +1,7 @@
 Top level run top-5: the frozen RTL on the frozen lane outline
 ==============================================================
 
-Top-5 is the first top run on the frozen RTL and on the lane's frozen outline (89.046 x 171.720 um). Its lane views were written from the globally routed lane of run lane-7 (``runs/lane-routing.rst``), with the lane's clock tree in, so the lane latencies are the tree's rather than a stand-in; they are estimates until the views of the routed lane replace them. The run used the flow of top-4 through ``make global-route-top`` on four threads, from synthesis.
+Top-5 is the first top run on the frozen RTL and on the lane's frozen outline (89.046 x 171.720 um). Its lane views were written from the globally routed lane of run lane-7 (``runs/lane-routing.rst``), with the lane's clock tree in, so the lane latencies are the tree's rather than a stand-in; they are estimates until the views of the routed lane replace them. The run used the flow of top-4 through ``make route-top`` on four threads, from synthesis, and then the final stage.
 
 Floorplan and placement
 -----------------------
@@ -37,3 +37,26 @@ No overflow (``build/dvu/logs/5_1_global_route.log``)::
     Total          7151954        695508            9.72%             0 /  0 /  0
 
 After repair on the global routes, setup at SS was -38.9 ps, on the ``scan_in`` ports of the far lanes, whose 375 ps input budget in the functional mode and the wire to ``u_lane0`` leave too little; the worst functional path is a clock gate enable in the sequencer at -11.0 ps. The worst hold figure of the two-corner session, -196.7 ps, is on the stream outputs against ``neighbour_clk``. A hold check there captures with the clock's SS latency (595 ps plus 8 ps of uncertainty, required 603 ps), while the data arrives with FF delays (378 to 408 ps). Sign-off times FF alone with the clock at 422 ps, where the same outputs would still miss by up to about 50 ps on these figures: the stream output registers sit early in the FF tree, and the flow leaves hold on ``neighbour_clk`` out of its repair. This is R12 still open at the top. The same session also showed hold misses of about -220 ps at the SI and D pins of ring-domain registers of the top's ring stop, on placement estimates; the clock stage had repaired hold in its own session to +9.7 ps, and this has not been traced further.
+
+Detailed route
+--------------
+
+``flow/dvu/route.tcl`` on four threads routed the top to no violation in 60 minutes. Violations after each iteration, from the router's report::
+
+    iteration    0      1     2    3    4    5    6    7
+    violations   9,457  1,484 937  48   13   9    9    0
+    minutes      24.0   19.9  7.7  2.9  0.5  0.1  0.1  2.8
+
+Total signal wire 401,354 um. The final stage then placed plain filler of the three Vt flavours, wrote ``build/dvu/6_final.odb``, the netlist and the SPEF, and wrote the bump points that ``signoff/dvu.power.toml`` holds. No GDS of the top was streamed: it needs the lane's GDS, and the lane has no routed database yet (``runs/lane-routing.rst``).
+
+The rule script on the routed database (``build/dvu/reports/5_route_rules.txt``) fails::
+
+    rule                                      violations
+    clock trunks on M6-M7                            437
+    padding of 1 site                                  0
+    reserved M7 tracks (1 in 5)                        0
+    dvu_lane M6 tracks (1 in 4)                        5
+
+The clock-layer misses are short trunk nets above the last buffer level, mostly the ``ring_clk`` delay chains and the roots' chains, which the router put on M3 to M5 although the flow's clock layers are M6 and M7. The five reserved-track misses are top clock shapes at the south edges of ``u_lane5`` to ``u_lane7``, where the router reached the lanes' clock pins. The layout picture (lanes in white, top cells and wires in the strips and channels) is ``doc/images/dvu_top_routed.png``.
+
+.. image:: ../doc/images/dvu_top_routed.png

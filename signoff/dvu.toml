@@ -52,3 +52,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow; the RTL ties the top's own scan outputs low"
+
+# Bits 39:38 are 0 in both the detection record and the summary record.
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[38]", "m_axis_tdata[39]"]
+reason = "bits 39:38 are 0 in every record format of the detection stream"

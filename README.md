@@ -8,33 +8,44 @@ The lane partition after placement (SRAM stacks in blue on the long edges, scan 
 
 ## Status
 
-The RTL, its testbench and both levels' floorplans and placements are in place. Nothing is routed yet, so the design is **not signed off**: no level has a SIGNOFF PASS, and every figure below that needs a routed database is still open. The open items are listed in `signoff/pending`.
+The RTL is frozen (see below). The top level is routed to a clean detailed route and filled (run top-5), on lane views written from the lane's global route. The lane itself is not routed yet: its detailed route stops in the router's own connectivity check (`DRT-0206`) after its fifth iteration, on three SRAM read-data nets (`runs/lane-routing.rst`), so there is no lane GDS and no GDS of the block. The design is **not signed off**: no level has a SIGNOFF PASS or a whole `signoff run` yet, and the open items are listed in `signoff/pending`. Figures that rest on the lane's views written before its detailed route are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| lane size (`REF_CELLS` chosen nearest the plan) | about 28,000 cells | 28,876 cells at `REF_CELLS` = 6 | lane-4, `runs/lane-placement.rst` |
+| lane size (`REF_CELLS` chosen nearest the plan) | about 28,000 cells | 29,104 cells at synthesis, `REF_CELLS` = 6 | lane-7, `runs/lane-routing.rst` |
 | top level's own logic | at most 28,000 cells | 15,883 cells (lanes as black boxes, before scan) | top-2, `runs/top-placement.rst` |
-| lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.96% (core 86.454 x 169.020 um) | lane-4, `runs/lane-placement.rst` |
-| block outline | eight lanes in a row, channels at most 12 um | die 792.774 x 212.490 um, channels 11.610 um | top-2, `runs/top-placement.rst` |
-| setup at SS, placed, 938 ps, 28 ps uncertainty, 5% OCV | within 47 ps of met at this stage | lane WNS -0.3 ps (TNS -1.3 ps), top +5.7 ps | lane-4, top-2 |
-| hold at SS, placed | met | lane +8.2 ps, top +12.4 ps | lane-4, top-2 |
-| SLVT share | at most 28% at each level | lane 13.0%, top 9.2% (synthesis) | lane-4, top-2 |
-| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,226 and 1 x 144; top 3 x 2,153 and 1 x 300 | `make check-floorplan` |
+| lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.79% (core 86.886 x 169.560 um) | lane-7 |
+| block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-5, `runs/top-5.rst` |
+| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +2.2 ps at global route; top -38.9 ps at global route (far `scan_in` ports), estimate | lane-7, top-5 |
+| hold at SS and FF | met | lane +15.0 ps at global route; top stream outputs about -50 ps at FF against the neighbours' clock (R12), estimate | lane-7, top-5 |
+| detailed routing | no violation | top 0 after 8 iterations; lane stopped by the router at 8 | top-5, lane-8 |
+| clock insertion, flat | at most 595 ps | top registers up to 651.7 ps at SS (estimate) | top-5 |
+| clock spread across both levels | at most 100 ps | 102.6 ps at SS over the top's registers and the lanes' (estimate) | top-5 |
+| SLVT share | at most 28% at each level | lane 6.3% of 34,136 cells (global route), top 7.0% of 26,474 (routed) | lane-7, top-5, `scripts/vt_mix.py` |
+| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144; top 3 x 2,156 and 1 x 302; all 44 chains shift | `make scan-shift` |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the clock-tree netlists | `make four-state` |
 | sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst` |
-| testbench on the RTL | every run passes | 9 of 9 signoff runs, and the long full-scale run | `runs/bench.rst` |
+| testbench on the RTL | every run passes | 12 of 12 signoff runs, and the long runs of `tests/run_long.sh` | `runs/bench.rst` |
 | RTL coverage | 90% of lines and branches | lane 100% / 100%, block 100% / 99.6% | `runs/bench.rst` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% / 90%, block 90% / 90% | `runs/bench.rst` |
-| manufacturability rules on the placed databases | 0 violations | 0 at both levels (clock layers not judged yet: no clock net is routed) | lane-4, top-2 |
-| setup at 938 ps and hold at SS and FF, routed, every mode | met | not measured yet | routing and sign-off come next |
-| clock insertion and skew | 595 ps, 100 ps | not measured yet (no clock tree) | routing and sign-off come next |
-| static IR drop | 0.75% lane, 2.25% top | not measured yet | routing and sign-off come next |
-| DRC, LVS and the rule report on the routed databases | clean | not measured yet | routing and sign-off come next |
+| mutants caught | 85% of 30, 70% of 20 in control logic | lane 100% / 90%, block 90% / 90% | `runs/bench.rst` |
+| manufacturability rules | 0 violations | lane 0 placed and globally routed; top 442 on its routed database (437 clock trunk nets off M6-M7, 5 clock shapes on lanes' reserved M6 tracks) | lane-7, top-5 |
+| static IR drop | 0.75% lane, 2.25% top | not measured yet (no routed lane) | |
+| DRC, LVS and a whole `signoff run` | clean | not run yet | |
 
-All figures above come from commit-time runs of this checkout's flow, named in `runs/runs.rst`.
+All figures above come from runs of this checkout's flow, named in `runs/runs.rst`.
+
+## RTL freeze
+
+The RTL is frozen at the commit that added the edge rank, the ring framing and the status hold-off (design review R13 to R17). Later changes to it are ECOs. The outlines that 52% starting utilization gives on the frozen RTL are fixed with it:
+
+| level | core | die |
+|---|---|---|
+| `dvu_lane` | 86.886 x 169.560 um (1,609 sites by 628 rows) | 89.046 x 171.720 um |
+| `dvu` | 793.638 x 210.870 um (14,697 sites by 781 rows) | 796.230 x 213.030 um |
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off: only a SIGNOFF PASS at every level counts as signed off. The flow runs on Yosys (with `read_slang`), OpenROAD and OpenSTA, the bench on Verilator, pictures on KLayout's Python module, and the checks of the project's own on Python 3.11. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command, which is its sign-off: only a SIGNOFF PASS at every level counts as signed off. The flow runs on Yosys (with `read_slang`), OpenROAD and OpenSTA, the bench and the scan shift simulation on Verilator, the four-state simulation on Icarus Verilog, GDS and pictures on KLayout, and the checks of the project's own on Python 3.11. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Test command
 
@@ -42,15 +53,19 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 make ci
 ```
 
-It runs the model's unit tests, the rule script and the floorplan check on their good and seeded bad inputs, `signoff run --only lock,design,bench,mutants` on both levels, the lane's flow through placement, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the floorplan and scan check of the placed lane. `.ci/run` installs what it uses and calls it.
+It runs the model's unit tests, the long testbench runs, the rule script, the floorplan check and the project's timing, scan shift and four-state scripts on their good and seeded bad inputs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, `signoff run --early` on the placed lane and on the top's synthesized netlist, the floorplan and scan check of the placed lane, and the four-state run on the RTL. `.ci/run` installs what it uses and calls it.
 
 ## Building
 
 | target | result |
 |---|---|
 | `make place-lane` | lane synthesis, floorplan and placement under `build/dvu_lane/` |
-| `make lane-views` | the lane's LEF abstract and SS, TT and FF Liberty views |
-| `make place-top` | top synthesis (lanes as black boxes), floorplan and placement under `build/dvu/` |
+| `make final-lane` | the lane's clock tree, routing, fill, netlist, SPEF, GDS and rule report |
+| `make lane-views` | the lane's LEF abstract and SS, TT and FF Liberty views, from the routed lane |
+| `make place-top`, `make clock-top`, `make route-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff.sh`); hours, outside CI |
+| `make flat-timing`, `make clock-report`, `make vt-mix` | flat timing across the hierarchy at SS and FF, clock insertion and spread, Vt mix |
+| `make scan-shift`, `make four-state` | scan shift through every chain, and the four-state reset check |
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
 
 Each stage saves its database and reruns only when the content of its inputs changes. `build/` can be a link to a cache folder.
