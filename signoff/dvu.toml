@@ -58,3 +58,36 @@ reason = "scan flops are swapped in and stitched by the flow; the RTL ties the t
 what = "constant_output"
 names = ["m_axis_tdata[38]", "m_axis_tdata[39]"]
 reason = "bits 39:38 are 0 in every record format of the detection stream"
+
+# settings (ring to core) and status counts (core to ring): four-phase handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.u_settings_crossing.acknowledge", "u_ring_stop.u_settings_crossing.request", "u_ring_stop.u_status_crossing.acknowledge", "u_ring_stop.u_status_crossing.request"]
+reason = "request and acknowledge of the two bank crossings, each through a dvu_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.u_status_crossing.held_bank"]
+to = ["u_ring_stop.error_copy", "u_ring_stop.record_copy", "u_ring_stop.stall_copy", "u_ring_stop.status_bank"]
+reason = "held status counts, still while the request is high; the ring side takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.u_settings_crossing.held_bank"]
+to = ["cfg_bank"]
+reason = "held settings, still while the request is high; the core takes them on its synchronized request"
+
+# reset pins, asynchronous at the top
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_tree.u_ring_sync.stage1", "u_reset_tree.u_ring_sync.stage2"]
+modes = ["func"]
+reason = "ring reset through dvu_reset_sync: asserted at once, released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_core_sync.stage1", "u_reset_tree.u_core_sync.stage2"]
+modes = ["func"]
+reason = "core reset through dvu_reset_sync: asserted at once, released through two flops"
