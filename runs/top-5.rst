@@ -60,3 +60,29 @@ The rule script on the routed database (``build/dvu/reports/5_route_rules.txt``)
 The clock-layer misses are short trunk nets above the last buffer level, mostly the ``ring_clk`` delay chains and the roots' chains, which the router put on M3 to M5 although the flow's clock layers are M6 and M7. The five reserved-track misses are top clock shapes at the south edges of ``u_lane5`` to ``u_lane7``, where the router reached the lanes' clock pins. The layout picture (lanes in white, top cells and wires in the strips and channels) is ``doc/images/dvu_top_routed.png``.
 
 .. image:: ../doc/images/dvu_top_routed.png
+
+Partial sign-off
+----------------
+
+``signoff run signoff/dvu.toml --only size,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 8 --out build/signoff/dvu_top5`` on the routed top, with the lane views from lane-7's global route. Gate simulation, equivalence, power, IR drop, DRC and LVS were left out (they need the lane's own whole run and GDS); the routing check had not finished when this record was written. From its report::
+
+    PASS  placement, macros, grid, corners, antenna, size, sdc, constrained, exceptions
+    OPEN  parasitics   fail SS: 62 of 27496 loaded nets have no or partial parasitics: m_axis_tdata[10], ...
+    OPEN  slack        fail hold/func/SS: -0.21396 ns, u_ring_stop.reg_address[3]/QN to u_ring_stop.alpha[4]/D; 51 of 14563 endpoints miss
+                       fail hold/func/FF: -0.14941 ns, ring_link[2]/QN to u_ring_stop.shift[0]/SI; 539 of 14563 endpoints miss
+                       fail output_hold/func/FF: -0.056573 ns, u_skid_buffer.ready/QN to s_axis_tready; 65 of 141 endpoints miss
+                       fail output_setup/shift/SS: -4.2863 ns, rst_n to s_axis_tready
+    OPEN  clocks       fail port_skew/func/SS/clk: 0.080782 ns (at most 0.0469); 261 of 626 port registers over
+                       fail slew/func/TT: 523.39 ps (at most 60), u_ring_stop.status_bank[92]/CLK; 275 of 6774 pins over
+    OPEN  electrical   fail slew/func/SS: 260 pins over; worst u_sequencer.u_tile_gate.u_icg/SE 0.5523 ns (at most 0.32)
+    OPEN  crossings    163 crossings with no entry (entries added since, from its drafts)
+    OPEN  structure    m_axis_tdata[38] and [39] constant (allowed since: 0 in every record format)
+
+Setup is met in both modes at every corner. What fails, and the next step for each:
+
+- Hold in the ring stop's ``ring_clk`` registers (539 endpoints at FF): the ring tree's registers are far apart in arrival (its port registers span 0.36 to 0.87 ns in shift mode), and the flow's hold repair after the tree did not see it on the routed parasitics.
+- Output hold at FF against ``neighbour_clk`` (R12): the stream output registers sit early in the FF tree and the flow leaves that clock out of its hold repair.
+- The stream port registers spread 80.8 ps about the mean arrival at SS, against 46.9 ps: their late roots do not bring them together.
+- A gated clock net in the ring stop (``status_bank``) has no tree, hence 523 ps of clock slew, and the clock gates' SE pins share a ``test_mode`` net that repair left slow.
+- The stream output registers carry their ports' names, so their output nets' extracted nodes clash with the ports and 62 nets lose their parasitics.
+- In the shift SDC the reset pins are bounded to 938 ps into outputs that have a 5 ns budget.
