@@ -64,9 +64,9 @@ The clock-layer misses are short trunk nets above the last buffer level, mostly 
 Partial sign-off
 ----------------
 
-``signoff run signoff/dvu.toml --only size,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 8 --out build/signoff/dvu_top5`` on the routed top, with the lane views from lane-7's global route. Gate simulation, equivalence, power, IR drop, DRC and LVS were left out (they need the lane's own whole run and GDS); the routing check had not finished when this record was written. From its report::
+``signoff run signoff/dvu.toml --only size,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 8 --out build/signoff/dvu_top5`` on the routed top, with the lane views from lane-7's global route. Gate simulation, equivalence, power, IR drop, DRC and LVS were left out (they need the lane's own whole run and GDS). From its report::
 
-    PASS  placement, macros, grid, corners, antenna, size, sdc, constrained, exceptions
+    PASS  placement, macros, grid, routing, corners, antenna, size, sdc, constrained, exceptions
     OPEN  parasitics   fail SS: 62 of 27496 loaded nets have no or partial parasitics: m_axis_tdata[10], ...
     OPEN  slack        fail hold/func/SS: -0.21396 ns, u_ring_stop.reg_address[3]/QN to u_ring_stop.alpha[4]/D; 51 of 14563 endpoints miss
                        fail hold/func/FF: -0.14941 ns, ring_link[2]/QN to u_ring_stop.shift[0]/SI; 539 of 14563 endpoints miss
