@@ -30,7 +30,7 @@ The RTL is frozen (see below). The top level is routed to a clean detailed route
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 100% / 90%, block 90% / 90% | `runs/bench.rst` |
 | manufacturability rules | 0 violations | lane 0 placed and globally routed; top 442 on its routed database (437 clock trunk nets off M6-M7, 5 clock shapes on lanes' reserved M6 tracks) | lane-7, top-5 |
 | static IR drop | 0.75% lane, 2.25% top | not measured yet (no routed lane) | |
-| DRC, LVS and a whole `signoff run` | clean | not run yet | |
+| `signoff run` | SIGNOFF PASS at every level | top, partial run on the routed top: placement, macros, grid, routing, antenna, corners, sdc, constrained and exceptions pass; hold, clocks, electrical and parasitics open (`runs/top-5.rst`); DRC, LVS, IR and the lane's run not yet run | top-5 |
 
 All figures above come from runs of this checkout's flow, named in `runs/runs.rst`.
 
