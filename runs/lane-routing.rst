@@ -27,7 +27,13 @@ Lane-7's detailed route, on eight threads with ``-save_guide_updates``, went fro
 
 The three nets are ``rd_out[0]`` of banks 5 to 7, the pin 48 nm above the edge where each east macro abuts the one below. Nothing was saved. The iterations took 22, 31, 26, 17 and 4 minutes, with other runs sharing the machine. Lane-8 repeated the route from lane-7's global route on ten threads and without ``-save_guide_updates``, the only option that lane-7's route did not need. It gave the same violations after every iteration (10,669, 1,576, 1,202, 70 and 8) and stopped in the same way, with ``DRT-0206`` on the same three nets, after 95 minutes. The router's result does not depend on the thread count here, and the fault does not depend on the guide updates.
 
-The top's route of run top-5 went on past a fifth iteration with 9 violations to a clean eighth, so the lane's stop is not the end of the iterations; the connectivity break appears in the lane's fifth iteration. Lane-9 stops the detailed route after four iterations (``-droute_end_iter 4``), to be followed by a repair route on the routed database, and was still running at the landing. It is not part of the committed flow yet. The lane therefore has no routed database, GDS or views of its own routed layout in this landing; the top of run top-5 was built on views written from lane-7's global route.
+The top's route of run top-5 went on past a fifth iteration with 9 violations to a clean eighth, so the lane's stop is not the end of the iterations; the connectivity break appears in the lane's fifth iteration. Lane-9 asked the router to end after iteration 4 (``-droute_end_iter 4``), meaning to stop before the step that breaks the nets and repair the rest in a second route. The router counts that limit from 0, so it still ran its fifth pass, which its log calls a guides-tiles iteration::
+
+    [INFO DRT-0195] Start 4th guides tiles iteration.
+    [INFO DRT-0180] Post processing.
+    [ERROR DRT-0206] checkConnectivity error.
+
+It stopped as before, on the same three nets, after 80 minutes. The setting was never part of the committed flow. The next attempt is ``-droute_end_iter 3``, which leaves about 70 violations for a repair route on the saved database, or a floorplan that keeps the first read-data pin of each upper east macro away from the abutment. The lane therefore has no routed database, GDS or views of its own routed layout yet, and the top of run top-5 was built on views written from lane-7's global route.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +58,10 @@ The top's route of run top-5 went on past a fifth iteration with 9 violations to
      - 1,609
      - no
      - the same as lane-7 on ten threads without guide updates
+   * - lane-9
+     - 1,609
+     - no
+     - the same, with ``-droute_end_iter 4`` on twelve threads
 
 Global route of lane-7 (``build/dvu_lane/logs/5_1_grt.log``)::
 

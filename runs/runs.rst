@@ -96,6 +96,16 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 8 before the stop
      - as lane-7
      - ``lane-routing.rst``
+   * - lane-9
+     - ``dvu_lane``, as lane-8 with ``-droute_end_iter 4``, twelve threads
+     - detailed routing, stopped by ``DRT-0206`` again (8 violations left)
+     - +2.2 (global route)
+     - 0
+     - +15.0
+     - 0
+     - 8 before the stop
+     - as lane-7
+     - ``lane-routing.rst``
    * - top-0
      - ``dvu``, lanes from lane-3's abstract
      - placement

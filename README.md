@@ -8,7 +8,7 @@ The lane partition after placement (SRAM stacks in blue on the long edges, scan 
 
 ## Status
 
-The RTL is frozen (see below). The top level is routed to a clean detailed route and filled (run top-5), on lane views written from the lane's global route. The lane itself is not routed yet: its detailed route stops in the router's own connectivity check (`DRT-0206`) after its fifth iteration, on three SRAM read-data nets (`runs/lane-routing.rst`), so there is no lane GDS and no GDS of the block. The design is **not signed off**: no level has a SIGNOFF PASS or a whole `signoff run` yet, and the open items are listed in `signoff/pending`. Figures that rest on the lane's views written before its detailed route are estimates.
+The RTL is frozen (see below). The top level is routed to a clean detailed route and filled (run top-5), on lane views written from the lane's global route. The lane itself is not routed yet: its detailed route stops in the router's own connectivity check (`DRT-0206`) after its fifth iteration, on three SRAM read-data nets, in three runs (lane-7 to lane-9, `runs/lane-routing.rst`), so there is no lane GDS and no GDS of the block. The design is **not signed off**: no level has a SIGNOFF PASS or a whole `signoff run` yet, and the open items are listed in `signoff/pending`. Figures that rest on the lane's views written before its detailed route are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -18,7 +18,7 @@ The RTL is frozen (see below). The top level is routed to a clean detailed route
 | block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-5, `runs/top-5.rst` |
 | setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +2.2 ps at global route; top -38.9 ps at global route (far `scan_in` ports), estimate | lane-7, top-5 |
 | hold at SS and FF | met | lane +15.0 ps at global route; top stream outputs about -50 ps at FF against the neighbours' clock (R12), estimate | lane-7, top-5 |
-| detailed routing | no violation | top 0 after 8 iterations; lane stopped by the router at 8 | top-5, lane-8 |
+| detailed routing | no violation | top 0 after 8 iterations; lane stopped by the router at 8 | top-5, lane-7 to lane-9 |
 | clock insertion, flat | at most 595 ps | top registers up to 651.7 ps at SS (estimate) | top-5 |
 | clock spread across both levels | at most 100 ps | 102.6 ps at SS over the top's registers and the lanes' (estimate) | top-5 |
 | SLVT share | at most 28% at each level | lane 6.3% of 34,136 cells (global route), top 7.0% of 26,474 (routed) | lane-7, top-5, `scripts/vt_mix.py` |
