@@ -205,8 +205,9 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha256 | kit
 	@cat $(TOP)/reports/synth_cells.txt
 
 # sign-off of both levels from a clean checkout: every stage to GDS, then signoff and the
-# project's own checks. It takes hours and runs outside CI.
-signoff: final-lane lane-views final-top
+# project's own checks. It takes hours and runs outside CI. The rule reports fail on a violation,
+# so they are left to scripts/signoff.sh, which runs every check whatever the others give.
+signoff: $(LANE)/6_final.gds $(LANE_VIEWS) $(TOP)/6_final.gds
 	bash scripts/signoff.sh
 
 clean-lane:
