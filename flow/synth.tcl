@@ -86,6 +86,26 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$buffer_cell
 check -assert
 
+# port registers at the top
+# A register that drives a top port through an assign takes the port's name, and the extracted
+# net of that port then loses its parasitics, because the register's pin nodes carry the same
+# name. Such registers get a _reg suffix ahead of the bit index.
+if {$design eq "dvu"} {
+    set ports [lmap port [tee -q -s result.string select -list x:*] {lindex [split $port /] end}]
+    yosys cd $design
+    foreach cell [tee -q -s result.string select -list t:*] {
+        set name [lindex [split $cell /] end]
+        foreach port $ports {
+            if {$name eq $port} {
+                yosys rename $name ${port}_reg
+            } elseif {[regexp "^$port\\\[(\\d+)\\\]\$" $name -> bit]} {
+                yosys rename $name ${port}_reg\[$bit\]
+            }
+        }
+    }
+    yosys cd
+}
+
 # reports
 tee -q -o $report_dir/synth_stat.txt stat {*}$liberty_args -liberty [lindex $macro_libs 0]
 set total [count_cells t:*_ASAP7_75t_*]
@@ -114,4 +134,8 @@ if {[llength $synth_blackboxes]} {
     set channel [open $out_dir/1_synth.v w]
     puts -nonewline $channel $netlist
     close $channel
+}
+
+if {$design eq "dvu"} {
+    exec python3 scripts/port_names.py $out_dir/1_synth.v >@ stdout
 }
