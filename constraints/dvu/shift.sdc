@@ -34,6 +34,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets high while it shifts, as the scan shift simulation does. With the
+# synchronizers bypassed, a live rst_n would reach s_axis_tready and m_axis_tvalid through the
+# port enables in one combinational step, which no pair of tester budgets can time.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -89,13 +95,6 @@ set_input_delay {*}$ring_edge -max 5000 [get_ports $ring_scan_in]
 set_input_delay {*}$ring_edge -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring_edge -max 5000 [get_ports $ring_scan_out]
 set_output_delay {*}$ring_edge -min 0 [get_ports $ring_scan_out]
-
-# resets
-# With test_mode high the reset pins drive the reset tree through the synchronizer bypass. They
-# are still asynchronous to both clocks, so as in functional mode we bound them to one core period
-# and drop the hold check.
-set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk crossings
 # The shift clocks come from separate tester channels, so the functional crossings stay
