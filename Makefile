@@ -197,7 +197,7 @@ $(LANE)/views/dvu_lane_%.lib: $(LANE)/views.sha256 | kit
 top: place-top
 synth-top: $(TOP)/1_synth.v
 
-$(TOP)/1_synth.sha256: $(RTL_FILES) $(SYNTH_SCRIPTS) $(TOP_SETUP) FORCE
+$(TOP)/1_synth.sha256: $(RTL_FILES) $(SYNTH_SCRIPTS) $(TOP_SETUP) scripts/port_names.py FORCE
 	$(stamp)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha256 | kit

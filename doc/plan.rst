@@ -256,7 +256,7 @@ Because the handshake is four-phase and the core captures only on a raised reque
 Modes and scan
 --------------
 
-There are two modes. In ``func`` the clocks run at 938 ps and 20 ns. In ``shift`` both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are 1. Scan is full, with chains of at most 2,500 flops, one clock domain a chain, and the chain ends on ``scan_in`` and ``scan_out`` at the south edge.
+There are two modes. In ``func`` the clocks run at 938 ps and 20 ns. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and the tester holds ``rst_n`` and ``ring_rst_n`` high. With the reset synchronizers bypassed in test mode, a live reset would reach the stream handshake outputs without a register between, which no pair of tester budgets can time. Scan is full, with chains of at most 2,500 flops, one clock domain a chain, and the chain ends on ``scan_in`` and ``scan_out`` at the south edge.
 
 .. list-table:: Scan chains
    :header-rows: 1
