@@ -63,6 +63,44 @@ It stopped as before, on the same three nets, after 80 minutes. The setting was 
      - no
      - the same, with ``-droute_end_iter 4`` on twelve threads
 
+Pin access to the SRAMs
+-----------------------
+
+Three more routes were started from the same synthesis. Lane-10 routed lane-7's floorplan in two passes on six threads, the four optimization iterations first (``-droute_end_iter 3``) and then a second detailed route on the saved wires. The first pass gave lane-7's counts (10,669, 1,576, 1,202 and 70) and saved its database; the second pass had reached 137 violations at 80% of its first iteration when it was stopped by hand, once lane-13 (below) had passed the point where the others failed. Lane-11 set the macros of each stack one row apart, on the idea that the abutment itself was at fault. It stopped after its first iteration, on another net and away from any abutment::
+
+    Error: u_accumulator.u_bank6.read_data\[35\] 1 pin not visited #guides = 13
+    frVia: at ( 71244 95760 )
+    VIA VIA45 DEFAULT
+
+The route ends on a ``VIA45`` at x = 71.244 um, on the M5 track just west of the east stack's pins, which span 71.246 to 71.270 um. The via's M4 enclosure (46 nm wide) overlaps the pin, but its centre lies 2 nm outside it, and the router's connectivity check does not count the pin as reached. Lane-12 put an M5 routing obstruction over each pin column, wide enough that no ``VIA45`` could overlap a pin. It stopped after its first iteration too, now on a west pin reached by a via at x = 17.820 um, 20 nm beyond the pin, through the obstruction.
+
+The router's pin access report showed the cause. On lane-7's floorplan every one of the 278 distinct macro pins has only via access points, and none is planar::
+
+    #macroGenAp            = 834
+    #macroValidPlanarAp    = 0
+    #macroValidViaAp       = 278
+
+The pins are 24 nm squares inside the macro's own M4 obstruction, with their centres half-way between M4 tracks when the stacks stand on the core's lower edge. Lifted by 24 nm, every pin centre lies on an M4 track (the pins are 0.288 um apart and the macro is 42 um high, both whole M4 pitches), and the same report gives 278 planar access points and no via access::
+
+    #macroGenAp            = 278
+    #macroValidPlanarAp    = 278
+    #macroValidViaAp       = 0
+
+The floorplan now lifts both stacks by the amount that puts the pins on M4 tracks (24 nm here). Lane-13 routed that floorplan on eight threads and went through every iteration without ``DRT-0206``. The optimization iterations gave 10,475, 1,576, 1,127 and 21 violations, and the guides-tiles and stubborn-tiles iterations then held at 6 to 9 until the router's last iteration::
+
+    [INFO DRT-0195] Start 60th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 6.
+    Total wire length = 224606 um.
+    Total number of vias = 360440.
+
+The route took 127 minutes, most of it in the 57 iterations that could not clear the last six. All six are the same case, an M4 spacing marker between the wire on ``rd_out[0]`` of each upper macro and the M4 obstruction of the macro below it (``build/dvu_lane/reports/5_route_drc.rpt``)::
+
+    violation type: Metal Spacing
+        srcs: inst:u_accumulator.u_bank6.u_macro net:u_accumulator.u_bank7.read_data\[0\]
+        bbox = (71.2460, 127.1040) - (71.2700, 127.1520) on Layer M4
+
+That pin lies 48 nm above the macro's lower edge, so where two macros abut, its wire is 48 nm from the neighbour's obstruction, which the router does not accept. The macro's model has no layout of its own, so the marker is against the abstract only, and the GDS holds no metal of the SRAM there. The fix is a stack with one row between its macros as well as the lift, which still fits in the frozen outline (168.834 um of 169.560). It needs another detailed route of about two hours and is the next lane run. The final stage then placed filler, wrote the netlist, the SPEF and the GDS, and the lane's views were written from that database, one corner a session.
+
 Global route of lane-7 (``build/dvu_lane/logs/5_1_grt.log``)::
 
     M2              233368         80835           34.64%             0 /  0 /  0

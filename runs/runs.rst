@@ -106,6 +106,46 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 8 before the stop
      - as lane-7
      - ``lane-routing.rst``
+   * - lane-10
+     - ``dvu_lane``, as lane-7, two detailed routes (``-droute_end_iter 3``, then a repair route), six threads
+     - detailed routing, first pass saved with 70 violations; second pass stopped by hand
+     - +2.2 (global route)
+     - 0
+     - +15.0
+     - 0
+     - 70 after the first pass
+     - as lane-7
+     - ``lane-routing.rst``
+   * - lane-11
+     - ``dvu_lane``, macros of a stack one row apart
+     - detailed routing, stopped by ``DRT-0206`` after the first iteration (an east pin reached by a via beside it)
+     - +0.4 (global route)
+     - 0
+     - +15.0
+     - 0
+     - 8,011 before the stop
+     - not recorded
+     - ``lane-routing.rst``
+   * - lane-12
+     - ``dvu_lane``, as lane-7 with M5 obstructions over the SRAM pin columns
+     - detailed routing, stopped by ``DRT-0206`` after the first iteration (a west pin reached by a via beside it)
+     - +2.6 (global route)
+     - 0
+     - +15.0
+     - 0
+     - not recorded
+     - not recorded
+     - ``lane-routing.rst``
+   * - lane-13
+     - ``dvu_lane``, stacks lifted 24 nm so that the SRAM pins lie on M4 tracks
+     - routed, filled, GDS and views
+     - +0.25 (global route); -2.2 at sign-off
+     - 0; -2.2 at sign-off
+     - +15.0 (global route)
+     - 0
+     - 6 (M4 spacing to the SRAM obstruction at the abutments)
+     - not recorded
+     - ``lane-routing.rst``
    * - top-0
      - ``dvu``, lanes from lane-3's abstract
      - placement

@@ -197,12 +197,29 @@ def check_macros(block, report, settings):
                         + f" ({len(macros)})")
         report.item("macros", problems, "")
         return macros
+    # The stacks are lifted off the core's edge by less than one M4 pitch, so that the macros' M4
+    # pins lie on M4 tracks (planar access for the router).
+    m4 = block.getTech().findLayer("M4")
+    grid = block.findTrackGrid(m4)
+    m4_tracks = set(grid.getGridY()) if grid else set()
+    lift = macros[0].getBBox().yMin() - core.yMin()
+    if not m4_tracks:
+        problems.append("no M4 track grid")
+    elif not 0 <= lift < m4.getPitchY():
+        problems.append(f"stacks lifted {lift / scale:.3f} um, more than one M4 pitch")
     for index, inst in enumerate(macros):
         name = inst.getName()
         x, y = inst.getLocation()
+        off_track = [mterm.getName() for mterm in inst.getMaster().getMTerms()
+                     if mterm.getSigType() == "SIGNAL"
+                     for mpin in mterm.getMPins() for box in mpin.getGeometry()
+                     if box.getTechLayer() == m4
+                     and (y + (box.yMin() + box.yMax()) // 2) not in m4_tracks]
+        if m4_tracks and off_track:
+            problems.append(f"{name}: {len(off_track)} M4 pins off the M4 tracks, e.g. {off_track[0]}")
         box = inst.getBBox()
         level = index % per_stack
-        expected_y = core.yMin() + level * inst.getMaster().getHeight()
+        expected_y = core.yMin() + lift + level * inst.getMaster().getHeight()
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             problems.append(f"{name} is {inst.getPlacementStatus()}, not fixed")
         if index < per_stack:
@@ -217,7 +234,7 @@ def check_macros(block, report, settings):
             problems.append(f"{name} at y {box.yMin() / scale:.3f}, expected {expected_y / scale:.3f} "
                             f"(stacked from the bottom of the core)")
     report.item("macros", problems,
-                f"{len(macros)} {master_name}: two abutted stacks of {per_stack}, west MY, east R0, flush")
+                f"{len(macros)} {master_name}: two abutted stacks of {per_stack}, west MY, east R0, flush, pins on M4 tracks")
 
     keepout = []
     for inst in macros:

@@ -113,12 +113,34 @@ foreach entry [lsort -dictionary -index 0 $named] {
     lappend macros [lindex $entry 1]
 }
 
+# The stacks stand just above the core's lower edge, so that every macro pin lies on an M4 track.
+# The pins are 24 nm squares inside the macro's own M4 obstruction, and off the track grid the
+# router finds no planar access to them. It then reaches them by a VIA45 whose centre can lie
+# outside the pin, and its own connectivity check loses such a pin (DRT-0206, runs lane-7 to
+# lane-11). The pins stand 0.288 um apart and the macro is 42 um high, both whole M4 pitches.
+if {![regexp {make_tracks M4 -x_offset \S+ -x_pitch \S+ -y_offset (\S+) -y_pitch (\S+)} $tracks -> \
+        m4_offset m4_pitch]} {
+    error "floorplan: no M4 track grid in $tracks_tcl"
+}
+set m4_offset [ord::microns_to_dbu $m4_offset]
+set m4_pitch [ord::microns_to_dbu $m4_pitch]
+set pin_box [lindex [[lindex [[$macro findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $macro_halo]
+set lift [expr {($m4_offset - [$core yMin] - $pin_centre) % $m4_pitch}]
+if {$lift < 0} {
+    incr lift $m4_pitch
+}
+if {[$core yMin] + $lift + $macros_per_stack * [$macro getHeight] > [$core yMax]} {
+    error "floorplan: the stacks do not fit in the core once lifted onto the M4 tracks"
+}
+puts "floorplan: stacks lifted [ord::dbu_to_microns $lift] um onto the M4 tracks"
 for {set i 0} {$i < [llength $macros]} {incr i} {
     set inst [lindex $macros $i]
     set level [expr {$i % $macros_per_stack}]
-    set y [expr {[$core yMin] + $level * [$macro getHeight]}]
+    set y [expr {[$core yMin] + $lift + $level * [$macro getHeight]}]
     if {$i < $macros_per_stack} {
         $inst setOrient MY
         $inst setLocation [$core xMin] $y
