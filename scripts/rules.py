@@ -474,10 +474,10 @@ def wire_shapes(design, layers, vias, pieces):
                     shapes.append((layer, x1 - half, y1 - half, x2 + half, y2 + half, length))
                 previous = (x, y)
             elif item[0] == "rect":
+                # the parser has already placed a patch at its point
                 _, x1, y1, x2, y2 = item
-                base = previous or (0.0, 0.0)
-                shapes.append((layer, base[0] + min(x1, x2) / scale, base[1] + min(y1, y2) / scale,
-                               base[0] + max(x1, x2) / scale, base[1] + max(y1, y2) / scale, 0.0))
+                shapes.append((layer, min(x1, x2) / scale, min(y1, y2) / scale,
+                               max(x1, x2) / scale, max(y1, y2) / scale, 0.0))
             elif item[0] == "via":
                 _, via, x, y = item
                 x, y = x / scale, y / scale

@@ -20,12 +20,14 @@ SPECIALNETS 1 ;
 - VDD ( * VDD ) + USE POWER
   + ROUTED M5 120 + SHAPE STRIPE ( 5400 1080 ) ( 5400 8640 ) ;
 END SPECIALNETS
-NETS 3 ;
+NETS 4 ;
 - clk ( PIN clk ) ( root A ) + USE CLOCK
   + ROUTED M5 ( 10008 0 ) ( 10008 5500 ) ;
 - clk_leaf ( root Y ) ( leaf CLK ) + USE CLOCK
   + ROUTED M2 ( 10100 5500 ) ( 10100 2800 ) ;
 - data ( flop QN ) ( gate A )
   + ROUTED M6 ( 3000 80 ) ( 9000 80 ) ;
+- patch ( flop SE ) ( gate B )
+  + ROUTED M6 ( 5000 592 ) ( 6000 592 ) RECT ( -50 -16 50 16 ) ;
 END NETS
 END DESIGN

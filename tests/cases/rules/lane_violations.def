@@ -20,12 +20,14 @@ SPECIALNETS 1 ;
 - VDD ( * VDD ) + USE POWER
   + ROUTED M6 32 + SHAPE STRIPE ( 0 272 ) ( 20000 272 ) ;
 END SPECIALNETS
-NETS 3 ;
+NETS 4 ;
 - clk ( PIN clk ) ( root A ) + USE CLOCK
   + ROUTED M2 ( 10008 0 ) ( 10008 5500 ) ;
 - clk_leaf ( root Y ) ( leaf CLK ) + USE CLOCK
   + ROUTED M2 ( 10100 5500 ) ( 10100 2800 ) ;
 - data ( flop QN ) ( gate A )
   + ROUTED M6 ( 3000 80 ) ( 9000 80 ) ;
+- patch ( flop SE ) ( gate B )
+  + ROUTED M6 ( 5000 592 ) ( 6000 592 ) RECT ( -50 -80 50 -48 ) ;
 END NETS
 END DESIGN
