@@ -1165,6 +1165,19 @@ module dvu_tb;
 
     // Clocks
 
+    // The design's assertions wait until the reset has passed the top's registered reset copies
+    // into the lanes, because a netlist started at random values holds those copies at their
+    // power-up value for the first two core edges.
+    initial begin
+        $assertoff;
+        wait (config_done);
+        fork
+            repeat (4) @(posedge clk);
+            repeat (4) @(posedge ring_clk);
+        join
+        $asserton;
+    end
+
     initial begin
         wait (config_done);
         forever begin
