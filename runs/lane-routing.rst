@@ -111,3 +111,21 @@ Global route of lane-7 (``build/dvu_lane/logs/5_1_grt.log``)::
     Total          1328478        383835           28.89%             0 /  0 /  0
 
 After repair on the global routes, setup at SS was +2.2 ps and hold +15.0 ps.
+
+Sign-off of lane-13
+-------------------
+
+``signoff run signoff/dvu_lane.toml -j 6 --record`` on the final database of lane-13. The pending list still held the rows written before the lane was routed, so every check that passed failed on its stale row, and the verdict was ``SIGNOFF FAIL``. From its report::
+
+    PASS  size, design, exceptions, constrained, sdc, coverage, bench, mutants
+    pass  antenna, placement, structure, grid, equiv, crossings, lvs, corners, macros, rtl (each failed only on its stale pending row)
+    OPEN  electrical   capacitance/func/SS: 2 pins over; worst _50061_/Y 25.26 fF (at most 23.04)
+    OPEN  parasitics   SS: 78 of 34683 loaded nets have no or partial parasitics: det_data[22], det_data[21], ...
+    OPEN  slack        setup/func/SS: -0.002198 ns, u_engine0.lagging_sample[1]/QN to u_engine0.u_lagging.slot[2].u_entry_gate.u_icg/ENA; 1 of 10778 endpoints miss
+    OPEN  clocks       slew/func/TT: 111.08 ps (at most 60), in_data[18]/CLK; 80 of 5059 pins over
+    OPEN  routing      rules/Metal_Spacing/M4: 6 (the abutment markers above)
+    OPEN  power, ir    the parasitics do not fit the layout (pin ring_out[12]:6 not found)
+    OPEN  drc          rule/M5.AUX.3: 12 of 'M5 may not bend' at (19.98, 37.75) in dvu_lane and 9 more
+    OPEN  gatesim      fails from seed1, seed3: dvu_top_receive_buffer.sv:93: Assertion failed in dvu_tb.dut.u_merge.gen_buffer[6].u_buffer.buffer_room
+
+Hold is met at every corner. The lane's registered outputs carry their ports' names, as the top's did until its synthesis renamed them, so the extracted nodes of those 78 nets clash with the ports, and power and IR drop cannot read the parasitics. The lane's synthesis needs the same rename, which changes its netlist and calls for another route. The gate simulation failures come from the bench's start-up window and are explained in ``runs/top-6.rst``. With the bench's fix, ``signoff run --only gatesim`` passed 24 of 24 runs (``build/signoff/lane_gatesim``). A second whole run with the pending list brought up to date was then started; its verdict is recorded below when it finished.

@@ -206,3 +206,13 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 0
      - 127,059 um2 with the lanes (76%)
      - ``top-5.rst``
+   * - top-6
+     - ``dvu``, port register names, shift resets held, lane views of lane-13's global route
+     - routed, filled, GDS, whole sign-off run
+     - -33.8 (global route); -28.0 at sign-off
+     - -60.1 (global route)
+     - -124.8 at SS and -79.8 at FF at sign-off
+     - 0
+     - 0
+     - not recorded
+     - ``top-6.rst``

@@ -2,37 +2,38 @@
 
 Bushlark-DVU is the detection vector unit of a 4D imaging radar processor. It takes range-Doppler cells from the Doppler FFT engine on a 256-bit AXI4-Stream input, forms their squared magnitude, sums the magnitudes non-coherently over the virtual channels of a tile, runs ordered-statistic CFAR along range, and sends 64-bit detection records on a 64-bit AXI4-Stream output. Settings and status travel on a 32-bit register ring on its own 50 MHz clock. The block `dvu` is built on the ASAP7 kit at 1.066 GHz (938 ps) from eight copies of one hardened lane partition, `dvu_lane`, each with eight 256x64 SRAM macros, under a top level that feeds, merges and controls them.
 
-![Placed lane partition](doc/images/dvu_lane_placed.png)
+![Routed lane partition](doc/images/dvu_lane_routed.png)
 
-The lane partition after placement (SRAM stacks in blue on the long edges, scan flops in red). The picture is drawn by `flow/lib/picture.py` from the placed database of run lane-4 (`runs/lane-placement.rst`).
+The lane partition after routing and fill (SRAM stacks in blue on the long edges, scan flops in red, M5 and M6 wires in violet). The picture is drawn by `flow/lib/picture.py` from the final database of run lane-13 (`runs/lane-routing.rst`).
 
 ## Status
 
-The RTL is frozen (see below). The top level is routed to a clean detailed route and filled (run top-5), on lane views written from the lane's global route. The lane itself is not routed yet: its detailed route stops in the router's own connectivity check (`DRT-0206`) after its fifth iteration, on three SRAM read-data nets, in three runs (lane-7 to lane-9, `runs/lane-routing.rst`), so there is no lane GDS and no GDS of the block. The design is **not signed off**: no level has a SIGNOFF PASS or a whole `signoff run` yet, and the open items are listed in `signoff/pending`. Figures that rest on the lane's views written before its detailed route are estimates.
+The RTL is frozen (see below). Both levels are routed, filled and streamed to GDS, and `signoff run` has run in full on each: the lane in run lane-13 (`runs/lane-routing.rst`) and the block in run top-6 (`runs/top-6.rst`), on the lane's views. The design is **not signed off**. Neither level has a SIGNOFF PASS, and every open item is listed in `signoff/pending` with its figure. The top was routed on lane views written from the lane's global route, whose abstract is identical to the final one, while sign-off times it with the views of the routed lane.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| lane size (`REF_CELLS` chosen nearest the plan) | about 28,000 cells | 29,104 cells at synthesis, `REF_CELLS` = 6 | lane-7, `runs/lane-routing.rst` |
-| top level's own logic | at most 28,000 cells | 15,883 cells (lanes as black boxes, before scan) | top-2, `runs/top-placement.rst` |
-| lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.79% (core 86.886 x 169.560 um) | lane-7 |
-| block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-5, `runs/top-5.rst` |
-| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +2.2 ps at global route; top -38.9 ps at global route (far `scan_in` ports), estimate | lane-7, top-5 |
-| hold at SS and FF | met | lane +15.0 ps at global route; top stream outputs about -50 ps at FF against the neighbours' clock (R12), estimate | lane-7, top-5 |
-| detailed routing | no violation | top 0 after 8 iterations; lane stopped by the router at 8 | top-5, lane-7 to lane-9 |
-| clock insertion, flat | at most 595 ps | top registers up to 651.7 ps at SS (estimate) | top-5 |
-| clock spread across both levels | at most 100 ps | 102.6 ps at SS over the top's registers and the lanes' (estimate) | top-5 |
-| SLVT share | at most 28% at each level | lane 6.3% of 34,136 cells (global route), top 7.0% of 26,474 (routed) | lane-7, top-5, `scripts/vt_mix.py` |
-| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144; top 3 x 2,156 and 1 x 302; all 44 chains shift | `make scan-shift` |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the clock-tree netlists | `make four-state` |
+| lane size (`REF_CELLS` chosen nearest the plan) | about 28,000 cells | 29,104 cells at synthesis, `REF_CELLS` = 6 | lane-13, `runs/lane-routing.rst` |
+| top level's own logic | at most 28,000 cells | 15,926 cells (lanes as black boxes, before scan) | top-6, `runs/top-6.rst` |
+| lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.79% (core 86.886 x 169.560 um) | lane-13 |
+| block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-6 |
+| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane -2.2 ps (one clock gate enable); top -28.0 ps (13 endpoints in the merge buffers); sign-off | lane-13, top-6 |
+| hold at SS and FF | met | lane met; top -124.8 ps at SS (ring stop), -79.8 ps at FF (lane outputs into the merge buffers, 1,922 endpoints), stream outputs -33.2 ps at FF against the neighbours' clock (R12); sign-off | lane-13, top-6 |
+| detailed routing | no violation | top 0; lane 6 M4 spacing markers at the SRAM abutments | lane-13, top-6 |
+| clock insertion, flat | at most 595 ps | 688.6 ps at SS (the top's output FIFO); lanes 504 to 581 ps | top-6, `make clock-report` |
+| clock spread across both levels | at most 100 ps | 277.9 ps at SS (410.7 to 688.6 ps), each lane 94 ps of its own | top-6, `make clock-report` |
+| flat timing across both levels | met | setup -28.0 ps at SS; hold -164.3 ps at SS and -92.5 ps at FF | `make flat-timing` on the sign-off netlists |
+| SLVT share | at most 28% at each level | lane 6.3% of 34,053 cells, top 7.0% of 26,483 (final databases) | lane-13, top-6, `scripts/vt_mix.py` |
+| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144; top 3 x 2,156 and 1 x 302; all 44 chains shift on the routed netlists | `make scan-shift` |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists | `make four-state` |
 | sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst` |
 | testbench on the RTL | every run passes | 12 of 12 signoff runs, and the long runs of `tests/run_long.sh` | `runs/bench.rst` |
 | RTL coverage | 90% of lines and branches | lane 100% / 100%, block 100% / 99.6% | `runs/bench.rst` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 100% / 90%, block 90% / 90% | `runs/bench.rst` |
-| manufacturability rules | 0 violations | lane 0 placed and globally routed; top 442 on its routed database (437 clock trunk nets off M6-M7, 5 clock shapes on lanes' reserved M6 tracks) | lane-7, top-5 |
-| static IR drop | 0.75% lane, 2.25% top | not measured yet (no routed lane) | |
-| `signoff run` | SIGNOFF PASS at every level | top, partial run on the routed top: placement, macros, grid, routing, antenna, corners, sdc, constrained and exceptions pass; hold, clocks, electrical and parasitics open (`runs/top-5.rst`); DRC, LVS, IR and the lane's run not yet run | top-5 |
+| manufacturability rules | 0 violations | lane 49 clock trunk nets with pieces off M5-M6; top 442 clock trunk nets off M6-M7; no reserved-track violation | lane-13, top-6 |
+| static IR drop | 0.75% lane, 2.25% top | top VDD 2.60%, VSS met; lane not measured (its parasitics do not fit its layout, see `signoff/pending`) | top-6 |
+| `signoff run` | SIGNOFF PASS at every level | lane OPEN: routing, power, IR, DRC, parasitics, slack, clocks and electrical open; top OPEN: slack, clocks, electrical, IR, DRC and levels open | lane-13, top-6 |
 
-All figures above come from runs of this checkout's flow, named in `runs/runs.rst`.
+All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route, the top's and the two sign-off runs each took between 25 minutes and two hours.
 
 ## RTL freeze
 
