@@ -15,6 +15,9 @@ set_dont_use $dont_use_cells
 apply_rules $design $signal_layers
 set report_dir build/$design/reports
 
+# M6 keep-out around each lane clock pin, in um
+set lane_pin_keepout 0.5
+
 set block [ord::get_db_block]
 
 proc microns {dbu} {
@@ -184,6 +187,17 @@ proc build_node {name pins parent_net} {
 build_node clock_tree $lane_pins $clock_net
 puts "clock: H-tree with [llength $taps] taps"
 
+# The lanes' clock pins are short M5 shapes on their south edges, across the lanes' first
+# reserved M6 track. The router reached some of them through a via from M6, whose metal lay on
+# that track, so M6 is closed over each pin and the tap buffer's wire comes in on M5 from below.
+set pin_keepout [ord::microns_to_dbu $lane_pin_keepout]
+foreach pin $lane_pins {
+    set box [$pin getBBox]
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
+        [expr {[$box xMin] - $pin_keepout}] [expr {[$box yMin] - $pin_keepout}] \
+        [expr {[$box xMax] + $pin_keepout}] [expr {[$box yMax] + $pin_keepout}]
+}
+
 # groups of the top's registers
 # Each register and gate goes to the tap of the nearest lane, and to the south or the north strip,
 # whichever is nearer. Registers and gates get separate roots, so that no clock net feeds both a
@@ -193,9 +207,15 @@ set tap_x [lmap tap $taps {lindex [$tap getLocation] 0}]
 set lane_box [[[lindex $lane_pins 0] getInst] getBBox]
 set lane_middle [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]
 set groups [dict create]
+# A gate is placed by its registers: the tree builder moves every gate to the middle of them, and
+# the sequencer's tile gate, grouped where it had been placed, ended in the north strip on a
+# south strip root, 190 um of clock wire away.
 foreach iterm $sinks {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
+    if {[is_gate $inst] && [llength [gated_registers $inst]]} {
+        lassign [centroid [lmap register [gated_registers $inst] {$register findITerm CLK}]] x y
+    }
     set nearest 0
     for {set i 1} {$i < [llength $taps]} {incr i} {
         if {abs($x - [lindex $tap_x $i]) < abs($x - [lindex $tap_x $nearest])} {
@@ -221,6 +241,16 @@ foreach iterm $sinks {
 # The north strip's roots hang from one buffer of their tap in the north strip, reached by a
 # single wire from the tap. Each of them straight from the tap would put a 190 um wire of its own
 # on the tap net, and with several of them the tap net took 140 ps, for its lane pin too.
+# The wire runs straight up the channel nearest the tap, from a feed buffer in the south strip.
+# The router takes no clock wire over a lane: drawn from the tap, or from a feed under the lane's
+# middle, it turned into a channel anyway, on M5 as often as on M7, and the detour put 55 to 120 ps
+# on the north strip's registers after global routing, beyond what the tree had been built for.
+set channels {}
+for {set i 1} {$i < [llength $lane_pins]} {incr i} {
+    set west [[[lindex $lane_pins [expr {$i - 1}]] getInst] getBBox]
+    set east [[[lindex $lane_pins $i] getInst] getBBox]
+    lappend channels [expr {([$west xMax] + [$east xMin]) / 2}]
+}
 set north_y [expr {([$lane_box yMax] + [[$block getDieArea] yMax]) / 2}]
 set hubs [dict create]
 set roots {}
@@ -231,12 +261,13 @@ dict for {key loads} $groups {
     lassign [$tap getLocation] x y
     set source $tap
     if {$strip eq "north"} {
+        set x [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] \
+            $channels] 0]
         if {![dict exists $hubs $tap_index]} {
-            set hub [place_buffer clock_north_hub_$tap_index $clock_trunk_buffer $x $north_y]
-            [$hub findITerm A] connect [[$tap findITerm Y] getNet]
-            set net [odb::dbNet_create $block clock_north_hub_${tap_index}_clock]
-            $net setSigType CLOCK
-            [$hub findITerm Y] connect $net
+            set feed [clock_branch clock_north_feed_$tap_index $clock_trunk_buffer $x $y {}]
+            [$feed findITerm A] connect [[$tap findITerm Y] getNet]
+            set hub [clock_branch clock_north_hub_$tap_index $clock_trunk_buffer $x $north_y {}]
+            [$hub findITerm A] connect [[$feed findITerm Y] getNet]
             dict set hubs $tap_index $hub
         }
         set source [dict get $hubs $tap_index]
@@ -285,7 +316,17 @@ dict for {kind loads} $ring_groups {
 }
 
 # trees below the roots
+# The tree builder also clones the driver of a root net whose registers lie far apart, unless that
+# driver is fixed. A copy of a root buffer hangs on the root's input, outside the delay chain that
+# is grown in front of the root later, and its net gets no tree: the ring registers' root was
+# split that way, with 275 of its 277 registers on an unbuffered copy. The roots are therefore held
+# in place while the trees are built.
 detailed_placement
+set root_buffers [concat [lmap entry $roots {lindex $entry 0}] \
+    [lmap kind [dict keys $ring_groups] {$block findInst ring_clock_$kind}]]
+foreach buffer $root_buffers {
+    $buffer setPlacementStatus FIRM
+}
 # Escaped names must reach the tree builder as they stand, so the list is joined, not quoted.
 clock_tree_synthesis -clk_nets [join [lmap net [concat $group_nets $gated_nets] {$net getName}]] \
     -buf_list $cts_buffers -root_buf $clock_trunk_buffer -sink_clustering_enable -balance_levels \
@@ -303,7 +344,103 @@ foreach inst [$block getInsts] {
     [$inst findITerm CLK] connect [[[$block findInst $original] findITerm CLK] getNet]
     puts "clock: cloned gate [$inst getName] joined to its original's clock"
 }
+foreach inst [$block getInsts] {
+    if {[string match clone_* [$inst getName]] && ![is_gate $inst]} {
+        error "clock: the tree builder copied [$inst getName]"
+    }
+}
+foreach buffer $root_buffers {
+    $buffer setPlacementStatus PLACED
+}
 global_connect
+detailed_placement
+
+# far sinks
+# A few of the tree builder's nets reach sinks hundreds of microns apart (the ring's reset
+# synchronizer beside the ring stop, the lanes' ring_clk pins four to a net), at up to 230 ps of
+# clock slew. A group of sinks that stands more than 40 um from the rest gets a copy of the
+# net's buffer beside it, on the buffer's own input.
+set far_gap [ord::microns_to_dbu 40]
+set copies 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set leaves 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "BLOCK" || ([$master isSequential] && ![is_gate [$iterm getInst]])} {
+                incr leaves
+            }
+        }
+    }
+    if {$driver eq "" || !$leaves || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set groups_far {}
+    set group {}
+    set last ""
+    foreach entry [lsort -integer -index 0 $sinks] {
+        lassign $entry x iterm
+        if {$last ne "" && $x - $last > $far_gap} {
+            lappend groups_far $group
+            set group {}
+        }
+        lappend group $iterm
+        set last $x
+    }
+    lappend groups_far $group
+    if {[llength $groups_far] < 2} continue
+    set driver_x [lindex [$driver getAvgXY] 1]
+    set nearest [lindex [lsort -command [list apply {{x a b} {
+        expr {abs([lindex [centroid $a] 0] - $x) - abs([lindex [centroid $b] 0] - $x)}
+    }} $driver_x] $groups_far] 0]
+    set buffer [$driver getInst]
+    foreach group $groups_far {
+        if {$group eq $nearest} continue
+        lassign [centroid $group] x y
+        set copy [clock_branch [$buffer getName]_far$copies [[$buffer getMaster] getName] $x $y $group]
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        incr copies
+    }
+}
+puts "clock: $copies copies of tree buffers beside far sinks"
+
+# long wires
+# The ring's lane root stands by the ring_clk pin, and the tree builder put the first buffer under
+# it among the lanes' ring_clk pins, 400 um east, at 460 ps of slew on the routes. A clock net
+# whose one load stands more than 250 um from its driver gets a repeater every 200 um.
+set long_wire [ord::microns_to_dbu 250]
+set repeater_step [ord::microns_to_dbu 200]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] != 1} continue
+    lassign [$driver getAvgXY] found x1 y1
+    lassign [[lindex $loads 0] getAvgXY] found x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$length <= $long_wire} continue
+    set count [expr {$length / $repeater_step}]
+    set load [lindex $loads 0]
+    for {set i $count} {$i >= 1} {incr i -1} {
+        set repeater [clock_branch [[$driver getInst] getName]_repeater$i $clock_trunk_buffer \
+            [expr {$x1 + ($x2 - $x1) * $i / ($count + 1)}] [expr {$y1 + ($y2 - $y1) * $i / ($count + 1)}] \
+            [list $load]]
+        set load [$repeater findITerm A]
+        $load connect $net
+    }
+    puts "clock: $count repeaters on [$net getName]"
+}
 detailed_placement
 
 set ::clock_tree_built 1
