@@ -15,8 +15,15 @@ set_dont_use $dont_use_cells
 apply_rules $design $signal_layers
 set report_dir build/$design/reports
 
-# M6 keep-out around each lane clock pin, in um
+# M6 keep-out around each lane clock pin, and the sideways step between delay buffers, in um
 set lane_pin_keepout 0.5
+set delay_buffer_step 5.0
+set late_derate 1.05
+
+# A chain ends within half a delay buffer's count of its target, so the port registers aim that
+# far below their arrival and none passes it. A tighter band made the single gates' chains swing
+# to and fro in the crowded centre of the south strip.
+set chain_tolerance_ps [expr {$delay_buffer_ps / 2}]
 
 set block [ord::get_db_block]
 
@@ -61,8 +68,11 @@ proc is_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# The late arrival carries the SDC's 5% late derate. Sign-off and the lane views count a clock's
+# latency without it, midway between early and late, so the late figure is scaled back.
 proc clock_arrival {pin_name} {
-    return [get_property [get_pins $pin_name] arrival_max_rise]
+    global late_derate
+    return [expr {[get_property [get_pins $pin_name] arrival_max_rise] / $late_derate}]
 }
 
 proc average {values} {
@@ -447,6 +457,33 @@ set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
 estimate_parasitics -placement
 
+# arrivals
+# The lanes' own spread comes from the shortest and longest clock paths of their views.
+proc report_arrivals {report} {
+    global lane_pins lane_latency lane_shortest lane_longest port_registers clock_net
+    set top [clock_pin_arrivals $clock_net 0]
+    set ports {}
+    foreach inst $port_registers {
+        if {![is_gate $inst]} {
+            lappend ports [clock_arrival [$inst getName]/CLK]
+        }
+    }
+    set pins [lmap pin $lane_pins {clock_arrival [[$pin getInst] getName]/clk}]
+    set lanes [lmap arrival $pins {expr {$arrival + $lane_latency}}]
+    set lane_ends [list [expr {[tcl::mathfunc::min {*}$pins] + $lane_shortest}] \
+        [expr {[tcl::mathfunc::max {*}$pins] + $lane_longest}]]
+    set channel [open $report w]
+    puts $channel [format "%-28s %8s %8s %8s %6s" clk min_ps mean_ps max_ps count]
+    foreach {name values} [list "top registers" $top "port registers" $ports "lane registers" $lanes \
+        "all" [concat $top $lanes] "lane registers, own spread" $lane_ends "all, lanes' own spread" \
+        [concat $top $lane_ends]] {
+        puts $channel [format "%-28s %8.1f %8.1f %8.1f %6d" $name [tcl::mathfunc::min {*}$values] \
+            [average $values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+    puts $channel [format "lane insertion taken as %.1f ps (%.1f to %.1f ps)" $lane_latency $lane_shortest \
+        $lane_longest]
+    close $channel
+}
 # balance
 # Each root gets a chain of delay buffers from its tap, so that the top's registers meet the lane
 # registers' arrival (the lane pin's arrival plus the lane's own insertion delay), and the port
@@ -472,7 +509,7 @@ proc clock_pin_arrivals {net {lanes 1}} {
     return $values
 }
 
-proc lane_clock_latency {liberty pin_name planned} {
+proc lane_clock_latency {liberty pin_name planned {which mean}} {
     set channel [open $liberty]
     set text [read $channel]
     close $channel
@@ -484,51 +521,85 @@ proc lane_clock_latency {liberty pin_name planned} {
     if {![info exists shortest] || $shortest == 0} {
         return $planned
     }
-    return [expr {($shortest + $longest) / 2}]
+    return [dict get [dict create shortest $shortest longest $longest mean [expr {($shortest + $longest) / 2}]] $which]
 }
 
 # An entry is a name, the net the chain starts from, the input that the chain drives, the net
 # whose registers are measured, and the target. The head is the input now on the source net.
+# Every entry is measured again in every round, because chains added later in the same strip
+# move its buffers and lengthen its source wire: measured only until it first met its target, a
+# north strip root came out 60 ps late. A chain that has overshot loses its buffer at the source
+# end.
 proc balance {entries} {
-    global balance_rounds delay_buffer_ps clock_delay_buffer
+    global balance_rounds delay_buffer_ps clock_delay_buffer delay_buffer_step chain_tolerance_ps
+    set step [ord::microns_to_dbu $delay_buffer_step]
     set heads [dict create]
+    set chains [dict create]
     foreach entry $entries {
         lassign $entry name source input measured target
         dict set heads $name $input
+        dict set chains $name 0
     }
-    for {set round 0} {$round < $balance_rounds && [llength $entries]} {incr round} {
-        set short {}
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set changed 0
         foreach entry $entries {
             lassign $entry name source input measured target
             set values [clock_pin_arrivals $measured]
             set shortfall [expr {$target - [tcl::mathfunc::max {*}$values]}]
-            if {$shortfall < $delay_buffer_ps / 2} continue
-            set count [expr {max(1, int($shortfall / $delay_buffer_ps))}]
-            puts [format "clock: round %d %-36s %6.1f to %6.1f ps, %d more delay buffers" $round $name \
-                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $count]
-            lappend short $entry
+            set head [dict get $heads $name]
 
             # New buffers go between the source and the head of the chain, beside the head, so
             # that the source's strong driver takes any long wire. A small delay buffer at the end
             # of a long wire would make a branch whose delay is mostly wire, which scales from SS
-            # to FF unlike the rest of the tree.
-            set head [dict get $heads $name]
-            lassign [[$head getInst] getLocation] x y
-            set load $head
-            for {set i $count} {$i >= 1} {incr i -1} {
-                set buffer [clock_branch ${name}_delay${round}_$i $clock_delay_buffer $x $y [list $load]]
-                set load [$buffer findITerm A]
+            # to FF unlike the rest of the tree. They stand a step to either side of the head in
+            # turn, so that each link spans several routing cells: two buffers side by side made a
+            # net that the router kept on M2 to M5, against the clock layer rule.
+            if {$shortfall > $chain_tolerance_ps} {
+                set count [expr {max(1, int($shortfall / $delay_buffer_ps))}]
+                puts [format "clock: round %d %-36s %6.1f to %6.1f ps, %d more delay buffers" $round $name \
+                    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $count]
+                lassign [[$head getInst] getLocation] x y
+                set load $head
+                for {set i $count} {$i >= 1} {incr i -1} {
+                    set side [expr {([dict get $chains $name] + $i) % 2 ? 1 : -1}]
+                    set buffer [clock_branch ${name}_delay${round}_$i $clock_delay_buffer \
+                        [expr {$x + $side * $step}] $y [list $load]]
+                    set load [$buffer findITerm A]
+                    $load connect $source
+                }
+                dict set heads $name $load
+                dict incr chains $name $count
+                incr changed
+            } elseif {$shortfall < -$chain_tolerance_ps && [dict get $chains $name] > 0} {
+                puts [format "clock: round %d %-36s %6.1f to %6.1f ps, one delay buffer fewer" $round $name \
+                    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+                set buffer [$head getInst]
+                set output [[$buffer findITerm Y] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm getIoType] eq "INPUT"} {
+                        set load $iterm
+                    }
+                }
+                odb::dbInst_destroy $buffer
+                $load disconnect
                 $load connect $source
+                odb::dbNet_destroy $output
+                dict set heads $name $load
+                dict incr chains $name -1
+                incr changed
             }
-            dict set heads $name $load
         }
-        set entries $short
+        if {!$changed} {
+            break
+        }
         detailed_placement
         estimate_parasitics -placement
     }
 }
 
 set lane_latency [lane_clock_latency $lane_view_dir/${lane_master}_SS.lib clk $lane_clock_latency_ps]
+set lane_shortest [lane_clock_latency $lane_view_dir/${lane_master}_SS.lib clk $lane_clock_latency_ps shortest]
+set lane_longest [lane_clock_latency $lane_view_dir/${lane_master}_SS.lib clk $lane_clock_latency_ps longest]
 
 
 set lane_arrivals {}
@@ -543,9 +614,10 @@ set entries {}
 foreach entry $roots {
     lassign $entry root tap late kind
     lappend entries [list [$root getName] [[$tap findITerm Y] getNet] [$root findITerm A] \
-        [[$root findITerm Y] getNet] [expr {$late ? $port_register_arrival_ps : $register_target}]]
+        [[$root findITerm Y] getNet] [expr {$late ? ($port_register_arrival_ps - $chain_tolerance_ps) : $register_target}]]
 }
 balance $entries
+report_arrivals $report_dir/4_cts_clock_roots.txt
 
 # single gates
 # A gate whose registers still come out early gets a chain of its own in front of its clock pin.
@@ -555,11 +627,11 @@ set entries {}
 foreach entry $roots {
     lassign $entry root tap late kind
     if {$kind ne "gate"} continue
-    set target [expr {$late ? $port_register_arrival_ps : $register_target}]
+    set target [expr {$late ? ($port_register_arrival_ps - $chain_tolerance_ps) : $register_target}]
     foreach gate [gated_below [[$root findITerm Y] getNet]] {
         set values [clock_pin_arrivals [[$gate findITerm GCLK] getNet]]
         set clock_pin [$gate findITerm CLK]
-        if {[tcl::mathfunc::max {*}$values] < $target - $delay_buffer_ps / 2} {
+        if {[tcl::mathfunc::max {*}$values] < $target - $chain_tolerance_ps} {
             lappend entries [list [$gate getName]_clock [$clock_pin getNet] $clock_pin \
                 [[$gate findITerm GCLK] getNet] $target]
         }
@@ -567,6 +639,7 @@ foreach entry $roots {
 }
 estimate_parasitics -placement
 balance $entries
+report_arrivals $report_dir/4_cts_clock_gates.txt
 
 # ring_clk
 # The ring's registers meet its lanes' registers in the same way, from the ring_clk pin.
@@ -610,22 +683,6 @@ foreach net [$block getNets] {
     }
 }
 
-# arrivals
-proc report_arrivals {report} {
-    global lane_pins lane_latency port_registers clock_net
-    set top [clock_pin_arrivals $clock_net 0]
-    set ports [lmap inst $port_registers {clock_arrival [$inst getName]/CLK}]
-    set lanes [lmap pin $lane_pins {expr {[clock_arrival [[$pin getInst] getName]/clk] + $lane_latency}}]
-    set channel [open $report w]
-    puts $channel [format "%-24s %8s %8s %8s %6s" clk min_ps mean_ps max_ps count]
-    foreach {name values} [list "top registers" $top "port registers" $ports "lane registers" $lanes \
-        "all" [concat $top $lanes]] {
-        puts $channel [format "%-24s %8.1f %8.1f %8.1f %6d" $name [tcl::mathfunc::min {*}$values] \
-            [average $values] [tcl::mathfunc::max {*}$values] [llength $values]]
-    }
-    puts $channel [format "lane insertion taken as %.1f ps" $lane_latency]
-    close $channel
-}
 report_arrivals $report_dir/4_cts_clock_before_repair.txt
 
 # timing repair
