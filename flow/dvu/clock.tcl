@@ -683,19 +683,80 @@ foreach net [$block getNets] {
     }
 }
 
+# The port budgets count from the registers' mean arrival, which the SDC looks up when it is read,
+# so it is read again on the finished tree.
+estimate_parasitics -placement
+read_sdc constraints/$design/func.sdc
 report_arrivals $report_dir/4_cts_clock_before_repair.txt
 
+# test pins
+# Repair leaves nets under case analysis alone, and the tree's gate copies add loads to test_mode,
+# so test_mode and scan_en are freed while the slew is repaired.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # timing repair
-# Setup is repaired at SS, and hold at SS and FF with a margin, on the propagated tree. With both
-# corners in one session the SDC gives the neighbours' clock its SS latency as the maximum and its
-# FF latency as the minimum, and a hold check captures on the maximum, so the stream ports would
-# get some 200 ps of false hold repair. Their hold is left to the one-corner sessions of sign-off
-# here, in this session only.
+# Setup is repaired at SS, and hold at SS and FF with a margin, on the propagated tree.
+# The SDC gives the neighbours' clock its SS latency as the maximum and its FF latency as the
+# minimum. A setup check captures on the minimum and a hold check on the maximum, so with both
+# corners in one session the stream outputs would read some 170 ps of false misses either way.
+# Sign-off times each corner alone, so setup is repaired with the SS figure alone, and hold with
+# the FF figure alone. The outputs arrive later at SS, so the FF figure costs that corner's hold
+# nothing. The inputs are left out of that hold repair: the FF figure would launch them 170 ps
+# early at SS, and their hold against the neighbours is met by a wide margin at FF.
+set neighbour_clock [get_clocks neighbour_clk]
+set_clock_latency [dict get $neighbour_latency SS] $neighbour_clock
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
-set_false_path -hold -from [get_clocks neighbour_clk]
-set_false_path -hold -to [get_clocks neighbour_clk]
+set_false_path -hold -from $neighbour_clock
+set_clock_latency [dict get $neighbour_latency FF] $neighbour_clock
 # Every scan hop between two roots needs its own hold buffer, far more than the default share.
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+
+# The repair stops short on a few stream outputs (RSZ-0064). Each of them gets buffers in front
+# of its port, one for every 10 ps that it misses the margin by, which is less than a buffer
+# gives at FF.
+set mended 0
+set hold_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
+foreach port [get_ports $stream_output_ports] {
+    set path_end [lindex [find_timing_paths -path_delay min -to $port -sort_by_slack] 0]
+    if {$path_end eq "" || [get_property $path_end slack] >= $hold_margin_ps} continue
+    set slack [get_property $path_end slack]
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    for {set i 0} {$i < ceil(($hold_margin_ps - $slack) / 10.0)} {incr i} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        set buffer [odb::dbInst_create [ord::get_db_block] $hold_master output_hold_$mended]
+        $buffer setLocation {*}[lrange [$driver getAvgXY] 1 2]
+        $buffer setPlacementStatus PLACED
+        set link [odb::dbNet_create [ord::get_db_block] output_hold_${mended}_net]
+        $driver disconnect
+        $driver connect $link
+        [$buffer findITerm [lindex $buffer_cell 1]] connect $link
+        [$buffer findITerm [lindex $buffer_cell 2]] connect $net
+        incr mended
+    }
+}
+puts "clock: $mended hold buffers in front of stream outputs"
+detailed_placement
+estimate_parasitics -placement
+
+# A search frees the paths of the one before, so each is read before the next.
+set worst [lindex [find_timing_paths -path_delay min -to $neighbour_clock] 0]
+set slack [get_property $worst slack]
+set pin [get_full_name [get_property $worst endpoint]]
+set missed [llength [find_timing_paths -path_delay min -to $neighbour_clock -slack_max 0 -group_path_count 1000]]
+set channel [open $report_dir/4_cts_neighbour_hold.txt w]
+puts $channel [format "stream outputs against neighbour_clk at %s ps: worst hold %.1f ps at %s, %d under 0" \
+    [dict get $neighbour_latency FF] $slack $pin $missed]
+close $channel
+
+# The stage's own reports take the SS figure, and leave the neighbours' hold to the report above.
+set_clock_latency [dict get $neighbour_latency SS] $neighbour_clock
+set_false_path -hold -to $neighbour_clock
 detailed_placement
 check_placement -verbose
 
