@@ -17,24 +17,90 @@ apply_rules $design $signal_layers
 set report_dir build/$design/reports
 
 # global route
+# The clock layers keep their whole capacity. With the reserve on M6 and M7 too, over 80 clock
+# trunk nets found no room there and were routed on M4 and M5, the taps' wires to the north strip
+# among them.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_global_routing_layer_adjustment [join $rule_clock_layers($design) -] 0
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # repair
 # Slew and setup are repaired on the route's parasitics, and the nets they touch are routed again
 # incrementally. A second plain global_route does not route again: it kept the first guides, and
-# pins that legalization had moved were left without a route (EST-0026). Hold repair here had not
-# finished its first pass after five minutes, twice, so hold stands as the tree stage repaired it.
+# pins that legalization had moved were left without a route (EST-0026).
+# The SDC is read again on these parasitics, because the port budgets count from the registers'
+# mean arrival as it stands when the SDC is read. Setup takes the neighbours' SS latency alone, as
+# in the tree stage: with the SDC's pair it would see false misses on the stream outputs and take
+# out their hold buffers.
 estimate_parasitics -global_routing
+read_sdc constraints/$design/func.sdc
+set neighbour_clock [get_clocks neighbour_clk]
+set_clock_latency [dict get $neighbour_latency SS] $neighbour_clock
 global_route -start_incremental
+
+# The incremental route takes every net whose pins legalization moves, and routes it again with
+# the signal layers: a tap's wire to the north strip came back on M5. The clock tree's own cells
+# are therefore held in place while the repair's cells are legalized, so that its trunk nets keep
+# the routes of the first pass.
+set block [ord::get_db_block]
+set tree_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend tree_cells $inst
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+puts "global route: [llength $tree_cells] clock tree cells held in place"
+
+# test_mode and scan_en reach every clock gate and scan flop across the die, and repair leaves
+# nets under case analysis alone, so they are freed while the slew is repaired.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+
+# hold
+# The routes come out 17 to 32 ps slower in the clock tree than the placement estimate that the
+# tree stage repaired hold on, unevenly, and this stage's report read -8.5 ps. Hold is repaired
+# again here, with the neighbours' FF latency and without the stream inputs, as in the tree stage.
+# Top-4 had stopped such a repair after five minutes without a first pass; with the present tree
+# it takes a few minutes.
+set_false_path -hold -from $neighbour_clock
+set_clock_latency [dict get $neighbour_latency FF] $neighbour_clock
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+set_clock_latency [dict get $neighbour_latency SS] $neighbour_clock
+
+# The hold buffers load nets that the first slew repair had passed, test_mode among them.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # reports
+# The stream outputs' hold is reported with the neighbours' FF latency, as in the tree stage, and
+# the neighbours' hold is then left out of the stage's own reports.
 estimate_parasitics -global_routing
+set_clock_latency [dict get $neighbour_latency FF] $neighbour_clock
+set worst [lindex [find_timing_paths -path_delay min -to $neighbour_clock] 0]
+set slack [get_property $worst slack]
+set pin [get_full_name [get_property $worst endpoint]]
+set missed [llength [find_timing_paths -path_delay min -to $neighbour_clock -slack_max 0 \
+    -group_path_count 1000]]
+set channel [open $report_dir/5_1_global_route_neighbour_hold.txt w]
+puts $channel [format "stream outputs against neighbour_clk at %s ps: worst hold %.1f ps at %s, %d under 0" \
+    [dict get $neighbour_latency FF] $slack $pin $missed]
+close $channel
+set_clock_latency [dict get $neighbour_latency SS] $neighbour_clock
+set_false_path -hold -to $neighbour_clock
 report_stage_timing $design 5_1_global_route
 report_worst_paths $report_dir/5_1_global_route_paths.txt 20
 
