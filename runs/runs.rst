@@ -216,3 +216,13 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 0
      - not recorded
      - ``top-6.rst``
+   * - top-7
+     - ``dvu``, reworked clock trees and hold repair, interim lane views of lane-10
+     - global route (estimates; not routed)
+     - -92.4 (far ``scan_out`` ports)
+     - not recorded
+     - +4.6 at FF (one-corner sessions)
+     - 0
+     - not routed
+     - not recorded
+     - ``top-7.rst``

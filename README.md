@@ -8,7 +8,7 @@ The lane partition after routing and fill (SRAM stacks in blue on the long edges
 
 ## Status
 
-The RTL is frozen (see below). Both levels are routed, filled and streamed to GDS, and `signoff run` has run in full on each: the lane in run lane-13 (`runs/lane-routing.rst`) and the block in run top-6 (`runs/top-6.rst`), on the lane's views. The design is **not signed off**. Neither level has a SIGNOFF PASS, and every open item is listed in `signoff/pending` with its figure. The top was routed on lane views written from the lane's global route, whose abstract is identical to the final one, while sign-off times it with the views of the routed lane.
+The RTL is frozen (see below). Both levels are routed, filled and streamed to GDS, and `signoff run` has run in full on each: the lane in run lane-13 (`runs/lane-routing.rst`) and the block in run top-6 (`runs/top-6.rst`), on the lane's views. The design is **not signed off**. Neither level has a SIGNOFF PASS, and every open item is listed in `signoff/pending` with its figure. The top was routed on lane views written from the lane's global route, whose abstract is identical to the final one, while sign-off times it with the views of the routed lane. After top-6 the top's clock trees and hold repair were reworked (run top-7, `runs/top-7.rst`): at global route, on interim views, the top registers arrive by 583.1 ps, the stream port registers lie within 23.3 ps of their mean, and hold is met at every corner, but that flow has not been routed or signed off yet, and the far `scan_out` ports read -92.4 ps of setup there.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
