@@ -128,4 +128,8 @@ Sign-off of lane-13
     OPEN  drc          rule/M5.AUX.3: 12 of 'M5 may not bend' at (19.98, 37.75) in dvu_lane and 9 more
     OPEN  gatesim      fails from seed1, seed3: dvu_top_receive_buffer.sv:93: Assertion failed in dvu_tb.dut.u_merge.gen_buffer[6].u_buffer.buffer_room
 
-Hold is met at every corner. The lane's registered outputs carry their ports' names, as the top's did until its synthesis renamed them, so the extracted nodes of those 78 nets clash with the ports, and power and IR drop cannot read the parasitics. The lane's synthesis needs the same rename, which changes its netlist and calls for another route. The gate simulation failures come from the bench's start-up window and are explained in ``runs/top-6.rst``. With the bench's fix, ``signoff run --only gatesim`` passed 24 of 24 runs (``build/signoff/lane_gatesim``). A second whole run with the pending list brought up to date was then started; its verdict is recorded below when it finished.
+Hold is met at every corner. The lane's registered outputs carry their ports' names, as the top's did until its synthesis renamed them, so the extracted nodes of those 78 nets clash with the ports, and power and IR drop cannot read the parasitics. The lane's synthesis needs the same rename, which changes its netlist and calls for another route. The gate simulation failures come from the bench's start-up window and are explained in ``runs/top-6.rst``. With the bench's fix, ``signoff run --only gatesim`` passed 24 of 24 runs (``build/signoff/lane_gatesim``). A second whole run (``build/signoff/dvu_lane``), with the bench's fix and the pending list brought up to date, ended::
+
+    SIGNOFF OPEN dvu_lane (not signed off): 19 passed; open: routing, power, ir, drc, parasitics, slack, clocks, electrical
+
+Its gate simulation passed, and every other figure was as in the first run.
