@@ -1,4 +1,18 @@
 name,figure,value
+dvu,bench_input_stall_cycles,0
+dvu,cell_area_um2,4455.15
+dvu,core_area_um2,167354
+dvu,die_area_um2,169621
+dvu,excepted_endpoints,648
+dvu,exceptions,16
+dvu,hold_slack_ns,-0.124787
+dvu,max_delays_ns,0.938
+dvu,period_ns,0.938
+dvu,power_mw,8.13534
+dvu,setup_slack_ns,-0.02799
+dvu,synth_cells,15926
+dvu,timed_endpoints,29405
+dvu,wire_length_um,404350
 dvu_lane,bench_input_stall_cycles,0
 dvu_lane,cell_area_um2,4810.35
 dvu_lane,core_area_um2,14732.4

@@ -100,7 +100,21 @@ Sign-off
     OPEN  clocks       port_skew/func/SS/clk: 0.10104 ns (at most 0.0469), cell_data[207]/CLK at 0.4983, mean 0.5993
     OPEN  ir           drop/VDD: 2.5959 % (at most 2.25), 16.4 mV at clkbuf_1_0__f_clock_south_normal_gate_4_clock (434.106, 11.61)
 
-The port register names fixed the 62 stream nets that top-5 left without parasitics: every loaded net now has them. Power and the grid pass, and LVS traces the GDS to the cells' pins and the lanes' LEF pins. The DRC of the whole run had not finished, window by window, when this record was written.
+The port register names fixed the 62 stream nets that top-5 left without parasitics: every loaded net now has them. Power and the grid pass, and LVS traces the GDS to the cells' pins and the lanes' LEF pins. The DRC of that run had not finished, window by window, when the session that started it ended.
+
+A second whole run on the same database, views and GDS (``signoff run signoff/dvu.toml -j 7 --record``, with the pending rows of the first and the bench fix below) finished in about 100 minutes, 6,101 s of them in DRC. Its verdict line::
+
+    SIGNOFF OPEN dvu (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Gate simulation passed 24 of 24, and slack, clocks, electrical and IR gave the same figures as above. The DRC, on 352 of the die's 1,760 windows::
+
+    OPEN  drc          3 of 6 items passed, 6101 s
+        fail rule/M5.AUX.3: 56 of 'M5 may not bend' at (323.24, 184.05) in dvu, (323.30, 184.05) in dvu, (323.24, 184.11) in dvu and 53 more
+        fail rule/M6.W.2: 280 of 'Max. vertical width of M6 : 640nm' at (339.06, 194.83) in dvu, (344.50, 194.83) in dvu, (371.70, 194.83) in dvu and 277 more
+        fail rule/V7.M7.EN.1: 15 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (197.30, 184.86) in dvu, (191.86, 184.86) in dvu, (295.22, 184.86) in dvu and 12 more
+        note: 108971 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The M5.AUX.3 markers lie in the lanes: the lane's pairs of VIA56 cuts on the M5 straps that pdngen trims to 60 nm beside the SRAM halos, as in lane-13's own run. The M6.W.2 and V7.M7.EN.1 markers are the top's grid: pdngen's stacks from the M5 straps to the 1.6 um M8 straps leave 1.536 um tall M6 pads and V7 arrays a row longer than the M7 below them. Both have flow changes after this run (the lane's cuts in run lane-14, the top's stacks limited to six rows).
 
 The gate-level failures are not a fault of the netlist. The top's two registered reset copies (``centre_rst_n`` and each lane's copy) have no reset of their own, so in a simulation that starts every flop at a random or all-ones value they hold that value for the first two core edges, and the lanes' assertions then judge registers that the reset has not reached yet. The stream ports are closed by the synchronizer during those edges, and every register is cleared on the third. With the assertions left running past the first failure, every run ended in BENCH PASS, and every assertion failure lay on edges 1 to 3. The bench now turns the design's assertions on four edges of each clock after its clocks start, and ``signoff run signoff/dvu.toml --only gatesim`` on the same netlist then passed 24 of its 24 runs (build/signoff/top_gatesim), failing only on the old pending row, which has since been removed.
 

@@ -8,7 +8,7 @@ The lane partition after routing and fill (SRAM stacks in blue on the long edges
 
 ## Status
 
-The RTL is frozen (see below). Both levels are routed, filled and streamed to GDS, and `signoff run` has run in full on the lane (run lane-13, `runs/lane-routing.rst`, SIGNOFF OPEN) and on the block (run top-6, `runs/top-6.rst`), where every check but DRC had reported when these figures were written. The design is **not signed off**. Neither level has a SIGNOFF PASS, and every open item is listed in `signoff/pending` with its figure. The top was routed on lane views written from the lane's global route, whose abstract is identical to the final one, while sign-off times it with the views of the routed lane. After top-6 the top's clock trees and hold repair were reworked (run top-7, `runs/top-7.rst`): at global route, on interim views, the top registers arrive by 583.1 ps, the stream port registers lie within 23.3 ps of their mean, and hold is met at every corner, but that flow has not been routed or signed off yet, and the far `scan_out` ports read -92.4 ps of setup there.
+The RTL is frozen (see below). Both levels are routed, filled and streamed to GDS, and `signoff run` has run in full on the lane (run lane-13, `runs/lane-routing.rst`, SIGNOFF OPEN) and on the block (run top-6, `runs/top-6.rst`, SIGNOFF OPEN). The design is **not signed off**. Neither level has a SIGNOFF PASS, and every open item is listed in `signoff/pending` with its figure. The top was routed on lane views written from the lane's global route, whose abstract is identical to the final one, while sign-off times it with the views of the routed lane. After top-6 the top's clock trees and hold repair were reworked (run top-7, `runs/top-7.rst`): at global route, on interim views, the top registers arrive by 583.1 ps, the stream port registers lie within 23.3 ps of their mean, and hold is met at every corner, but that flow has not been routed or signed off yet, and the far `scan_out` ports read -92.4 ps of setup there.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ The RTL is frozen (see below). Both levels are routed, filled and streamed to GD
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 100% / 90%, block 90% / 90% | `runs/bench.rst` |
 | manufacturability rules | 0 violations | lane 49 clock trunk nets with pieces off M5-M6; top 442 clock trunk nets off M6-M7; no reserved-track violation | lane-13, top-6 |
 | static IR drop | 0.75% lane, 2.25% top | top VDD 2.60%, VSS met; lane not measured (its parasitics do not fit its layout, see `signoff/pending`) | top-6 |
-| `signoff run` | SIGNOFF PASS at every level | lane OPEN: routing, power, IR, DRC, parasitics, slack, clocks and electrical open; top: every check but DRC reported (its DRC had not finished when these figures were written, so the top has no verdict on record), with slack, clocks, electrical, IR and levels open | lane-13, top-6 |
+| `signoff run` | SIGNOFF PASS at every level | lane OPEN: routing, power, IR, DRC, parasitics, slack, clocks and electrical open; top OPEN, 23 passed: IR, DRC (56 M5.AUX.3 in the lanes, 280 M6.W.2 and 15 V7.M7.EN.1 in the top's grid stacks), slack, clocks, electrical and levels open | lane-13, top-6 |
 
 All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route, the top's and the two sign-off runs each took between 25 minutes and two hours.
 
