@@ -190,6 +190,27 @@ set clock_width [microns [$clock_layer getWidth]]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [microns $centre] $clock_width] \
     -pin_size [list $clock_width [expr {2 * $clock_width}]]
 
+# Each lane's scan chains enter and leave under that lane. Gathered at the middle, the far lanes'
+# chains crossed some 350 um of the south strip to their ports, and the functional mode's setup
+# on scan_out[2] read -92.4 ps at the global route of run top-7.
+set lane_scan {}
+for {set i 0} {$i < [llength $lanes]} {incr i} {
+    set names {}
+    for {set chain 0} {$chain < $lane_scan_chains} {incr chain} {
+        set bit [expr {$lane_scan_chains * $i + $chain}]
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    foreach name $names {
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: no port $name for [[lindex $lanes $i] getName]"
+        }
+    }
+    set box [[lindex $lanes $i] getBBox]
+    set_io_pin_constraint -pin_names $names -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
+    lappend lane_scan {*}$names
+}
+set south [lmap name $south {if {$name in $lane_scan} continue; set name}]
+
 foreach side {south north} edge {bottom top} {
     set span [expr {int([llength [set $side]] * $pin_spacing_tracks * $vertical_pitch * 1.25)}]
     set start [microns [expr {$centre - $span / 2}]]

@@ -75,6 +75,27 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width \
 add_pdn_stripe -grid core -layer M8 -width $m8_width -nets $m8_other_net -number_of_straps 1 \
     -pitch [ord::dbu_to_microns $m8_pitch] -extend_to_boundary \
     -offset [ord::dbu_to_microns [expr {($m8_offset - $m8_width_dbu / 2) / 2}]]
+# Strips' VDD. The south strip's logic lay between the lowest VDD strap, at the die's edge, and the
+# next, over the lane 21.5 um up, and its VDD came through the M5 straps: 2.60% of drop at (434.1,
+# 11.6) um, under the VSS strap between them, in the whole sign-off run of top-6. Each strip gets
+# one more VDD strap, up to half a pitch beyond its outermost strap where that fits inside the
+# core, else midway between its two outermost straps.
+set core_height [[$block getCoreArea] dy]
+set m8_last [expr {($core_height - $m8_offset - $m8_width_dbu / 2) / $half_pitch}]
+set positions {}
+foreach {outer inward} [list $m8_offset $half_pitch [expr {$m8_offset + $m8_last * $half_pitch}] -$half_pitch] {
+    # pdngen wants a whole strap width between the offset and the core's edge
+    set beyond [expr {min($outer - $inward / 2, $core_height - $m8_width_dbu)}]
+    if {$beyond - $m8_width_dbu / 2 >= 0 && abs($beyond - $outer) >= 2 * $m8_width_dbu} {
+        lappend positions $beyond
+    } else {
+        lappend positions [expr {$outer + $inward / 2}]
+    }
+}
+foreach position $positions {
+    add_pdn_stripe -grid core -layer M8 -width $m8_width -nets VDD -number_of_straps 1 \
+        -pitch [ord::dbu_to_microns $m8_pitch] -extend_to_boundary -offset [ord::dbu_to_microns $position]
+}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
     -pitch [expr {2 * $bump_pitch}] -offset [ord::dbu_to_microns $m9_offset] -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}

@@ -50,6 +50,8 @@ set max_fanout 24
 
 # scan
 set scan_chains {clk {40 41 42} ring_clk {43}}
+# chains of each lane, on scan bits 5i to 5i + 4 of lane i
+set lane_scan_chains 5
 set scan_chain_limit 2500
 
 # clock trees
