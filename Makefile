@@ -83,7 +83,7 @@ test-rules: $(RULES)/rules.tcl
 lane: place-lane
 synth-lane: $(LANE)/1_synth.v
 
-$(LANE)/1_synth.sha256: $(RTL_FILES) $(SYNTH_SCRIPTS) $(LANE_SETUP) FORCE
+$(LANE)/1_synth.sha256: $(RTL_FILES) $(SYNTH_SCRIPTS) $(LANE_SETUP) scripts/port_names.py FORCE
 	$(stamp)
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.sha256 | kit

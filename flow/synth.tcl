@@ -86,25 +86,25 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$buffer_cell
 check -assert
 
-# port registers at the top
-# A register that drives a top port through an assign takes the port's name, and the extracted
-# net of that port then loses its parasitics, because the register's pin nodes carry the same
-# name. Such registers get a _reg suffix ahead of the bit index.
-if {$design eq "dvu"} {
-    set ports [lmap port [tee -q -s result.string select -list x:*] {lindex [split $port /] end}]
-    yosys cd $design
-    foreach cell [tee -q -s result.string select -list t:*] {
-        set name [lindex [split $cell /] end]
-        foreach port $ports {
-            if {$name eq $port} {
-                yosys rename $name ${port}_reg
-            } elseif {[regexp "^$port\\\[(\\d+)\\\]\$" $name -> bit]} {
-                yosys rename $name ${port}_reg\[$bit\]
-            }
+# port registers
+# A register that drives a port through an assign takes the port's name, and the extracted net of
+# that port then loses its parasitics, because the register's pin nodes carry the same name (78
+# lane nets on run lane-13, 62 top nets on top-5). Such registers get a _reg suffix ahead of the
+# bit index, at both levels.
+set ports [lmap port [tee -q -s result.string select -list x:*] {lindex [split $port /] end}]
+yosys cd $design
+foreach cell [tee -q -s result.string select -list t:*] {
+    set name [lindex [split $cell /] end]
+    foreach port $ports {
+        if {$name eq $port} {
+            yosys rename $name ${port}_reg
+        } elseif {[regexp "^$port\\\[(\\d+)\\\]\$" $name -> bit]} {
+            yosys rename $name ${port}_reg\[$bit\]
         }
     }
-    yosys cd
 }
+yosys cd
+
 
 # reports
 tee -q -o $report_dir/synth_stat.txt stat {*}$liberty_args -liberty [lindex $macro_libs 0]
@@ -136,6 +136,4 @@ if {[llength $synth_blackboxes]} {
     close $channel
 }
 
-if {$design eq "dvu"} {
-    exec python3 scripts/port_names.py $out_dir/1_synth.v >@ stdout
-}
+exec python3 scripts/port_names.py $out_dir/1_synth.v >@ stdout

@@ -30,9 +30,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load
 
 # SRAM clock pins on the register tree
-# Each takes the leaf net nearest its pin among those that clock flops and reach the clock port
+# Each takes the leaf nearest its pin among those that clock flops and reach the clock port
 # through buffers alone, so it is clocked with the registers around it. The clock gates'
-# own nets, one level up, would clock it about 80 ps early.
+# own nets, one level up, would clock it about 80 ps early. The SRAM gets a buffer of its own, a
+# copy of the leaf's, fed from the leaf's input: hung on the leaf net itself, the 25 fF clock pin
+# and its 13 to 43 um of wire slowed the leaf's 22 registers to 111 ps of clock slew at TT (run
+# lane-13, four leaves, 80 clock pins over the 60 ps limit).
 set leaves {}
 foreach inst [$block getInsts] {
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
@@ -78,16 +81,27 @@ foreach entry $srams {
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best $net
+            set best $buffer
         }
     }
     if {$best eq ""} {
         error "clock: no ungated leaf for [$sram getName]"
     }
-    $pin connect $best
-    puts [format "clock: %s on %s, %.1f um from its driver" [$sram getName] [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    set name [string map {. _} [$sram getName]]
+    set copy [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$name]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$best findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    $pin connect $net
+    # halfway between the leaf buffer and the SRAM's pin; legalized with the repair's cells
+    lassign [[$best findITerm Y] getAvgXY] found x y
+    $copy setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "clock: %s on %s, a copy of %s, whose output is %.1f um from the pin" \
+        [$sram getName] [$copy getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+global_connect
 
 # timing after the tree
 # The port budgets count from the built tree's mean arrival, so the SDC is read again.

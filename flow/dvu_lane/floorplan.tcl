@@ -127,20 +127,28 @@ set m4_pitch [ord::microns_to_dbu $m4_pitch]
 set pin_box [lindex [[lindex [[$macro findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
 set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
+#
+# The macros of a stack stand a gap apart. Abutted, the wire into an upper macro's rd_out[0], 48
+# nm above its lower edge, came too close to the M4 obstruction of the macro below, and detailed
+# routing ended with 6 M4 spacing markers there (run lane-13). The gap is the smallest whole
+# number of M4 pitches that is at least one row, so that the pins stay on the tracks.
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $macro_halo]
 set lift [expr {($m4_offset - [$core yMin] - $pin_centre) % $m4_pitch}]
 if {$lift < 0} {
     incr lift $m4_pitch
 }
-if {[$core yMin] + $lift + $macros_per_stack * [$macro getHeight] > [$core yMax]} {
-    error "floorplan: the stacks do not fit in the core once lifted onto the M4 tracks"
+set gap [expr {int(ceil(double([$site getHeight]) / $m4_pitch)) * $m4_pitch}]
+set stack_pitch [expr {[$macro getHeight] + $gap}]
+if {[$core yMin] + $lift + ($macros_per_stack - 1) * $stack_pitch + [$macro getHeight] > [$core yMax]} {
+    error "floorplan: the stacks do not fit in the core once lifted onto the M4 tracks and gapped"
 }
-puts "floorplan: stacks lifted [ord::dbu_to_microns $lift] um onto the M4 tracks"
+puts "floorplan: stacks lifted [ord::dbu_to_microns $lift] um onto the M4 tracks, macros\
+    [ord::dbu_to_microns $gap] um apart"
 for {set i 0} {$i < [llength $macros]} {incr i} {
     set inst [lindex $macros $i]
     set level [expr {$i % $macros_per_stack}]
-    set y [expr {[$core yMin] + $lift + $level * [$macro getHeight]}]
+    set y [expr {[$core yMin] + $lift + $level * $stack_pitch}]
     if {$i < $macros_per_stack} {
         $inst setOrient MY
         $inst setLocation [$core xMin] $y

@@ -25,10 +25,12 @@ global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_1_c
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# The margins cover what detailed routing adds: on run lane-13 two nets came out 10% over their
+# drivers' capacitance limit, and one clock gate enable 2.2 ps short of setup.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -cap_margin $cap_margin_pct -slew_margin $slew_margin_pct
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 check_placement -verbose

@@ -36,6 +36,16 @@ set strap_shape [$tech findLayer $strap_layer]
 set cut [$tech findVia VIA56]
 set half_width [ord::microns_to_dbu [expr {$rule_reserved_width($design) / 2}]]
 set cut_offset [ord::microns_to_dbu 0.029]
+# half the width of the cut's M5 enclosure
+set cut_clearance 0
+foreach box [$cut getBoxes] {
+    if {[$box getTechLayer] eq $strap_shape} {
+        set cut_clearance [expr {max($cut_clearance, -[$box xMin], [$box xMax])}]
+    }
+}
+if {$cut_clearance == 0} {
+    error "pdn: VIA56 has no $strap_layer enclosure"
+}
 set core [$block getCoreArea]
 set track_pitch [expr {$rule_reserved_pitch($design) / 4}]
 set pin_y [expr {$rule_reserved_first($design) + 2 * $track_pitch + $rule_reserved_pitch($design) * $pin_first_group}]
@@ -53,10 +63,18 @@ while {[ord::microns_to_dbu $pin_y] + $half_width < [$core yMax]} {
     foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $strap_shape} continue
         if {[$box yMin] > $y || [$box yMax] < $y} continue
+        # Two cuts where their M5 enclosures lie inside the strap, one at its centre where it is
+        # narrower: pdngen trims the straps beside the SRAM halos to 60 nm, and two cuts there
+        # stuck out of the strap and bent its M5 (12 M5.AUX.3 markers on run lane-13).
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        odb::dbSBox_create $swire $cut [expr {$x - $cut_offset}] $y STRIPE
-        odb::dbSBox_create $swire $cut [expr {$x + $cut_offset}] $y STRIPE
-        incr cut_count 2
+        if {[$box xMin] + $cut_clearance <= $x - $cut_offset && $x + $cut_offset + $cut_clearance <= [$box xMax]} {
+            odb::dbSBox_create $swire $cut [expr {$x - $cut_offset}] $y STRIPE
+            odb::dbSBox_create $swire $cut [expr {$x + $cut_offset}] $y STRIPE
+            incr cut_count 2
+        } else {
+            odb::dbSBox_create $swire $cut $x $y STRIPE
+            incr cut_count
+        }
     }
 
     set bterm [$block findBTerm [$net getName]]

@@ -47,6 +47,11 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set hold_margin_ps 15
 
+# repair on the global routes
+set setup_margin_ps 10
+set cap_margin_pct 20
+set slew_margin_pct 10
+
 # routing
 set routing_adjustment 0.25
 set routing_top_layer M6
