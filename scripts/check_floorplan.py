@@ -207,6 +207,12 @@ def check_macros(block, report, settings):
         problems.append("no M4 track grid")
     elif not 0 <= lift < m4.getPitchY():
         problems.append(f"stacks lifted {lift / scale:.3f} um, more than one M4 pitch")
+    # The macros of a stack stand apart by the smallest whole number of M4 pitches that is at
+    # least one row, which keeps the M4 wire into an upper macro's lowest pin clear of the macro
+    # below.
+    row_height = min(row.getSite().getHeight() for row in block.getRows())
+    m4_pitch = m4.getPitchY()
+    gap = -(-row_height // m4_pitch) * m4_pitch
     for index, inst in enumerate(macros):
         name = inst.getName()
         x, y = inst.getLocation()
@@ -219,7 +225,7 @@ def check_macros(block, report, settings):
             problems.append(f"{name}: {len(off_track)} M4 pins off the M4 tracks, e.g. {off_track[0]}")
         box = inst.getBBox()
         level = index % per_stack
-        expected_y = core.yMin() + lift + level * inst.getMaster().getHeight()
+        expected_y = core.yMin() + lift + level * (inst.getMaster().getHeight() + gap)
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             problems.append(f"{name} is {inst.getPlacementStatus()}, not fixed")
         if index < per_stack:
@@ -232,9 +238,10 @@ def check_macros(block, report, settings):
                                 f"expected R0 flush with the east core edge")
         if box.yMin() != expected_y:
             problems.append(f"{name} at y {box.yMin() / scale:.3f}, expected {expected_y / scale:.3f} "
-                            f"(stacked from the bottom of the core)")
+                            f"(stacked from the bottom of the core, {gap / scale:.3f} um apart)")
     report.item("macros", problems,
-                f"{len(macros)} {master_name}: two abutted stacks of {per_stack}, west MY, east R0, flush, pins on M4 tracks")
+                f"{len(macros)} {master_name}: two stacks of {per_stack}, macros {gap / scale:.3f} um apart, "
+                f"west MY, east R0, flush, pins on M4 tracks")
 
     keepout = []
     for inst in macros:
