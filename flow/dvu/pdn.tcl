@@ -100,8 +100,11 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch
     -pitch [expr {2 * $bump_pitch}] -offset [ord::dbu_to_microns $m9_offset] -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stacks' V6 cuts keep the deck's 45 nm spacing only at this pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stacks' V6 cuts keep the deck's 45 nm spacing only at this pitch. Six rows at most: a stack
+# as tall as the 1.6 um M8 strap left M6 pads 1.536 um tall, over the deck's 0.64 um (M6.W.2, 280
+# markers), and its V7 array one row longer than the M7 of the V6 array below (V7.M7.EN.1, 15
+# markers), in the whole sign-off run of top-6.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
