@@ -1,7 +1,7 @@
 # dvu settings by stage
 
 set design dvu
-set thread_count 4
+set thread_count 8
 
 # synthesis
 set clock_period_ps 938
