@@ -74,7 +74,7 @@ What each reset does alone is given in ``interface.rst``. For integration the ma
 Test
 ----
 
-Scan is full, with 44 chains of at most 2,500 flops, one clock domain a chain. Chain ``n`` of lane ``i`` is on bit ``5*i + n`` of ``scan_in`` and ``scan_out`` (chain 4 of each lane is on ``ring_clk``), and bits 40 to 43 belong to the top level (bit 43 on ``ring_clk``). The ``scan_in`` and ``scan_out`` pins of lane ``i``'s chains stand on the south edge under that lane, and those of the top level's chains at the centre of the south edge. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are held at 1, and ``rst_n`` and ``ring_rst_n`` are held high. ``test_mode`` also opens every clock gate. The kit's scan flop has only an inverted output, so a chain may invert data along its length, and pattern generation must allow for that.
+Scan is full, with 44 chains of at most 2,500 flops, one clock domain a chain. Chain ``n`` of lane ``i`` is on bit ``5*i + n`` of ``scan_in`` and ``scan_out`` (chain 4 of each lane is on ``ring_clk``), and bits 40 to 43 belong to the top level (bit 43 on ``ring_clk``). The ``scan_out`` pins of lane ``i``'s chains stand on the south edge under that lane; every ``scan_in`` pin and the top level's ``scan_out`` pins stand at the centre of the south edge. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are held at 1, and ``rst_n`` and ``ring_rst_n`` are held high. ``test_mode`` also opens every clock gate. The kit's scan flop has only an inverted output, so a chain may invert data along its length, and pattern generation must allow for that.
 
 Power hook-up
 -------------

@@ -345,7 +345,7 @@ The block is one row of the eight lanes, ``u_lane0`` at the west, all in the sam
 
 The end margins hold the ring pins on the west edge and keep the row symmetric about the ``clk`` pin. The top's floorplan script puts these figures on the top's grid from the lane outline in force. With the frozen lane (89.046 um wide) the block comes out at 796.230 × 213.030 um, with 11.610 um channels.
 
-The input pins, ``clk`` and the test pins sit at the centre of the south edge, except the scan pins of each lane's chains, which sit under that lane, with the skid buffer, the sequencer and the spine in the south strip. At its busiest point, on each side of the centre, the spine carries four lanes of 75 wires, which is 300 wires against about 416 horizontal M4 tracks and 312 horizontal M6 tracks in the 20 um strip. The merge, the FIFO and the output register are at the centre of the north strip next to the ``m_axis_`` pins. The ring enters on the west edge, passes the top's stop and the lanes from west to east along the north strip, and returns along it to the west edge. The top routes on M1 to M7.
+The input pins, ``clk`` and the test pins sit at the centre of the south edge, except the scan outputs of each lane's chains, which sit under that lane, with the skid buffer, the sequencer and the spine in the south strip. At its busiest point, on each side of the centre, the spine carries four lanes of 75 wires, which is 300 wires against about 416 horizontal M4 tracks and 312 horizontal M6 tracks in the 20 um strip. The merge, the FIFO and the output register are at the centre of the north strip next to the ``m_axis_`` pins. The ring enters on the west edge, passes the top's stop and the lanes from west to east along the north strip, and returns along it to the west edge. The top routes on M1 to M7.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -190,15 +190,18 @@ set clock_width [microns [$clock_layer getWidth]]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [microns $centre] $clock_width] \
     -pin_size [list $clock_width [expr {2 * $clock_width}]]
 
-# Each lane's scan chains enter and leave under that lane. Gathered at the middle, the far lanes'
-# chains crossed some 350 um of the south strip to their ports, and the functional mode's setup
-# on scan_out[2] read -92.4 ps at the global route of run top-7.
+# Each lane's scan chains leave under that lane. Gathered at the middle, the far lanes' chains
+# crossed some 350 um of the south strip to their ports, and the functional mode's setup on
+# scan_out[2] read -92.4 ps at the global route of run top-7. The scan inputs stay at the middle:
+# under the lanes too, their short wires missed hold into the lanes' scan_in pins by up to 76.2
+# ps at FF in a sign-off run of the routed top-8 trial, and the flow's hold repair leaves the
+# inputs to sign-off's neighbour budgets alone.
 set lane_scan {}
 for {set i 0} {$i < [llength $lanes]} {incr i} {
     set names {}
     for {set chain 0} {$chain < $lane_scan_chains} {incr chain} {
         set bit [expr {$lane_scan_chains * $i + $chain}]
-        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+        lappend names "scan_out\[$bit\]"
     }
     foreach name $names {
         if {[$block findBTerm $name] eq "NULL"} {
