@@ -601,6 +601,28 @@ set lane_latency [lane_clock_latency $lane_view_dir/${lane_master}_SS.lib clk $l
 set lane_shortest [lane_clock_latency $lane_view_dir/${lane_master}_SS.lib clk $lane_clock_latency_ps shortest]
 set lane_longest [lane_clock_latency $lane_view_dir/${lane_master}_SS.lib clk $lane_clock_latency_ps longest]
 
+# lanes
+# Each lane pin gets a chain as well, so that the lane's latest register (its pin's arrival plus the
+# longest clock path of its view) comes out where the port registers aim. The views of the routed
+# lane-14 give 174.0 to 253.5 ps inside the lane, some 60 ps less than those of its global route,
+# and without chains the lanes' registers arrived about 80 ps before the port registers (tree stage
+# of run top-8, first attempt).
+set lane_entries {}
+foreach pin $lane_pins {
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "clock: no driver on the clock pin of [[$pin getInst] getName]"
+    }
+    lappend lane_entries [list [$driver getName] [[$driver findITerm A] getNet] [$driver findITerm A] $net \
+        [expr {$port_register_arrival_ps - $chain_tolerance_ps - $lane_longest}]]
+}
+balance $lane_entries
 
 set lane_arrivals {}
 foreach pin $lane_pins {
