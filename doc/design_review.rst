@@ -112,8 +112,8 @@ A second reading of the plan against the requirements gave six more cases, R12 t
    * - R18
      - Found at the lane's detailed route rather than by reading. With the stacks on the core's lower edge, every SRAM pin lay half-way between M4 tracks, and the router found no planar access to any of them. It reached them by VIA45s whose centres could lie outside the 24 nm pins, and its own connectivity check then lost some pins (``DRT-0206``) in six runs.
      - serious
-     - Both stacks stand less than one M4 pitch above the core's edge (24 nm), so that every pin lies on a track and has planar access. Abutted, each upper macro's ``rd_out[0]`` wire still lies 48 nm from the obstruction of the macro below, which leaves six router markers. One row between the macros of a stack would clear them, and fits in the frozen outline.
-     - The floorplan check holds every macro pin to the M4 tracks, and fails on the old floorplan. Sign-off's routing check counts the six markers (``runs/lane-routing.rst``).
+     - Both stacks stand less than one M4 pitch above the core's edge (24 nm), so that every pin lies on a track and has planar access. Abutted, each upper macro's ``rd_out[0]`` wire still lay 48 nm from the obstruction of the macro below, which left six router markers (run lane-13). The macros of a stack now stand 0.288 um apart (six M4 pitches, at least one row), which fits in the frozen outline and keeps the pins on the tracks.
+     - The floorplan check holds every macro pin to the M4 tracks and the macros to that gap, and fails on both older floorplans. Sign-off's routing check counts the router's markers (``runs/lane-routing.rst``).
 
 The review found no fault in the other parts it recomputed. These were the bank map, which is one to one and keeps the read and the write apart for any bubble pattern across range-bin and channel-block boundaries, the pass lengths (1,232 cycles at N = 8 and 1,296 at N = 12) against the 2,048-cycle load, the sum width and saturation at 256 full-scale channels, the framing checks, the ring's hop addressing, the two-entry skid buffer, the accumulator cycles and the sorted-window update within 938 ps, the clock insertion estimate against 595 ps, the port budgets, the pin counts on every edge, the spine tracks in the south strip, the four core chains a lane, the size tables and the IR split.
 

@@ -284,7 +284,7 @@ Lane
 
 The lane is a rectangle of about 2:1 at 52% starting utilization. We count utilization as the standard-cell area of the scan-inserted netlist over the core less the macros and their halos. Our utilization script measures it at the floorplan, and it differs from sign-off's figure, which counts the macros as well.
 
-The macros stand in two stacks of four along the long edges, abutted at a 42 um pitch and flush with the core's west and east edges. Each stack starts less than one M4 pitch above the bottom of the core (24 nm on the frozen outline), at the height that puts the macro pins on M4 tracks, because the router finds no planar access to a pin off the track grid (``runs/lane-routing.rst``). The macro's pins are on its left edge, and the west stack is mirrored to make both stacks face the centre. Buffer 0 is on the west and buffer 1 on the east. The accumulator and the read muxes sit in the central band between the stacks, the magnitude stage at the south, and the CFAR engines and the packer towards the north.
+The macros stand in two stacks of four along the long edges, 0.288 um apart (six M4 pitches, the least whole number of pitches that is at least one row) at a 42.288 um pitch, and flush with the core's west and east edges. Abutted, the wire into an upper macro's lowest pin came too close to the obstruction of the macro below (``runs/lane-routing.rst``). Four macros and three gaps need 168.864 um of the 169.560 um core. Each stack starts less than one M4 pitch above the bottom of the core (24 nm on the frozen outline), at the height that puts the macro pins on M4 tracks, because the router finds no planar access to a pin off the track grid (``runs/lane-routing.rst``). The macro's pins are on its left edge, and the west stack is mirrored to make both stacks face the centre. Buffer 0 is on the west and buffer 1 on the east. The accumulator and the read muxes sit in the central band between the stacks, the magnitude stage at the south, and the CFAR engines and the packer towards the north.
 
 The core must lie on the row and site grid (0.27 um rows, 0.054 um sites) and hold the stacks. Four macros need 4 × 42 = 168 um, which is 622.2 rows. We take 624 rows (168.48 um), an even count that ends the core on the rail it starts with. Half of that height is 84.24 um, exactly 1,560 sites, and the starting outline is 624 rows by 1,560 sites (84.24 × 168.48 um).
 
