@@ -112,6 +112,53 @@ Global route of lane-7 (``build/dvu_lane/logs/5_1_grt.log``)::
 
 After repair on the global routes, setup at SS was +2.2 ps and hold +15.0 ps.
 
+Lane-14: gapped stacks and the sign-off fixes
+--------------------------------------------
+
+Lane-14 takes every item that lane-13's route and sign-off left open in the flow, from a new synthesis of the frozen RTL:
+
+- the macros of a stack stand 0.288 um apart (six M4 pitches, the least whole number that is at least one row), with the 24 nm lift kept, so that every macro pin stays on an M4 track;
+- each SRAM's clock pin has a buffer of its own, a copy of the nearest ungated leaf buffer, fed from that leaf's input and placed halfway to the pin (lane-13 hung the pins on the leaf nets, and the four leaves that took them gave their 22 registers 111 ps of clock slew at TT);
+- the two VIA56 cuts at each crossing of an M6 pin and an M5 strap become one centred cut where pdngen has trimmed the strap to 60 nm beside the SRAM halos (two cuts stuck out of such a strap and bent its M5, M5.AUX.3);
+- the lane's port registers get the ``_reg`` rename that the top's synthesis already had, so that no internal node carries a port's name;
+- the global route's repair keeps 10 ps of setup margin and 20% of capacitance margin (lane-13 missed setup on one clock gate enable by 2.2 ps and the capacitance limit on two nets by 10%).
+
+The synthesis gave the same 29,104 cells, and ``scripts/port_names.py`` found no port name left inside the lane. The floorplan check passes, with the stacks' new rule (``make check-floorplan``), and fails on lane-13's abutted stacks. At the tree stage 3,557 hold buffers went in. After the global route's repair, setup at SS was +11.6 ps and hold +15.0 ps, with no overflow.
+
+The detailed route took 7,170 s on eight threads, beside other runs. It gave 10,616, 1,556 and 1,148 violations in the first three optimization iterations, 6 in the guides-tiles iterations, and 0 in the first stubborn-tiles iteration, where it stopped::
+
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 220531 um.
+    Total number of vias = 358980.
+
+The router's report (``build/dvu_lane/reports/5_route_drc.rpt``) is empty. The final stage, the GDS and the views (one corner a session) followed. The rule script found 33 clock trunk nets with pieces off M5-M6 (lane-13: 49) and no reserved-track violation.
+
+Sign-off of lane-14
+-------------------
+
+``signoff run signoff/dvu_lane.toml -j 6 --record`` on the final database of lane-14, with lane-13's pending rows. Every item that those rows covered passed except clock slew and IR, so the run failed on six stale rows (routing, power, DRC, parasitics, slack, electrical). From its report::
+
+    PASS  placement, size, grid, structure, design, lvs, equiv, corners, macros, crossings, rtl, exceptions, constrained, sdc, bench, coverage, gatesim, mutants
+    pass  routing      opens 0 of 34513 signal nets, rules 0 violations, shorts 0
+    pass  parasitics   SS: 0 of 34512 loaded nets have no or partial parasitics (TT and FF the same)
+    pass  slack        setup/func/SS: 0.004151 ns, u_engine0.lagging_sample[0]/QN to u_engine0.u_lagging.slot[1].u_entry_gate.u_icg/ENA
+                       hold/func/FF: 0.00943 ns, u_accumulator.update_other[27]/QN to u_accumulator.u_bank2.u_macro/wd_in[59]
+    pass  electrical   capacitance/func/SS: 0 pins over; worst _50069_/Y 13.9 fF (at most 23.04); slew/func/SS: worst 0.2479 ns (at most 0.32)
+    pass  drc          deck ran 258 rules, on 36 of the die's 162 windows; no judged marker
+    pass  power        total 50.79 mW on the run test=workload, mode func, corner SS
+    OPEN  clocks       slew/func/TT: 79.089 ps (at most 60), u_accumulator.update_half/CLK; 5 of 5059 pins over
+    OPEN  ir           drop/VDD: 2.2605 % (at most 0.75), 14.2 mV at u_accumulator.u_bank7.u_macro (79.606, 149.136)
+                       drop/VSS: 2.5792 % (at most 0.75), 16.2 mV at u_accumulator.u_bank2.u_macro (9.44, 106.464)
+
+With the six stale rows removed and the two open rows brought up to date, a second whole run on the same database ended::
+
+    SIGNOFF OPEN dvu_lane (not signed off): 24 passed; open: ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Both runs were made in a separate checkout of the same commit, where the locked limits are not found beside the checkout, so the lock check did not run in them (``not applicable: lock``); it ran in the main checkout (``signoff run --only lock,design``).
+
+The lane's port registers keep their port's budget: the stream port registers lie within 23.0 ps of their mean at SS (at most 46.9). The IR drop is the first measured on the lane, since lane-13's parasitics did not fit its layout. Both rails are fed over their eight minimum-width M6 pins, and the worst drop sits at an SRAM of each stack, which draws 2.5 mW as the configuration states. Closing it takes more M6 pins (the top's M8 straps follow them) or more cuts to the SRAMs, and another lane route.
+
 Sign-off of lane-13
 -------------------
 

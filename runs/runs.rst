@@ -146,6 +146,16 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 6 (M4 spacing to the SRAM obstruction at the abutments)
      - not recorded
      - ``lane-routing.rst``
+   * - lane-14
+     - ``dvu_lane``, macros of a stack 0.288 um apart, SRAM clock buffers, single cuts on trimmed straps, port registers renamed, repair margins
+     - routed, filled, GDS, views and two whole sign-off runs (SIGNOFF OPEN: IR, clocks)
+     - +11.6 (global route); +4.2 at sign-off
+     - 0 at sign-off
+     - +15.0 (global route); +9.4 at FF at sign-off
+     - 0
+     - 0
+     - 4,794 um2 of cells at sign-off
+     - ``lane-routing.rst``
    * - top-0
      - ``dvu``, lanes from lane-3's abstract
      - placement
