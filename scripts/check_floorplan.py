@@ -325,6 +325,17 @@ def check_pins(block, report, settings, limits):
         if key in settings:
             sides[side] = setting_list(settings, key)
     centred = {"south", "north"} if "lane_master" in settings else set()
+    # At the top, scan_out bit c * i + n (chain n of lane i) stands under lane i, not at the centre.
+    under_lane = {}
+    if "lane_scan_chains" in settings:
+        chains = int(settings["lane_scan_chains"])
+        lanes = sorted((inst for inst in block.getInsts()
+                        if inst.getMaster().getName() == settings["lane_master"]),
+                       key=lambda inst: [int(part) if part.isdigit() else part
+                                         for part in re.split(r"(\d+)", inst.getName())])
+        for index, inst in enumerate(lanes):
+            for chain in range(chains):
+                under_lane[f"scan_out[{chains * index + chain}]"] = inst
     problems = []
     counts = {side: 0 for side in sides}
     for bterm in block.getBTerms():
@@ -349,7 +360,13 @@ def check_pins(block, report, settings, limits):
                        "west": box.xMin() == die.xMin()}[side]
             if not on_edge:
                 problems.append(f"{name} is not on the {side} edge")
-            if side in centred:
+            if name in under_lane:
+                middle = (box.xMin() + box.xMax()) / 2
+                lane = under_lane[name].getBBox()
+                if not lane.xMin() <= middle <= lane.xMax():
+                    problems.append(f"{name} at x {middle / scale:.3f} um is not under "
+                                    f"{under_lane[name].getName()}")
+            elif side in centred:
                 middle = (box.xMin() + box.xMax()) / 2
                 if abs(middle - (die.xMin() + die.xMax()) / 2) > CENTRE_FRACTION * die.dx():
                     problems.append(f"{name} at x {middle / scale:.3f} um is away from the centre of the {side} edge")
