@@ -236,3 +236,13 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - not routed
      - not recorded
      - ``top-7.rst``
+   * - top-8
+     - ``dvu``, top-7's clock trees with lane pins balanced, scan outputs under the lanes, strip VDD straps, six-row grid stacks; lane-14's final views
+     - routed, filled, GDS, whole sign-off run (SIGNOFF FAIL: IR without a row; open slack, clocks, electrical, levels)
+     - -67.4 (global route); -1.0 at sign-off
+     - -1.0 at sign-off
+     - +7.9 (global route); -88.4 at FF at sign-off
+     - 0
+     - 0
+     - 4,364 um2 of cells at sign-off
+     - ``top-8.rst``
