@@ -146,6 +146,16 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 6 (M4 spacing to the SRAM obstruction at the abutments)
      - not recorded
      - ``lane-routing.rst``
+   * - lane-14
+     - ``dvu_lane``, macros of a stack 0.288 um apart, SRAM clock buffers, single cuts on trimmed straps, port registers renamed, repair margins
+     - routed, filled, GDS, views and two whole sign-off runs (SIGNOFF OPEN: IR, clocks)
+     - +11.6 (global route); +4.2 at sign-off
+     - 0 at sign-off
+     - +15.0 (global route); +9.4 at FF at sign-off
+     - 0
+     - 0
+     - 4,794 um2 of cells at sign-off
+     - ``lane-routing.rst``
    * - top-0
      - ``dvu``, lanes from lane-3's abstract
      - placement
@@ -226,3 +236,13 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - not routed
      - not recorded
      - ``top-7.rst``
+   * - top-8
+     - ``dvu``, top-7's clock trees with lane pins balanced, scan outputs under the lanes, strip VDD straps, six-row grid stacks; lane-14's final views
+     - routed, filled, GDS, whole sign-off run (SIGNOFF FAIL: IR without a row; open slack, clocks, electrical, levels)
+     - -67.4 (global route); -1.0 at sign-off
+     - -1.0 at sign-off
+     - +7.9 (global route); -88.4 at FF at sign-off
+     - 0
+     - 0
+     - 4,364 um2 of cells at sign-off
+     - ``top-8.rst``

@@ -1,28 +1,29 @@
 name,figure,value
 dvu,bench_input_stall_cycles,0
-dvu,cell_area_um2,4455.15
+dvu,cell_area_um2,4363.95
 dvu,core_area_um2,167354
 dvu,die_area_um2,169621
 dvu,excepted_endpoints,648
 dvu,exceptions,16
-dvu,hold_slack_ns,-0.124787
+dvu,hold_slack_ns,-0.088351
 dvu,max_delays_ns,0.938
 dvu,period_ns,0.938
-dvu,power_mw,8.13534
-dvu,setup_slack_ns,-0.02799
+dvu,power_mw,415.006
+dvu,setup_slack_ns,-0.000952
 dvu,synth_cells,15926
 dvu,timed_endpoints,29405
-dvu,wire_length_um,404350
+dvu,wire_length_um,397087
 dvu_lane,bench_input_stall_cycles,0
-dvu_lane,cell_area_um2,4810.35
+dvu_lane,cell_area_um2,4794.09
 dvu_lane,core_area_um2,14732.4
 dvu_lane,die_area_um2,15291
 dvu_lane,excepted_endpoints,392
 dvu_lane,exceptions,12
-dvu_lane,hold_slack_ns,0.009529
+dvu_lane,hold_slack_ns,0.00943
 dvu_lane,max_delays_ns,0.938
 dvu_lane,period_ns,0.938
-dvu_lane,setup_slack_ns,-0.002198
+dvu_lane,power_mw,50.7874
+dvu_lane,setup_slack_ns,0.004151
 dvu_lane,synth_cells,29104
 dvu_lane,timed_endpoints,21724
-dvu_lane,wire_length_um,224607
+dvu_lane,wire_length_um,220532

@@ -207,6 +207,12 @@ def check_macros(block, report, settings):
         problems.append("no M4 track grid")
     elif not 0 <= lift < m4.getPitchY():
         problems.append(f"stacks lifted {lift / scale:.3f} um, more than one M4 pitch")
+    # The macros of a stack stand apart by the smallest whole number of M4 pitches that is at
+    # least one row, which keeps the M4 wire into an upper macro's lowest pin clear of the macro
+    # below.
+    row_height = min(row.getSite().getHeight() for row in block.getRows())
+    m4_pitch = m4.getPitchY()
+    gap = -(-row_height // m4_pitch) * m4_pitch
     for index, inst in enumerate(macros):
         name = inst.getName()
         x, y = inst.getLocation()
@@ -219,7 +225,7 @@ def check_macros(block, report, settings):
             problems.append(f"{name}: {len(off_track)} M4 pins off the M4 tracks, e.g. {off_track[0]}")
         box = inst.getBBox()
         level = index % per_stack
-        expected_y = core.yMin() + lift + level * inst.getMaster().getHeight()
+        expected_y = core.yMin() + lift + level * (inst.getMaster().getHeight() + gap)
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             problems.append(f"{name} is {inst.getPlacementStatus()}, not fixed")
         if index < per_stack:
@@ -232,9 +238,10 @@ def check_macros(block, report, settings):
                                 f"expected R0 flush with the east core edge")
         if box.yMin() != expected_y:
             problems.append(f"{name} at y {box.yMin() / scale:.3f}, expected {expected_y / scale:.3f} "
-                            f"(stacked from the bottom of the core)")
+                            f"(stacked from the bottom of the core, {gap / scale:.3f} um apart)")
     report.item("macros", problems,
-                f"{len(macros)} {master_name}: two abutted stacks of {per_stack}, west MY, east R0, flush, pins on M4 tracks")
+                f"{len(macros)} {master_name}: two stacks of {per_stack}, macros {gap / scale:.3f} um apart, "
+                f"west MY, east R0, flush, pins on M4 tracks")
 
     keepout = []
     for inst in macros:
@@ -318,6 +325,17 @@ def check_pins(block, report, settings, limits):
         if key in settings:
             sides[side] = setting_list(settings, key)
     centred = {"south", "north"} if "lane_master" in settings else set()
+    # At the top, scan_out bit c * i + n (chain n of lane i) stands under lane i, not at the centre.
+    under_lane = {}
+    if "lane_scan_chains" in settings:
+        chains = int(settings["lane_scan_chains"])
+        lanes = sorted((inst for inst in block.getInsts()
+                        if inst.getMaster().getName() == settings["lane_master"]),
+                       key=lambda inst: [int(part) if part.isdigit() else part
+                                         for part in re.split(r"(\d+)", inst.getName())])
+        for index, inst in enumerate(lanes):
+            for chain in range(chains):
+                under_lane[f"scan_out[{chains * index + chain}]"] = inst
     problems = []
     counts = {side: 0 for side in sides}
     for bterm in block.getBTerms():
@@ -342,7 +360,13 @@ def check_pins(block, report, settings, limits):
                        "west": box.xMin() == die.xMin()}[side]
             if not on_edge:
                 problems.append(f"{name} is not on the {side} edge")
-            if side in centred:
+            if name in under_lane:
+                middle = (box.xMin() + box.xMax()) / 2
+                lane = under_lane[name].getBBox()
+                if not lane.xMin() <= middle <= lane.xMax():
+                    problems.append(f"{name} at x {middle / scale:.3f} um is not under "
+                                    f"{under_lane[name].getName()}")
+            elif side in centred:
                 middle = (box.xMin() + box.xMax()) / 2
                 if abs(middle - (die.xMin() + die.xMax()) / 2) > CENTRE_FRACTION * die.dx():
                     problems.append(f"{name} at x {middle / scale:.3f} um is away from the centre of the {side} edge")

@@ -1,7 +1,7 @@
 # dvu settings by stage
 
 set design dvu
-set thread_count 4
+set thread_count 8
 
 # synthesis
 set clock_period_ps 938
@@ -50,6 +50,8 @@ set max_fanout 24
 
 # scan
 set scan_chains {clk {40 41 42} ring_clk {43}}
+# chains of each lane, on scan bits 5i to 5i + 4 of lane i
+set lane_scan_chains 5
 set scan_chain_limit 2500
 
 # clock trees

@@ -4,36 +4,36 @@ Bushlark-DVU is the detection vector unit of a 4D imaging radar processor. It ta
 
 ![Routed lane partition](doc/images/dvu_lane_routed.png)
 
-The lane partition after routing and fill (SRAM stacks in blue on the long edges, scan flops in red, M5 and M6 wires in violet). The picture is drawn by `flow/lib/picture.py` from the final database of run lane-13 (`runs/lane-routing.rst`).
+The lane partition after routing and fill (SRAM stacks in blue on the long edges, scan flops in red, M5 and M6 wires in violet). The picture is drawn by `flow/lib/picture.py` from the final database of run lane-14 (`runs/lane-routing.rst`); the macros of each stack stand 0.288 um apart.
 
 ## Status
 
-The RTL is frozen (see below). Both levels are routed, filled and streamed to GDS, and `signoff run` has run in full on the lane (run lane-13, `runs/lane-routing.rst`, SIGNOFF OPEN) and on the block (run top-6, `runs/top-6.rst`, SIGNOFF OPEN). The design is **not signed off**. Neither level has a SIGNOFF PASS, and every open item is listed in `signoff/pending` with its figure. The top was routed on lane views written from the lane's global route, whose abstract is identical to the final one, while sign-off times it with the views of the routed lane. After top-6 the top's clock trees and hold repair were reworked (run top-7, `runs/top-7.rst`): at global route, on interim views, the top registers arrive by 583.1 ps, the stream port registers lie within 23.3 ps of their mean, and hold is met at every corner, but that flow has not been routed or signed off yet, and the far `scan_out` ports read -92.4 ps of setup there.
+The RTL is frozen (see below). Both levels are routed with no router violation, filled and streamed to GDS, and `signoff run` has run in full on each: on the lane (run lane-14, `runs/lane-routing.rst`) it ended SIGNOFF OPEN with 24 checks passed and IR and clock slew open; on the block (run top-8, `runs/top-8.rst`), on the views and GDS of lane-14, it ended SIGNOFF FAIL with 23 checks passed, DRC, routing and LVS among them, IR failed without a pending row, and slack, clocks, electrical and levels open. The design is **not signed off**. Neither level has a SIGNOFF PASS, and every open item is listed in `signoff/pending` with its figure. The top's IR figure (28.2% at the lanes) is the first with the lanes' power in it, and how the analysis places a lane's current is not traced yet (see `runs/top-8.rst`).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| lane size (`REF_CELLS` chosen nearest the plan) | about 28,000 cells | 29,104 cells at synthesis, `REF_CELLS` = 6 | lane-13, `runs/lane-routing.rst` |
-| top level's own logic | at most 28,000 cells | 15,926 cells (lanes as black boxes, before scan) | top-6, `runs/top-6.rst` |
-| lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.79% (core 86.886 x 169.560 um) | lane-13 |
-| block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-6 |
-| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane -2.2 ps (one clock gate enable); top -28.0 ps (13 endpoints in the merge buffers); sign-off | lane-13, top-6 |
-| hold at SS and FF | met | lane met; top -124.8 ps at SS (ring stop), -79.8 ps at FF (lane outputs into the merge buffers, 1,922 endpoints), stream outputs -33.2 ps at FF against the neighbours' clock (R12); sign-off | lane-13, top-6 |
-| detailed routing | no violation | top 0; lane 6 M4 spacing markers at the SRAM abutments | lane-13, top-6 |
-| clock insertion, flat | at most 595 ps | 688.6 ps at SS (the top's output FIFO); lanes 504 to 581 ps | top-6, `make clock-report` |
-| clock spread across both levels | at most 100 ps | 277.9 ps at SS (410.7 to 688.6 ps), each lane 94 ps of its own | top-6, `make clock-report` |
-| flat timing across both levels | met | setup -28.0 ps at SS; hold -164.3 ps at SS and -92.5 ps at FF | `make flat-timing` on the sign-off netlists |
-| SLVT share | at most 28% at each level | lane 6.3% of 34,053 cells, top 7.0% of 26,483 (final databases) | lane-13, top-6, `scripts/vt_mix.py` |
+| lane size (`REF_CELLS` chosen nearest the plan) | about 28,000 cells | 29,104 cells at synthesis, `REF_CELLS` = 6 | lane-14, `runs/lane-routing.rst` |
+| top level's own logic | at most 28,000 cells | 15,926 cells (lanes as black boxes, before scan) | top-8, `runs/top-8.rst` |
+| lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.79% (core 86.886 x 169.560 um) | lane-14 |
+| block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-8 |
+| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +4.2 ps; top -1.0 ps (one endpoint, m_axis_tready into the output FIFO); sign-off | lane-14, top-8 |
+| hold at SS and FF | met | lane met (+9.4 ps at FF); top met at SS, -88.4 ps at FF on 188 endpoints (the ring's hop into lane 0), stream outputs -3.6 ps at FF on 6 of 141 against the neighbours' clock (R12); sign-off | lane-14, top-8 |
+| detailed routing | no violation | lane 0, top 0 | lane-14, top-8 |
+| clock insertion, flat | at most 595 ps | 584.7 ps at SS (u_sequencer.stall_seen) | top-8, `make clock-report` |
+| clock spread across both levels | at most 100 ps | 129.4 ps at SS (455.3 to 584.7 ps), 104.1 ps at TT, 88.0 ps at FF; each lane 68.1 ps of its own | top-8, `make clock-report` |
+| flat timing across both levels | met | setup -61.7 ps at SS (scan inputs into lanes 7 and 0); hold met at SS, -72.3 ps at FF (the ring's hop into lane 0) | top-8, `make flat-timing` on the sign-off netlists |
+| SLVT share | at most 28% at each level | lane 6.3% of 33,882 cells, top 7.0% of 25,929 (final databases) | lane-14, top-8, `scripts/vt_mix.py` |
 | scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144; top 3 x 2,156 and 1 x 302; all 44 chains shift on the routed netlists | `make scan-shift` |
 | no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists | `make four-state` |
 | sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst` |
 | testbench on the RTL | every run passes | 12 of 12 signoff runs, and the long runs of `tests/run_long.sh` | `runs/bench.rst` |
 | RTL coverage | 90% of lines and branches | lane 100% / 100%, block 100% / 99.6% | `runs/bench.rst` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 100% / 90%, block 90% / 90% | `runs/bench.rst` |
-| manufacturability rules | 0 violations | lane 49 clock trunk nets with pieces off M5-M6; top 442 clock trunk nets off M6-M7; no reserved-track violation | lane-13, top-6 |
-| static IR drop | 0.75% lane, 2.25% top | top VDD 2.60%, VSS met; lane not measured (its parasitics do not fit its layout, see `signoff/pending`) | top-6 |
-| `signoff run` | SIGNOFF PASS at every level | lane OPEN: routing, power, IR, DRC, parasitics, slack, clocks and electrical open; top OPEN, 23 passed: IR, DRC (56 M5.AUX.3 in the lanes, 280 M6.W.2 and 15 V7.M7.EN.1 in the top's grid stacks), slack, clocks, electrical and levels open | lane-13, top-6 |
+| manufacturability rules | 0 violations | lane 33 clock trunk nets with pieces off M5-M6; top 143 clock trunk nets off M6-M7; no reserved-track or padding violation | lane-14, top-8 |
+| static IR drop | 0.75% lane, 2.25% top | lane VDD 2.26%, VSS 2.58%; top VDD 28.2%, VSS 23.1% at the lanes, with the lanes' power reported on one node each (see `signoff/pending`) | lane-14, top-8 |
+| `signoff run` | SIGNOFF PASS at every level | lane OPEN, 24 passed: IR and clocks open; top FAIL, 23 passed (DRC on 352 windows, routing and LVS among them): IR failed without a pending row, slack, clocks, electrical and levels open | lane-14, top-8 |
 
-All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route, the top's and the two sign-off runs each took between 25 minutes and two hours.
+All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route took two hours on eight threads, the top's 33 minutes, and the whole sign-off runs 23 minutes (lane) and 63 minutes (top).
 
 ## RTL freeze
 
