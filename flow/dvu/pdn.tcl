@@ -152,7 +152,11 @@ proc sbox_layers {box} {
     return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-set keep_zones [pin_edge_zones $lanes [ord::microns_to_dbu $pin_edge_keep]]
+# On top-13 the keep-out reached 9 nm past the first rail above each lane, so that VSS rail lost
+# every stack over the lanes and was fed along M1 and M2 from the channels: the whole sign-off
+# read VSS 7.07% (44.5 mV) on that one row, at 926 nodes from x 208.8 to 579.3 um, and no other
+# row over 0.8%.
+set keep_zones [pin_edge_zones $lanes [ord::microns_to_dbu [expr {$pin_edge_keep - $pin_edge_rail_stack}]]]
 set trimmed 0
 set removed 0
 foreach net_name {VDD VSS} {

@@ -47,8 +47,12 @@ set landing_tracks 5
 set landing_first {1 3}
 set landing_bar_half 0.064
 # The strips' M5 straps and their stacks stop this far from the lanes' north and south edges,
-# where the lanes' M5 signal pins are: two rows.
+# where the lanes' M5 signal pins are: four rows, which hold no cells.
 set pin_edge_keep 1.08
+# The rail on the keep-out's outer edge belongs to the first row of cells, and its stack from M2
+# to M5 reaches 23 nm to either side of the rail's centre. The keep-out therefore ends this much
+# short of pin_edge_keep, so that the rail keeps its stacks and the straps come down to them.
+set pin_edge_rail_stack 0.027
 
 # placement
 set place_density 0.55
