@@ -4,6 +4,9 @@
 #  1. setup at SS: cells on failing paths move to a faster Vt flavour. ASAP7's flavours share
 #     footprint and pins, so no wire changes.
 #  2. hold at FF: cells on failing paths move to a slower flavour, again with no wire change.
+#  3. what the swaps leave: hold misses at FF get buffers, pins over the slew limit get larger
+#     drivers or buffers, and clock nets over the clock slew limit a larger driver. Only those
+#     cells move, and only the nets whose pins change are routed again.
 # Each swap is checked against the other corner first. With nothing to mend, the routed database
 # is written on unchanged, and the report says so.
 source flow/lib/flow.tcl
@@ -21,6 +24,13 @@ set eco_setup_rounds 10
 set min_hold_guard_ps 20
 set eco_hold_margin_ps 3
 set eco_setup_guard_ps 30
+# Step 3: hold buffers aim at eco_buffer_hold_margin_ps at FF and keep eco_buffer_setup_margin_ps of
+# setup; slew is repaired with eco_slew_margin_pct below the limit; a clock net whose worst pin is
+# over eco_clock_slew_ss_ps at SS has its driver sized up (sign-off allows 60 ps at TT).
+set eco_buffer_hold_margin_ps 6
+set eco_buffer_setup_margin_ps 5
+set eco_slew_margin_pct 8
+set eco_clock_slew_ss_ps 66
 
 set_thread_count $thread_count
 set report_dir build/$design/reports
@@ -186,10 +196,7 @@ note "step 1: $swaps cells to a faster Vt flavour, $refused refused for hold; se
 
 # step 2: hold by Vt swap
 # The reverse of step 1: on each failing path the stage with the most setup to give moves one
-# flavour down, if that leaves it eco_setup_guard_ps. Delay buffers would need new wires, and the
-# router, started on the routed database, took every net as its own again: on lane-15 with 55
-# hold buffers it stood at 473,376 markers a third of the way through its first iteration, and on
-# top-8 at 671,904.
+# flavour down, if that leaves it eco_setup_guard_ps. What is left goes to step 3.
 set slowed 0
 set hold_refused 0
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
@@ -237,7 +244,241 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
 }
 note "step 2: $slowed cells to a slower Vt flavour, $hold_refused refused for setup; hold [worst min] ps"
 
-if {$swaps == 0 && $slowed == 0} {
+# step 3: buffers and sizes, with new wires
+# Top-13's ECO ended at -17.8 ps of hold at FF on 36 endpoints with no slower flavour left, and
+# sign-off found one pin at 0.370 ns of slew at SS and one clock pin at 60.5 ps at TT. Such misses
+# need cells that the routes do not have yet. Every cell in place is held, so that only the cells
+# added or resized here are legalized; the nets whose pins change then lose their wires, the
+# global route takes them incrementally, and the detailed route adds their wires to the routes
+# that stand (the router leaves routed nets alone in its first passes). Earlier trials without the
+# incremental global route, on lane-15 and top-8, had the router take every net as its own again
+# (473,376 and 671,904 markers in the first iteration). On top-13's routes this step added 110
+# hold buffers and sized 3 drivers, and the detailed route went from 151 markers to 0 in five
+# iterations (about 28 minutes on 8 threads, runs/eco.rst).
+# The global route reads its capacities as the global route stage set them, and may report
+# congestion over the whole die's guides (GRT-0115 on top-13), which the detailed route then
+# settles; its marker count is what this step reports.
+
+# Each clock net whose worst register clock pin is over limit_ps (at the worst scene, SS), with its
+# driver. Sign-off judges the clock slew at the registers' clock pins alone.
+proc clock_slew_drivers {limit_ps} {
+    set drivers [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0
+        set worst_pin ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "" || ![get_property $pin is_register_clock]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        if {$driver ne "" && $worst > $limit_ps} {
+            dict set drivers [$driver getName] [list $worst $worst_pin]
+        }
+    }
+    return $drivers
+}
+
+# a key for each net from its pins, their cells, masters and places
+proc net_key {net} {
+    set key {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend key [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend key [$bterm getName]
+    }
+    return [lsort $key]
+}
+
+# the next drive strength of the same kind and flavour
+proc larger_master {master} {
+    set ladders {
+        {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+        {BUFx4f BUFx6f}
+        {BUFx12 BUFx16f}
+        {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+        {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    }
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> base flavour]} {
+        return ""
+    }
+    foreach ladder $ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+            set name [lindex $ladder [expr {$index + 1}]]$flavour
+            if {[[ord::get_db] findMaster $name] ne "NULL"} {
+                return $name
+            }
+        }
+    }
+    return ""
+}
+
+set block [ord::get_db_block]
+judge min
+set hold_left [llength [failing_endpoints min $eco_buffer_hold_margin_ps]]
+# The pins over the slew limit less eco_slew_margin_pct at SS, from the timer's report; the limit
+# is the library's 320 ps, which the SDC leaves as it is.
+proc slew_pins {limit_ps} {
+    global eco_dir
+    set_max_transition $limit_ps [current_design]
+    report_check_types -max_slew -violators -scenes SS > $eco_dir/slew_violators.txt
+    set pins {}
+    set channel [open $eco_dir/slew_violators.txt]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+            # A lane's pins have no slew limit in its timing view, and sign-off judges none there.
+            set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+            if {[[$inst getMaster] getType] ne "BLOCK"} {
+                lappend pins $pin
+            }
+        }
+    }
+    close $channel
+    return $pins
+}
+set slew_limit_ps [expr {320.0 * (1 - $eco_slew_margin_pct / 100.0)}]
+set slew_over [slew_pins $slew_limit_ps]
+set slew_left [llength $slew_over]
+set clock_slow [clock_slew_drivers $eco_clock_slew_ss_ps]
+note "step 3: [llength [failing_endpoints min 0]] hold endpoints below 0 and $hold_left under $eco_buffer_hold_margin_ps ps at FF, $slew_left pins over [format %.0f $slew_limit_ps] ps of slew at SS, [dict size $clock_slow] clock nets over $eco_clock_slew_ss_ps ps at SS"
+dict for {name entry} $clock_slow {
+    note "  clock net driven by $name: [format %.1f [lindex $entry 0]] ps at [lindex $entry 1]"
+}
+set step3 [expr {$hold_left > 0 || $slew_left > 0 || [dict size $clock_slow] > 0}]
+if {$step3} {
+    source $rc_tcl
+    set_dont_use $dont_use_cells
+    set keys [dict create]
+    set held {}
+    foreach net [$block getNets] {
+        dict set keys [$net getName] [net_key $net]
+    }
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    # the global route stage's capacities
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    if {[info exists rule_clock_layers($design)]} {
+        set_global_routing_layer_adjustment [join $rule_clock_layers($design) -] 0
+    }
+    global_route -start_incremental
+
+    # clock pins: the driver one size up
+    set sized 0
+    dict for {name entry} $clock_slow {
+        set inst [$block findInst $name]
+        set bigger [larger_master [[$inst getMaster] getName]]
+        if {$bigger eq ""} {
+            note "  $name ([[$inst getMaster] getName]) has no larger size"
+            continue
+        }
+        replace_cell [get_cells $name] $bigger
+        incr sized
+    }
+
+    # hold: buffers in front of the endpoints, with the neighbours' FF latency and without them,
+    # as in the global route stage (the FF latency would launch the stream inputs early at SS too)
+    judge min
+    set_false_path -hold -from [get_clocks -quiet neighbour_clk]
+    set_false_path -hold -to [get_clocks -quiet neighbour_clk]
+    repair_timing -hold -hold_margin $eco_buffer_hold_margin_ps -setup_margin $eco_buffer_setup_margin_ps \
+        -max_buffer_percent 2
+    unset_path_exceptions -hold -from [get_clocks -quiet neighbour_clk]
+    unset_path_exceptions -hold -to [get_clocks -quiet neighbour_clk]
+    # slew: the driver of each pin over the limit, one size up at a time, at most three
+    set slew_sized 0
+    foreach pin_name $slew_over {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        if {$driver eq ""} {
+            note "  $pin_name: no driving cell (a port)"
+            continue
+        }
+        for {set step 0} {$step < 3 && [get_property [get_pins $pin_name] slew_max] > $slew_limit_ps} {incr step} {
+            set bigger [larger_master [[$driver getMaster] getName]]
+            if {$bigger eq ""} break
+            replace_cell [get_cells [$driver getName]] $bigger
+            incr slew_sized
+        }
+        note "  $pin_name: [format %.1f [get_property [get_pins $pin_name] slew_max]] ps at SS, driver [$driver getName] now [[$driver getMaster] getName]"
+    }
+
+    # Only new and resized cells are legalized.
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+
+    # the nets whose pins changed lose their wires
+    set rewired 0
+    set new_nets 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $keys $name]} {
+            incr new_nets
+        } elseif {[dict get $keys $name] eq [net_key $net]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
+    note "step 3: $added cells added, $resized resized ($sized steps on clock drivers, $slew_sized on slew drivers), $new_nets new nets, $rewired nets lose their wires"
+    global_connect
+
+    set report_dir build/$design/reports
+    set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
+    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$iterations -verbose 1
+    note "step 3: detailed route [detailed_route_num_drvs] violations"
+    judge min
+    note "step 3: hold [worst min] ps, setup [worst max] ps on the old routes and estimates for the new nets"
+}
+
+if {$swaps == 0 && $slowed == 0 && !$step3} {
     note "nothing to mend: the routed database is written on unchanged"
 }
 note "after: setup [worst max] ps, hold [worst min] ps"
