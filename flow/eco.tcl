@@ -288,12 +288,18 @@ proc clock_slew_drivers {limit_ps} {
     return $drivers
 }
 
-# a key for each net from its pins, their cells, masters and places
+# A cell's master without its Vt flavour: ASAP7's flavours share footprint and pins, so a swap
+# keeps the cell's wires.
+proc footprint {inst} {
+    return [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
+}
+
+# a key for each net from its pins, their cells, footprints and places
 proc net_key {net} {
     set key {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend key [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        lappend key [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] \
             [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -368,7 +374,7 @@ if {$step3} {
     }
     set masters [dict create]
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [footprint $inst]
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus FIRM
             lappend held $inst
@@ -381,17 +387,28 @@ if {$step3} {
     }
     global_route -start_incremental
 
-    # clock pins: the driver one size up
+    # clock pins: the driver to a faster flavour, which keeps its wires, and one size up only if
+    # that is not enough
     set sized 0
+    set clock_swapped 0
     dict for {name entry} $clock_slow {
         set inst [$block findInst $name]
-        set bigger [larger_master [[$inst getMaster] getName]]
-        if {$bigger eq ""} {
-            note "  $name ([[$inst getMaster] getName]) has no larger size"
-            continue
+        set pin [get_pins [lindex $entry 1]]
+        set faster_master [swap_flavour [[$inst getMaster] getName] $faster]
+        if {$faster_master ne ""} {
+            replace_cell [get_cells $name] $faster_master
+            incr clock_swapped
         }
-        replace_cell [get_cells $name] $bigger
-        incr sized
+        if {[get_property $pin slew_max] > $eco_clock_slew_ss_ps} {
+            set bigger [larger_master [[$inst getMaster] getName]]
+            if {$bigger eq ""} {
+                note "  $name ([[$inst getMaster] getName]) has no larger size"
+            } else {
+                replace_cell [get_cells $name] $bigger
+                incr sized
+            }
+        }
+        note "  $name now [[$inst getMaster] getName]: [format %.1f [get_property $pin slew_max]] ps at [lindex $entry 1]"
     }
 
     # hold: buffers in front of the endpoints, with the neighbours' FF latency and without them,
@@ -405,6 +422,7 @@ if {$step3} {
     unset_path_exceptions -hold -to [get_clocks -quiet neighbour_clk]
     # slew: the driver of each pin over the limit, one size up at a time, at most three
     set slew_sized 0
+    set slew_swapped 0
     foreach pin_name $slew_over {
         set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
         if {[$iterm isOutputSignal]} {
@@ -420,6 +438,11 @@ if {$step3} {
         if {$driver eq ""} {
             note "  $pin_name: no driving cell (a port)"
             continue
+        }
+        set faster_master [swap_flavour [[$driver getMaster] getName] $faster]
+        if {$faster_master ne ""} {
+            replace_cell [get_cells [$driver getName]] $faster_master
+            incr slew_swapped
         }
         for {set step 0} {$step < 3 && [get_property [get_pins $pin_name] slew_max] > $slew_limit_ps} {incr step} {
             set bigger [larger_master [[$driver getMaster] getName]]
@@ -437,7 +460,7 @@ if {$step3} {
         set name [$inst getName]
         if {![dict exists $masters $name]} {
             incr added
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        } elseif {[dict get $masters $name] ne [footprint $inst]} {
             incr resized
             $inst setPlacementStatus PLACED
         }
@@ -449,6 +472,23 @@ if {$step3} {
         }
     }
     check_placement -verbose
+
+    # The trunk nets' wide rule keeps 64 nm from other wires, but the technology LEF asks 72 nm
+    # beside a wire as wide as its 96 nm. The router keeps the LEF's figure where it routes both
+    # wires, and only the rule's beside a wide wire that stands: on top-13 this step's new wires
+    # came 64 nm from two trunk wires on M6, which sign-off's routing check failed. Each layer of
+    # a rule therefore gets at least the LEF's spacing for its width here; the routes that stand
+    # keep it already (top-13's routing check passed).
+    foreach rule [$block getNonDefaultRules] {
+        foreach layer_rule [$rule getLayerRules] {
+            set layer [$layer_rule getLayer]
+            set needed [$layer getSpacing [$layer_rule getWidth]]
+            if {[$layer_rule getSpacing] < $needed} {
+                note "  rule [$rule getName] on [$layer getName]: spacing [ord::dbu_to_microns [$layer_rule getSpacing]] to [ord::dbu_to_microns $needed] um, as the LEF asks beside its width"
+                $layer_rule setSpacing $needed
+            }
+        }
+    }
 
     # the nets whose pins changed lose their wires
     set rewired 0
@@ -467,7 +507,13 @@ if {$step3} {
         }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
-    note "step 3: $added cells added, $resized resized ($sized steps on clock drivers, $slew_sized on slew drivers), $new_nets new nets, $rewired nets lose their wires"
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    note "step 3: $added cells added, $resized resized ($clock_swapped clock drivers to a faster flavour and $sized one size up; $slew_swapped slew drivers to a faster flavour and $slew_sized size steps), $new_nets new nets, $rewired nets lose their wires here, $unrouted nets without wires go to the detailed route"
     global_connect
 
     set report_dir build/$design/reports

@@ -6,14 +6,23 @@ The ECO stage runs on each level's routed database ahead of fill (``make eco-lan
 - setup at SS: on every endpoint under 3 ps, the path's slowest stage that can go faster moves one flavour up (RVT to LVT, LVT to SLVT), unless the cell has less than 20 ps of hold at FF;
 - hold at FF: on every endpoint under 3 ps, the path's stage with the most setup to give moves one flavour down, unless that leaves less than 30 ps of setup at SS.
 
-ASAP7's flavours share footprint and pins, so the stage changes no wire and no placement, and every net keeps the router's wiring. Each cell is swapped once, in at most ten rounds a step. Clock gates are left alone. With nothing to mend the stage writes the routed database on unchanged, and says so in ``reports/5_3_eco.txt``.
+ASAP7's flavours share footprint and pins, so these two steps change no wire and no placement, and every net keeps the router's wiring. Each cell is swapped once, in at most ten rounds a step. Clock gates are left alone.
+
+A third step takes what the swaps leave, and runs only if something is left:
+
+- hold at FF: ``repair_timing -hold`` puts buffers on every endpoint under 6 ps, keeping 5 ps of setup, with the neighbours' FF latency and their own paths left out, as in the global route stage;
+- slew at SS: the driver of every pin over 294 ps (the library's 320 ps less 8%) moves up one drive strength at a time, at most three. A lane's pins are left out: its timing view gives them no limit, and sign-off judges none there;
+- clock slew: the driver of every clock net whose worst register clock pin is over 66 ps at SS moves up one size. Sign-off allows 60 ps at TT, and top-13's worst pin read 70.9 ps at SS in the ECO and 60.5 ps at TT in sign-off.
+
+Every placed cell is held (FIRM) while the step works, so that only the cells it adds or resizes are legalised. A key of every net's pins, cells, masters and places is taken first, and each net whose key changed loses its wires. The global route runs between ``-start_incremental`` and ``-end_incremental`` with the global route stage's layer capacities, and the detailed route then routes the stripped and new nets among the wiring that stands, since OpenROAD's router leaves routed nets alone in its first passes. The report gives the router's markers after the step. With nothing to mend in any step the stage writes the routed database on unchanged, and says so in ``reports/5_3_eco.txt``.
 
 Setup is judged at SS with the neighbours' SS latency, and hold at FF with their FF latency. With both corners loaded, the SDC gives the neighbours' clock its SS figure as the maximum and its FF figure as the minimum, and the timer then captures the stream outputs at the FF figure for setup, and launches the stream inputs at it for hold at SS. The stage's first version read top-11's routed database so and saw -115.7 ps of setup and -133.6 ps of hold, neither of them real.
 
 What was tried and dropped
 --------------------------
 
-- Delay buffers for hold, routed incrementally. Only the new buffers were legalised, the nets whose pins changed lost their wires, and the global route was ended incrementally. The detailed route, started on the routed database, took every net as its own again. On top-8 it stood at 671,904 markers 60% of the way through its first iteration, and on lane-15 with 55 buffers, after clearing the guides of every net but the changed ones, at 473,376 markers a third of the way through. Both runs were stopped. A buffer ECO needs the held nets' wiring kept out of the router's reach, which the stage does not do.
+- Delay buffers for hold, routed incrementally, in an earlier form. Only the new buffers were legalised, the nets whose pins changed lost their wires, and the global route was ended incrementally. The detailed route, started on the routed database, took every net as its own again. On top-8 it stood at 671,904 markers 60% of the way through its first iteration, and on lane-15 with 55 buffers, after clearing the guides of every net but the changed ones, at 473,376 markers a third of the way through. Both runs were stopped. The third step above follows the same recipe and converged on top-13 (below). What made the difference has not been isolated. The third step keeps every net's guides (the lane-15 trial had cleared them), sets the global route stage's layer capacities before the incremental global route, and holds every placed cell while it legalises; the record of the top-8 trial does not say how it stood on the last two.
+- ``repair_design`` for the slew pins, inside the incremental global route. It stopped at once with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin '_22703_/Y' and net 'u_sequencer.u_tile_gate.enable'``, since the global route of this session holds no route for nets it has not routed itself. The step sizes the drivers by hand instead.
 - Extraction in the ECO's own session. It changes the database it runs on, and the database saved after it gave top-11's final rule report 3,544 reserved-track and 1,149 clock-trunk violations, against 0 and 135 on the routed database. The extraction now runs apart, and the rule report after the ECO equals the routed one.
 
 Run lane-15e: setup on lane-15
