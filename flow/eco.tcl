@@ -25,12 +25,15 @@ set min_hold_guard_ps 20
 set eco_hold_margin_ps 3
 set eco_setup_guard_ps 30
 # Step 3: hold buffers aim at eco_buffer_hold_margin_ps at FF and keep eco_buffer_setup_margin_ps of
-# setup; slew is repaired with eco_slew_margin_pct below the limit; a clock net whose worst pin is
-# over eco_clock_slew_ss_ps at SS has its driver sized up (sign-off allows 60 ps at TT).
-set eco_buffer_hold_margin_ps 6
+# setup; slew is repaired with eco_slew_margin_pct below the limit; a clock net whose worst
+# register pin is over eco_clock_slew_ss_ps at SS has its driver swapped or sized up (sign-off
+# allows 60 ps at TT, and top-13's worst pin read 70.9 ps at SS here and 60.5 ps at TT there).
+# On top-14's first pass, a 6 ps hold margin read 4.0 ps after the step, on estimates for the new
+# wires, and sign-off -0.04 ps on one endpoint; the margin is therefore 10 ps.
+set eco_buffer_hold_margin_ps 10
 set eco_buffer_setup_margin_ps 5
 set eco_slew_margin_pct 8
-set eco_clock_slew_ss_ps 66
+set eco_clock_slew_ss_ps 64
 
 set_thread_count $thread_count
 set report_dir build/$design/reports
