@@ -4,9 +4,10 @@
 #  1. setup at SS: cells on failing paths move to a faster Vt flavour. ASAP7's flavours share
 #     footprint and pins, so no wire changes.
 #  2. hold at FF: cells on failing paths move to a slower flavour, again with no wire change.
-#  3. what the swaps leave: hold misses at FF get buffers, pins over the slew limit get larger
-#     drivers or buffers, and clock nets over the clock slew limit a larger driver. Only those
-#     cells move, and only the nets whose pins change are routed again.
+#  3. what the swaps leave: hold misses at FF get buffers, pins over the slew limit get faster or
+#     larger drivers, and clock nets over the clock slew limit a faster driver or a copy of it
+#     beside their far registers. Only those cells move, and only the nets whose pins change are
+#     routed again.
 # Each swap is checked against the other corner first. With nothing to mend, the routed database
 # is written on unchanged, and the report says so.
 source flow/lib/flow.tcl
@@ -390,8 +391,11 @@ if {$step3} {
     }
     global_route -start_incremental
 
-    # clock pins: the driver to a faster flavour, which keeps its wires, and one size up only if
-    # that is not enough
+    # clock pins: the driver to a faster flavour, which keeps its wires. If that is not enough,
+    # the net's registers beyond the median distance from the driver move to a copy of the driver
+    # beside them, on the driver's own input, as the tree stage does for far groups. Sizing the
+    # driver up did not serve: on top-14's first pass the worst pin still read 64.1 ps at TT after
+    # one size up, since the slew is in the leaf's wire.
     set sized 0
     set clock_swapped 0
     dict for {name entry} $clock_slow {
@@ -402,14 +406,43 @@ if {$step3} {
             replace_cell [get_cells $name] $faster_master
             incr clock_swapped
         }
-        if {[get_property $pin slew_max] > $eco_clock_slew_ss_ps} {
-            set bigger [larger_master [[$inst getMaster] getName]]
-            if {$bigger eq ""} {
-                note "  $name ([[$inst getMaster] getName]) has no larger size"
-            } else {
-                replace_cell [get_cells $name] $bigger
-                incr sized
+        set slew [get_property $pin slew_max]
+        if {$slew > $eco_clock_slew_ss_ps} {
+            set output [$inst findITerm Y]
+            set input [$inst findITerm A]
+            if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || $input eq "NULL"} {
+                note "  $name ([[$inst getMaster] getName]) is not a buffer, and keeps its [format %.1f $slew] ps"
+                continue
             }
+            lassign [$output getAvgXY] found driver_x driver_y
+            set sinks {}
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+            }
+            set sinks [lsort -integer -index 0 $sinks]
+            set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+            set sum_x 0
+            set sum_y 0
+            foreach entry_far $far {
+                incr sum_x [lindex $entry_far 2]
+                incr sum_y [lindex $entry_far 3]
+            }
+            set copy [odb::dbInst_create $block [$inst getMaster] ${name}_eco_far]
+            $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block ${name}_eco_far_clock]
+            $copy_net setSigType CLOCK
+            [$copy findITerm Y] connect $copy_net
+            [$copy findITerm A] connect [$input getNet]
+            foreach entry_far $far {
+                set iterm [lindex $entry_far 1]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr sized
+            note "  $name: [llength $far] of [llength $sinks] registers to a copy beside them"
         }
         note "  $name now [[$inst getMaster] getName]: [format %.1f [get_property $pin slew_max]] ps at [lindex $entry 1]"
     }
@@ -516,7 +549,7 @@ if {$step3} {
             incr unrouted
         }
     }
-    note "step 3: $added cells added, $resized resized ($clock_swapped clock drivers to a faster flavour and $sized one size up; $slew_swapped slew drivers to a faster flavour and $slew_sized size steps), $new_nets new nets, $rewired nets lose their wires here, $unrouted nets without wires go to the detailed route"
+    note "step 3: $added cells added, $resized resized ($clock_swapped clock drivers to a faster flavour and $sized copied beside their far registers; $slew_swapped slew drivers to a faster flavour and $slew_sized size steps), $new_nets new nets, $rewired nets lose their wires here, $unrouted nets without wires go to the detailed route"
     global_connect
 
     set report_dir build/$design/reports
