@@ -406,6 +406,9 @@ if {$step3} {
             replace_cell [get_cells $name] $faster_master
             incr clock_swapped
         }
+        # A pin's slew reads stale right after a swap (top-14: 64 ps or less, then 68.8 ps once
+        # paths were searched), so the timing is brought up to date first.
+        worst max
         set slew [get_property $pin slew_max]
         if {$slew > $eco_clock_slew_ss_ps} {
             set output [$inst findITerm Y]
@@ -480,11 +483,13 @@ if {$step3} {
             replace_cell [get_cells [$driver getName]] $faster_master
             incr slew_swapped
         }
+        worst max
         for {set step 0} {$step < 3 && [get_property [get_pins $pin_name] slew_max] > $slew_limit_ps} {incr step} {
             set bigger [larger_master [[$driver getMaster] getName]]
             if {$bigger eq ""} break
             replace_cell [get_cells [$driver getName]] $bigger
             incr slew_sized
+            worst max
         }
         note "  $pin_name: [format %.1f [get_property [get_pins $pin_name] slew_max]] ps at SS, driver [$driver getName] now [[$driver getMaster] getName]"
     }
@@ -516,8 +521,9 @@ if {$step3} {
     # a rule therefore gets at least the LEF's spacing for its width here; the routes that stand
     # keep it already (top-13's routing check passed).
     foreach rule [$block getNonDefaultRules] {
-        foreach layer_rule [$rule getLayerRules] {
-            set layer [$layer_rule getLayer]
+        foreach layer [[ord::get_db_tech] getLayers] {
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} continue
             set needed [$layer getSpacing [$layer_rule getWidth]]
             if {[$layer_rule getSpacing] < $needed} {
                 note "  rule [$rule getName] on [$layer getName]: spacing [ord::dbu_to_microns [$layer_rule getSpacing]] to [ord::dbu_to_microns $needed] um, as the LEF asks beside its width"
