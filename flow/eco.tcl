@@ -523,7 +523,9 @@ if {$step3} {
     foreach rule [$block getNonDefaultRules] {
         foreach layer [[ord::get_db_tech] getLayers] {
             set layer_rule [$rule getLayerRule $layer]
-            if {$layer_rule eq "NULL"} continue
+            # only the layers where the rule widens the wire
+            if {$layer_rule eq "NULL" || [$layer getType] ne "ROUTING" \
+                    || [$layer_rule getWidth] <= [$layer getWidth]} continue
             set needed [$layer getSpacing [$layer_rule getWidth]]
             if {[$layer_rule getSpacing] < $needed} {
                 note "  rule [$rule getName] on [$layer getName]: spacing [ord::dbu_to_microns [$layer_rule getSpacing]] to [ord::dbu_to_microns $needed] um, as the LEF asks beside its width"
