@@ -10,11 +10,11 @@ ASAP7's flavours share footprint and pins, so these two steps change no wire and
 
 A third step takes what the swaps leave, and runs only if something is left:
 
-- hold at FF: ``repair_timing -hold`` puts buffers on every endpoint under 6 ps, keeping 5 ps of setup, with the neighbours' FF latency and their own paths left out, as in the global route stage;
-- slew at SS: the driver of every pin over 294 ps (the library's 320 ps less 8%) moves up one drive strength at a time, at most three. A lane's pins are left out: its timing view gives them no limit, and sign-off judges none there;
-- clock slew: the driver of every clock net whose worst register clock pin is over 66 ps at SS moves up one size. Sign-off allows 60 ps at TT, and top-13's worst pin read 70.9 ps at SS in the ECO and 60.5 ps at TT in sign-off.
+- hold at FF: ``repair_timing -hold`` puts buffers on every endpoint under 10 ps, keeping 5 ps of setup, with the neighbours' FF latency and their own paths left out, as in the global route stage;
+- slew at SS: the driver of every pin over 294 ps (the library's 320 ps less 8%) moves to a faster flavour, then up one drive strength at a time, at most three. A lane's pins are left out: its timing view gives them no limit, and sign-off judges none there;
+- clock slew: the driver of every clock net whose worst register clock pin is over 64 ps at SS moves to a faster flavour, and if that is not enough, the registers beyond the median distance from the driver move to a copy of it placed beside them, on its own input. Sign-off allows 60 ps at TT; top-13's worst pin read 70.9 ps at SS here and 60.5 ps at TT there.
 
-Every placed cell is held (FIRM) while the step works, so that only the cells it adds or resizes are legalised. A key of every net's pins, cells, masters and places is taken first, and each net whose key changed loses its wires. The global route runs between ``-start_incremental`` and ``-end_incremental`` with the global route stage's layer capacities, and the detailed route then routes the stripped and new nets among the wiring that stands, since OpenROAD's router leaves routed nets alone in its first passes. The report gives the router's markers after the step. With nothing to mend in any step the stage writes the routed database on unchanged, and says so in ``reports/5_3_eco.txt``.
+Every placed cell is held (FIRM) while the step works, so that only the cells it adds or resizes are legalised. A key of every net's pins, cells, footprints (the master without its Vt flavour) and places is taken first, and each net whose key changed loses its wires. The global route runs between ``-start_incremental`` and ``-end_incremental`` with the global route stage's layer capacities, and the detailed route then routes the stripped and new nets among the wiring that stands, since OpenROAD's router leaves routed nets alone in its first passes. Before it, the trunk nets' wide rule gets the technology LEF's spacing for its width on M6 and M7 (72 nm for 96 nm, against the rule's 64 nm): the router keeps the LEF's figure where it routes both wires, but only the rule's beside a wide wire that stands, and top-13's trial below left two new wires 64 nm from trunk wires. The report gives the router's markers after the step. With nothing to mend in any step the stage writes the routed database on unchanged, and says so in ``reports/5_3_eco.txt``.
 
 Setup is judged at SS with the neighbours' SS latency, and hold at FF with their FF latency. With both corners loaded, the SDC gives the neighbours' clock its SS figure as the maximum and its FF figure as the minimum, and the timer then captures the stream outputs at the FF figure for setup, and launches the stream inputs at it for hold at SS. The stage's first version read top-11's routed database so and saw -115.7 ps of setup and -133.6 ps of hold, neither of them real.
 
@@ -55,3 +55,23 @@ On top-11's routed database::
     after: setup 14.9 ps, hold -17.4 ps
 
 The 212 endpoints left have no cell that can go slower: their paths are already RVT, hold buffers included (``u_sequencer.beat_count`` into ``u_spine.centre_beat``, ``u_merge`` write data into its entries, and the stream inputs into ``head_data`` and the skid buffer). They need delay, which the stage cannot add, so the flow's own hold repair was widened for the next run (``runs/top-11.rst``).
+
+Run top-13e: step 3 on top-13
+-----------------------------
+
+The first version of step 3 (hold margin 6 ps, drivers sized up, no spacing change) ran on a copy of top-13's routed database::
+
+    step 2: 61 cells to a slower Vt flavour, 0 refused for setup; hold -17.8 ps
+    step 3: 26 hold endpoints below 0 and 107 under 6 ps at FF, 2 pins over 294 ps of slew at SS, 1 clock nets over 66 ps at SS
+    step 3: 110 cells added, 3 resized (1 steps on clock drivers, 4 on slew drivers), 110 new nets, 4 nets lose their wires
+    step 3: detailed route 0 violations
+    after: setup 5.9 ps, hold 6.0 ps
+
+The detailed route went from 151 markers after its first iteration to 15, 8, 1, 1 and 0, in about 28 minutes on eight threads. The final stage read setup +6.65 ps on the extracted routes. ``signoff run --only routing,parasitics,slack,clocks,electrical`` on that database passed slack, clocks (clock slew included), electrical and parasitics, whose only fails were their pending rows, now stale. Routing failed on two M6 spacing markers, each between a wire that this step had routed and a trunk wire on the wide rule, 64 nm apart where the LEF asks 72 nm: ``net11520`` (a new hold buffer's output) beside ``clock_tree100_clock``, and ``clknet_1_0__leaf_ring_clock_register_clock`` (the input of the sized clock driver) beside ``clock_north_normal_register_2_clock``. The rule's spacing is raised in the step since.
+
+A first version also tried ``repair_design`` for the slew pins, and kept the lanes' pins in the slew list. The lanes' scan and reset inputs read 300 to 1,200 ps there, since the lane's view gives them no limit, and the repair stopped with ``RSZ-0074``; both are changed as described above.
+
+Run top-14, first pass
+----------------------
+
+On top-14's routed database the first version read the same figures as above, with 82 buffers and three drivers in step 3, routed to 0 markers. Sign-off's slack, clocks, electrical, grid, power, IR, placement and parasitics checks (``--only``) then read hold -0.04 ps at FF on one endpoint (``u_sequencer.beat_count[9]`` to ``u_spine.centre_range[4]/D``), where the step had estimated +4.0 ps with the new wires unextracted, and clock slew 64.1 ps at TT on ``u_ring_stop.status_bank[70]/CLK`` (4 pins over 60 ps), after the leaf driver had moved up one size. The hold margin was therefore raised to 10 ps, and the clock step now copies the driver beside the far registers instead of sizing it.
