@@ -13,6 +13,10 @@
 source flow/lib/flow.tcl
 set level $::env(LEVEL)
 source flow/$level/setup.tcl
+# A second pass reads the first one's database and mends by swaps alone (ECO_STEPS=swaps).
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
+set eco_steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "all"}]
 source build/rules/rules.tcl
 
 # settings
@@ -40,7 +44,7 @@ set_thread_count $thread_count
 set report_dir build/$design/reports
 set eco_dir build/$design/eco
 file mkdir $report_dir $eco_dir
-set report [open $report_dir/5_3_eco.txt w]
+set report [open $report_dir/$eco_out.txt w]
 proc note {text} {
     global report
     puts "eco: $text"
@@ -48,7 +52,7 @@ proc note {text} {
     flush $report
 }
 
-read_db build/$design/5_route.odb
+read_db build/$design/$eco_in.odb
 read_libraries {SS FF}
 if {$level eq "dvu"} {
     foreach corner {SS FF} {
@@ -58,7 +62,7 @@ if {$level eq "dvu"} {
 apply_rules $design $signal_layers
 
 # timing on the extracted routes (flow/eco_extract.tcl)
-read_spef $eco_dir/5_route.spef
+read_spef $eco_dir/$eco_in.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
@@ -145,7 +149,7 @@ proc swap_flavour {master order} {
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
-note "ECO on build/$design/5_route.odb"
+note "ECO on build/$design/$eco_in.odb"
 note "before: setup [worst max] ps, hold [worst min] ps"
 note "before: [llength [failing_endpoints max 0]] setup and [llength [failing_endpoints min 0]] hold endpoints below 0"
 
@@ -367,7 +371,10 @@ note "step 3: [llength [failing_endpoints min 0]] hold endpoints below 0 and $ho
 dict for {name entry} $clock_slow {
     note "  clock net driven by $name: [format %.1f [lindex $entry 0]] ps at [lindex $entry 1]"
 }
-set step3 [expr {$hold_left > 0 || $slew_left > 0 || [dict size $clock_slow] > 0}]
+set step3 [expr {$eco_steps eq "all" && ($hold_left > 0 || $slew_left > 0 || [dict size $clock_slow] > 0)}]
+if {$eco_steps ne "all"} {
+    note "step 3: not run in this pass (swaps only)"
+}
 if {$step3} {
     source $rc_tcl
     set_dont_use $dont_use_cells
@@ -562,7 +569,7 @@ if {$step3} {
 
     set report_dir build/$design/reports
     set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt {*}$iterations -verbose 1
+    detailed_route -output_drc $report_dir/${eco_out}_drc.rpt {*}$iterations -verbose 1
     note "step 3: detailed route [detailed_route_num_drvs] violations"
     judge min
     note "step 3: hold [worst min] ps, setup [worst max] ps on the old routes and estimates for the new nets"
@@ -573,4 +580,4 @@ if {$swaps == 0 && $slowed == 0 && !$step3} {
 }
 note "after: setup [worst max] ps, hold [worst min] ps"
 close $report
-save_stage $design 5_3_eco
+save_stage $design $eco_out

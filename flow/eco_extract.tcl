@@ -6,8 +6,9 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 
 set_thread_count $thread_count
-read_db build/$design/5_route.odb
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+read_db build/$design/$eco_in.odb
 file mkdir build/$design/eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/$design/eco/5_route.spef
+write_spef build/$design/eco/$eco_in.spef

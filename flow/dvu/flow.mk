@@ -1,6 +1,6 @@
 # Top level from floorplan to GDS, included by the Makefile
 
-.PHONY: floorplan-top place-top clock-top global-route-top route-top eco-top final-top gds-top rules-top
+.PHONY: floorplan-top place-top clock-top global-route-top route-top eco-top eco2-top final-top gds-top rules-top
 
 # The lane's views and GDS are used as they stand: they enter the stamps as content only, so that
 # no top target ever asks make to rebuild the lane.
@@ -88,6 +88,19 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
 	$(call run,5_3_eco,LEVEL=dvu $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_3_eco.txt
 
+# A second ECO pass on the first one's routes, by swaps alone: the buffers of the first pass are
+# placed and routed on estimates, and on top-14 sign-off then read -3.0 ps of hold at FF on four
+# ring stop endpoints, which a slower flavour mends without new wires.
+eco2-top: $(TOP)/5_4_eco.odb
+
+$(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
+	$(call run,5_4_eco_extract,LEVEL=dvu ECO_IN=5_3_eco $(OPENROAD) flow/eco_extract.tcl)
+	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=swaps $(OPENROAD) flow/eco.tcl)
+	@cat $(TOP)/reports/5_4_eco.txt
+
 # How far the clock moved from the tree stage's and the global route's estimates to the routes
 .PHONY: clock-drift-top
 clock-drift-top: $(TOP)/reports/5_route_clock_drift.txt
@@ -107,7 +120,7 @@ $(TOP)/reports/5_route_clock_drift.txt: $(TOP)/5_3_eco.odb scripts/clock_arrival
 # final database, netlist, parasitics and GDS
 final-top: $(TOP)/6_final.odb gds-top rules-top $(TOP)/reports/6_final_gds.png
 
-$(TOP)/6_final.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/dvu/finish.tcl scripts/bump_points.tcl \
+$(TOP)/6_final.sha256: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/dvu/finish.tcl scripts/bump_points.tcl \
 		constraints/dvu/func.sdc FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
