@@ -289,6 +289,6 @@ Each view is read back once in a fresh session. The LEF is read beside the kit's
 
 Note that the kit's sequential views give the clock gates' arcs a ``when`` condition. With them, OpenSTA leaves the registers behind the clock gates unclocked in ``shift`` (8,157 unconstrained endpoints on top-8). Sign-off and ``make flat-timing`` read copies of those views with the condition taken out, and the same should be done at chip level. ``make test-handoff`` shows each read-back failing on a broken view in ``tests/cases/handoff``. The results of the last run are in the run record for the hand-off.
 
-The lane has a SIGNOFF PASS (lane-16), and the block does not. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-13, the stream ports meet setup and hold against ``neighbour_clk`` at every corner, and the port registers lie within 45.0 ps of their mean at SS (46.9 ps allowed), which leaves little room. The hold misses left at FF are inside the top, and one of them (``scan_in[41]`` into the skid buffer, -21.2 ps in flat timing) starts at a scan input (-12.4 ps in the block's own run), which a tester drives with a minimum input delay of 0. The hand-off views were last written from lane-16 and top-13 (``runs/handoff.rst``), with a mean clock arrival of 515.2, 398.8 and 330.8 ps at the registers on ``clk`` at SS, TT and FF.
+The lane has a SIGNOFF PASS (lane-16), and the block does not. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-14, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +15.0 ps of hold at FF), and the port registers lie within 33.4 ps of their mean at SS (46.9 ps allowed). The hold misses left at FF are inside the top's ring stop (-2.5 ps on two endpoints in the block's own run). Flat timing also misses hold at FF from the ring inputs (``ring_in[4]`` into the ring stop, -15.4 ps), which the block's own run passes; that difference has not been traced, and the ring's input timing should be checked at chip level. The hand-off views were last written from lane-16 and top-13 (``runs/handoff.rst``), with a mean clock arrival of 515.2, 398.8 and 330.8 ps at the registers on ``clk`` at SS, TT and FF; top-14's sign-off puts the port registers' mean at 513.4, 403.2 and 341.5 ps, and top-14's views have not been written yet.
 
 The lanes' SRAM model places 35 of its signal pins 24 nm from its own supply bars, so the kit's deck marks M4.S.2 wherever the lanes reach those pins (``runs/sram-pins.rst``). A real memory's abstract has to be checked for the same at integration.

@@ -75,3 +75,8 @@ Run top-14, first pass
 ----------------------
 
 On top-14's routed database the first version read the same figures as above, with 82 buffers and three drivers in step 3, routed to 0 markers. Sign-off's slack, clocks, electrical, grid, power, IR, placement and parasitics checks (``--only``) then read hold -0.04 ps at FF on one endpoint (``u_sequencer.beat_count[9]`` to ``u_spine.centre_range[4]/D``), where the step had estimated +4.0 ps with the new wires unextracted, and clock slew 64.1 ps at TT on ``u_ring_stop.status_bank[70]/CLK`` (4 pins over 60 ps), after the leaf driver had moved up one size. The hold margin was therefore raised to 10 ps, and the clock step now copies the driver beside the far registers instead of sizing it.
+
+Run top-14, second version
+--------------------------
+
+With the 10 ps margin, the copy of the clock leaf's driver, the trunk rule's spacing raised and a second pass by swaps alone, top-14's ECO ended at hold -3.0 ps on two ring stop endpoints and routed its 534 changed nets from 545 markers to 0 in six iterations (``runs/top-14.rst``). Sign-off then passed clocks, electrical and IR, read hold -2.5 ps at FF on those two endpoints, and found four M6 spacing markers on one net that the ECO's router had taken up again, 64 nm from two wide trunk wires where the LEF asks 72 nm. Raising the rule's spacing did not keep the router off that figure.

@@ -402,3 +402,27 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 3,184 at the tree, 186 in front of stream outputs, 449 behind stream inputs and 83 at global route
      - 23,783
      - ``top-13.rst``
+   * - top-13e
+     - ``dvu``, top-13's routed database through the ECO stage's first buffer step (6 ps hold margin)
+     - ECO and final stage; ``--only routing,parasitics,slack,clocks,electrical``
+     - +6.65 (final stage)
+     - 0
+     - met in sign-off's slack check
+     - -
+     - 0 (router); sign-off 2 M6 spacing markers between new wires and wide trunk wires
+     - not recorded
+     - top-13's, and 110 more in the ECO
+     - not recorded
+     - ``eco.rst``
+   * - top-14
+     - ``dvu``, as top-13 with the first rail over the lanes kept on its stacks, chains in full tree order, and the buffer ECO (10 ps hold margin) with a second pass by swaps
+     - routed, ECO, filled, GDS and a whole sign-off run (SIGNOFF FAIL, 26 passed; failed: routing; open: drc, slack)
+     - +10.4 (sign-off; +13.9 at global route)
+     - 0
+     - -2.5 (sign-off, FF, two ring stop endpoints; +9.6 at global route)
+     - 0
+     - 0 (nine iterations, and six after the ECO's buffers)
+     - 4,274.9 (sign-off)
+     - 1,962 at the tree, 190 in front of stream outputs, 448 behind stream inputs and 36 at global route, 264 in the ECO
+     - 22,801
+     - ``top-14.rst``

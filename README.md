@@ -4,7 +4,7 @@ Bushlark-DVU is the detection vector unit of a 4D imaging radar processor. It ta
 
 ![The block with its eight lanes](doc/images/dvu_routed.png)
 
-The block as routed in run top-13, drawn by `flow/lib/gds_picture.py` from its merged GDS, with the eight lanes' own layout (run lane-16) in place: SRAM stacks in blue, lane and top M5 in green, M6 in violet, the top's M7 in orange. M8 and M9, which carry only power, are left out.
+The block as routed in run top-14, drawn by `flow/lib/gds_picture.py` from its merged GDS, with the eight lanes' own layout (run lane-16) in place: SRAM stacks in blue, lane and top M5 in green, M6 in violet, the top's M7 in orange. M8 and M9, which carry only power, are left out.
 
 ## Status
 
@@ -12,33 +12,33 @@ The RTL is frozen (see below). The design is **not signed off**: the lane has a 
 
 - The lane (run lane-16, `runs/lane-16.rst`) passes its whole `signoff run` with SIGNOFF PASS: setup +8.9 ps and hold +12.7 ps, IR drop 0.43% and 0.46% against 0.75%, clock slew 39.2 ps at TT. It was rebuilt from an empty `build/` on a new machine for run top-13 and gave the same database and verdict (29 checks passed). Its route took 2.0 ps from setup, which the ECO stage mended with seven Vt swaps and no wire change (`runs/eco.rst`).
 - The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off finds these markers inside the lanes. The lanes' own runs draw 36 of 162 windows and have not met them, so the lane's DRC pass does not cover its SRAM pins. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
-- The block's last whole run is top-13's (`runs/top-13.rst`), on lane-16's views, with the clock H-trees on a wide wire rule and a floor under the top's register target. Its global route had no overflow, +10.9 ps of setup and +8.1 ps of hold, and its detailed route converged in eight iterations. After the ECO stage, setup is +6.2 ps and hold at FF -17.8 ps on 36 of the top's own paths, whose capture clocks came out of the route later than the tree stage's estimate.Its whole sign-off run is SIGNOFF FAIL with 24 checks passed: crossings, grid, levels and the stream ports now pass, and hold (-19.2 ps at FF on 27 endpoints), one slew pin (0.370 ns), one clock pin's slew at TT (60.5 ps), the VSS drop at one clock buffer in the band above a lane where the strips' straps stop (7.07%), and the SRAM spacing markers are open.
+- The block's last whole run is top-14's (`runs/top-14.rst`), on lane-16's views. Against top-13 it keeps the grid's stacks on the first rail above and below each lane, puts every scan chain in tree order, and closes with a buffer ECO that routes only the nets it changes (`runs/eco.rst`). Its global route had no overflow (+13.9 ps of setup, +9.6 ps of hold) and its detailed route converged in nine iterations. The ECO's first pass put 265 cells (hold buffers and one copy of a ring clock leaf driver) on the routes, moved two slew drivers to a faster flavour (one also a size up), and routed the changed nets to 0 markers; its second pass, by swaps alone, left hold at -3.0 ps on two ring stop endpoints. Its whole sign-off run is SIGNOFF FAIL with 26 checks passed (top-13: 24): clocks, electrical, IR, grid, LVS and levels pass, and slack passes but for hold at FF, which misses by 2.5 ps on those two endpoints. Routing fails on four M6 spacing markers where a net that the ECO's detailed route had rerouted runs 64 nm from two wide trunk wires (the LEF asks 72 nm), and the SRAM spacing markers stay open.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | lane size | about 28,000 cells | 29,104 cells at synthesis (`REF_CELLS` = 6), 32,011 placed after routing | lane-16 |
-| top size | about 14,000 cells | 15,926 cells at synthesis (lanes as black boxes, before scan), 23,783 placed after routing | top-13 |
-| block size | about 240,000 placed cells and 64 SRAM macros | 8 x 32,011 + 23,783 = 279,871 placed cells, 64 SRAMs | lane-16, top-13 |
+| top size | about 14,000 cells | 15,926 cells at synthesis (lanes as black boxes, before scan), 22,801 placed after routing and ECO | top-14 |
+| block size | about 240,000 placed cells and 64 SRAM macros | 8 x 32,011 + 22,801 = 278,889 placed cells, 64 SRAMs | lane-16, top-14 |
 | lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.79% (core 86.886 x 169.560 um) | lane-16 |
 | block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-11 |
-| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +8.9 ps (+271.3 ps at TT, +412.0 ps at FF); top +6.2 ps; flat +5.2 ps | lane-16, top-13 |
-| hold at SS, TT and FF | met | lane +35.0, +22.1 and +12.7 ps; top -2.9 ps at TT (1 endpoint) and -19.2 ps at FF (27 endpoints); flat +16.7 ps at SS and -21.2 ps at FF (41 endpoints) | lane-16, top-13, `make flat-timing` |
-| detailed routing | no violation | lane 0 in five iterations; top 0 in eight | lane-16, top-13 |
+| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +8.9 ps (+271.3 ps at TT, +412.0 ps at FF); top +10.4 ps; flat +9.0 ps | lane-16, top-14 |
+| hold at SS, TT and FF | met | lane +35.0, +22.1 and +12.7 ps; top +28.7 ps at SS, +17.8 ps at TT and -2.5 ps at FF (2 endpoints, ring stop); flat +1.6 ps at SS and -15.4 ps at FF (7 endpoints, ring inputs first) | lane-16, top-14, `make flat-timing` |
+| detailed routing | no violation | lane 0 in five iterations; top 0 in nine, and 0 again after the ECO's buffers (six iterations) | lane-16, top-14 |
 | lane clock, from its pin | 40 ps of spread, 60 ps of slew at TT | spread 30.9 ps at SS, 24.0 ps at TT, 20.9 ps at FF over 4,923 pins (`make clock-report`, the lane alone); slew 39.2 ps at TT | lane-16 |
-| clock insertion and spread, flat | at most 595 ps and 100 ps at every corner | 565.9 ps and 91.9 ps at SS, 439.7 and 69.3 ps at TT, 371.2 and 65.1 ps at FF over 45,854 register and SRAM clock pins; latest the spine's centre registers, earliest the top's settings bank | lane-16 and top-13, `make clock-report` |
-| port registers from their mean | 46.9 ps (lane and top) | lane 15.0 ps; top 45.0, 35.2 and 31.7 ps at SS, TT and FF (`head_data[77]` 560.3 ps against a mean of 515.2 ps at SS) | lane-16, top-13 |
-| SLVT share | at most 28% at each level | lane 6.8% of 32,011 cells, top 7.8% of 23,783 | lane-16, top-13, `make vt-mix` |
-| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144, stitched again by clock leaf, all five shifting on lane-16's routed netlist; top 3 x 2,156 and 1 x 302, all 44 chains shifting on top-13's netlist with lane-16's in the lanes (4,412 shift cycles), but chain 40's report lists 340 of its 2,156 flops, so the check fails | lane-16, top-13, `make scan-shift` |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists of lane-16 and top-13 | `make four-state` |
-| sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst`, lane-16 and top-13 sign-off |
-| testbench, coverage and mutants | every run passes, 90% coverage, 85% / 70% of mutants | 16 of 16 items, coverage and mutants pass at both levels | lane-16, top-13 sign-off |
-| manufacturability rules | 0 violations | lane 61 short pieces of clock trunk wire off M5-M6; top 279 pieces off M6-M7 (105 on the wide H-tree nets); no reserved-track or padding violation | lane-16, top-13 |
-| static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VSS 7.07% at one clock buffer above lane 2 (sign-off), VDD within its limit; our check with each lane's current at its own cuts: VDD 1.13% at the top's cells and at most 1.03% at a lane, VSS 7.23% at the same buffer and at most 1.05% at a lane | lane-16, top-13, `make top-ir` |
-| DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none in 2 x 36 of 162 windows; top 100 M4.S.2 markers in 352 of 1,760 windows, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-16 (default and seed 7), top-13 |
-| power | measured at SS on the workload | lane 50.97 mW (44.20 mW of it the SRAMs); block 416.6 mW | lane-16, top-13 |
-| `signoff run` | SIGNOFF PASS at every level | lane PASS, 29 passed; top FAIL, 24 passed | lane-16, top-13 |
+| clock insertion and spread, flat | at most 595 ps and 100 ps at every corner | 556.6 ps and 79.4 ps at SS, 431.5 and 58.1 ps at TT, 361.0 and 51.5 ps at FF | lane-16 and top-14, `make clock-report` |
+| port registers from their mean | 46.9 ps (lane and top) | lane 15.0 ps; top 33.4, 26.1 and 32.0 ps at SS, TT and FF (`head_data[236]` 546.8 ps against a mean of 513.4 ps at SS) | lane-16, top-14 |
+| SLVT share | at most 28% at each level | lane 6.8% of 32,011 cells, top 8.1% of 22,801 | lane-16, top-14, `make vt-mix` |
+| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144, stitched again by clock leaf, all five shifting on lane-16's routed netlist; top 3 x 2,156 and 1 x 302 in tree order, all 44 chains shifting on top-14's netlist with lane-16's in the lanes (4,412 shift cycles) and agreeing with the flow's chain reports | lane-16, top-14, `make scan-shift` |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists of lane-16 and top-14 | `make four-state` |
+| sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst`, lane-16 and top-14 sign-off |
+| testbench, coverage and mutants | every run passes, 90% coverage, 85% / 70% of mutants | 16 of 16 items, coverage and mutants pass at both levels | lane-16, top-14 sign-off |
+| manufacturability rules | 0 violations | lane 61 short pieces of clock trunk wire off M5-M6; top 308 pieces off M6-M7 (114 on the wide H-tree nets); no reserved-track or padding violation | lane-16, top-14 |
+| static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VDD 0.89% (5.63 mV at `clock_south_normal_gate_4`) and VSS 0.77% (4.85 mV at `clock_tree1`) in sign-off's files, with the lanes' current; our check with each lane's current at its own cuts: VDD 1.11% at the top's cells and at most 1.03% at a lane, VSS 0.93% at the top's cells and at most 1.05% at a lane | lane-16, top-14, `make top-ir` |
+| DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none in 2 x 36 of 162 windows; top 102 M4.S.2 markers, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-16 (default and seed 7), top-14 |
+| power | measured at SS on the workload | lane 50.97 mW (44.20 mW of it the SRAMs); block 416.6 mW | lane-16, top-14 |
+| `signoff run` | SIGNOFF PASS at every level | lane PASS, 29 passed; top FAIL, 26 passed (failed: routing; open: drc, slack) | lane-16, top-14 |
 
-All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route took 6,264 s on eight threads in its rebuild and its whole sign-off run about 26 minutes on six cores; the block's detailed route took 3,063 s on eight threads and its sign-off run about 78 minutes on twelve cores.
+All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route took 6,264 s on eight threads in its rebuild and its whole sign-off run about 26 minutes on six cores; the block's detailed route took 3,334 s on eight threads, its ECO stage 1,822 s, and its sign-off run about 70 minutes on thirteen cores.
 
 ## RTL freeze
 
@@ -68,8 +68,8 @@ It runs the model's unit tests, the long testbench runs, the rule script, the ha
 | `make place-lane` | lane synthesis, floorplan and placement under `build/dvu_lane/` |
 | `make final-lane` | the lane's clock tree, routing, ECO, fill, netlist, SPEF, GDS and rule report |
 | `make lane-views` | the lane's LEF abstract and SS, TT and FF Liberty views, from the routed lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
-| `make eco-lane`, `make eco-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps, with no wire change (`runs/eco.rst`) |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make eco2-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
+| `make eco-lane`, `make eco-top`, `make eco2-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps with no wire change, then hold buffers, slew drivers and clock leaf copies routed incrementally; at the top a second pass by swaps alone on the first one's routes (`runs/eco.rst`) |
 | `make handoff` | GDS, LEF, SS, TT and FF Liberty, netlist, SPEF at each corner and SDC of both levels under `build/handoff/`, each read back once, with the rule reports; from the final databases, which it never rebuilds |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff.sh`); hours, outside CI |
 | `make flat-timing`, `make clock-report`, `make vt-mix` | flat timing across the hierarchy at SS and FF, clock insertion and spread, Vt mix |
