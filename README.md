@@ -13,6 +13,7 @@ The RTL is frozen (see below). The design is **not signed off**: the lane has a 
 - The lane (run lane-16, `runs/lane-16.rst`) passes its whole `signoff run` with SIGNOFF PASS: setup +8.9 ps and hold +12.7 ps, IR drop 0.43% and 0.46% against 0.75%, clock slew 39.2 ps at TT. It was rebuilt from an empty `build/` on a new machine for run top-13 and gave the same database and verdict (29 checks passed). Its route took 2.0 ps from setup, which the ECO stage mended with seven Vt swaps and no wire change (`runs/eco.rst`).
 - The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off finds these markers inside the lanes. The lanes' own runs draw 36 of 162 windows and have not met them, so the lane's DRC pass does not cover its SRAM pins. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
 - The block's last whole run is top-14's (`runs/top-14.rst`), on lane-16's views. Against top-13 it keeps the grid's stacks on the first rail above and below each lane, puts every scan chain in tree order, and closes with a buffer ECO that routes only the nets it changes (`runs/eco.rst`). Its global route had no overflow (+13.9 ps of setup, +9.6 ps of hold) and its detailed route converged in nine iterations. The ECO's first pass put 265 cells (hold buffers and one copy of a ring clock leaf driver) on the routes, moved two slew drivers to a faster flavour (one also a size up), and routed the changed nets to 0 markers; its second pass, by swaps alone, left hold at -3.0 ps on two ring stop endpoints. Its whole sign-off run is SIGNOFF FAIL with 26 checks passed (top-13: 24): clocks, electrical, IR, grid, LVS and levels pass, and slack passes but for hold at FF, which misses by 2.5 ps on those two endpoints. Routing fails on four M6 spacing markers where a net that the ECO's detailed route had rerouted runs 64 nm from two wide trunk wires (the LEF asks 72 nm), and the SRAM spacing markers stay open.
+- The hand-off views (`make handoff`) were last written and read back from lane-16 and top-13 (`runs/handoff.rst`); they have not been written from top-14 yet.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
