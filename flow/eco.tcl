@@ -13,10 +13,15 @@
 source flow/lib/flow.tcl
 set level $::env(LEVEL)
 source flow/$level/setup.tcl
-# A second pass reads the first one's database and mends by swaps alone (ECO_STEPS=swaps).
+# A second pass reads the first one's database (ECO_IN). ECO_STEPS=all runs every step;
+# ECO_STEPS=hold runs the swaps and then hold buffers alone, with eco_pass_hold_margin_ps; and
+# ECO_STEPS=swaps runs the swaps alone.
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
 set eco_steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "all"}]
+if {$eco_steps ni {all hold swaps}} {
+    error "ECO_STEPS is all, hold or swaps, not $eco_steps"
+}
 source build/rules/rules.tcl
 
 # settings
@@ -36,6 +41,10 @@ set eco_setup_guard_ps 30
 # On top-14's first pass, a 6 ps hold margin read 4.0 ps after the step, on estimates for the new
 # wires, and sign-off -0.04 ps on one endpoint; the margin is therefore 10 ps.
 set eco_buffer_hold_margin_ps 10
+# A hold pass (ECO_STEPS=hold) reads the first pass's extracted routes, its new clock wires
+# included, so its own margin covers only the estimates for the few wires it adds. On top-14 the
+# swaps-only second pass read -3.0 ps at FF and sign-off -2.5 ps on the same database.
+set eco_pass_hold_margin_ps 4
 set eco_buffer_setup_margin_ps 5
 set eco_slew_margin_pct 8
 set eco_clock_slew_ss_ps 64
@@ -340,7 +349,50 @@ proc larger_master {master} {
     return ""
 }
 
+# the routing layers where one of the block's non-default rules widens the wire
+proc widened_layers {} {
+    set layers {}
+    foreach rule [[ord::get_db_block] getNonDefaultRules] {
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} continue
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]
+                    && [lsearch -exact $layers [$layer getName]] < 0} {
+                lappend layers [$layer getName]
+            }
+        }
+    }
+    return $layers
+}
+
+# whether a routed wire has a segment (not only a via landing) on the named layer
+proc wire_on_layer {wire layer_name} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set have_point 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+                || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set layer [[$decoder getLayer] getName]
+            set have_point 0
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            if {$have_point && $layer eq $layer_name} {
+                return 1
+            }
+            set have_point 1
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getLayer] getName]
+            set have_point 1
+        }
+    }
+    return 0
+}
+
 set block [ord::get_db_block]
+if {$eco_steps eq "hold"} {
+    set eco_buffer_hold_margin_ps $eco_pass_hold_margin_ps
+}
 judge min
 set hold_left [llength [failing_endpoints min $eco_buffer_hold_margin_ps]]
 # The pins over the slew limit less eco_slew_margin_pct at SS, from the timer's report; the limit
@@ -364,16 +416,24 @@ proc slew_pins {limit_ps} {
     return $pins
 }
 set slew_limit_ps [expr {320.0 * (1 - $eco_slew_margin_pct / 100.0)}]
-set slew_over [slew_pins $slew_limit_ps]
+if {$eco_steps eq "all"} {
+    set slew_over [slew_pins $slew_limit_ps]
+    set clock_slow [clock_slew_drivers $eco_clock_slew_ss_ps]
+} else {
+    # a hold or swaps pass leaves drivers and clock nets as the first pass made them
+    set slew_over {}
+    set clock_slow [dict create]
+}
 set slew_left [llength $slew_over]
-set clock_slow [clock_slew_drivers $eco_clock_slew_ss_ps]
 note "step 3: [llength [failing_endpoints min 0]] hold endpoints below 0 and $hold_left under $eco_buffer_hold_margin_ps ps at FF, $slew_left pins over [format %.0f $slew_limit_ps] ps of slew at SS, [dict size $clock_slow] clock nets over $eco_clock_slew_ss_ps ps at SS"
 dict for {name entry} $clock_slow {
     note "  clock net driven by $name: [format %.1f [lindex $entry 0]] ps at [lindex $entry 1]"
 }
-set step3 [expr {$eco_steps eq "all" && ($hold_left > 0 || $slew_left > 0 || [dict size $clock_slow] > 0)}]
-if {$eco_steps ne "all"} {
+set step3 [expr {$eco_steps ne "swaps" && ($hold_left > 0 || $slew_left > 0 || [dict size $clock_slow] > 0)}]
+if {$eco_steps eq "swaps"} {
     note "step 3: not run in this pass (swaps only)"
+} elseif {$eco_steps eq "hold"} {
+    note "step 3: hold buffers alone in this pass, at a margin of $eco_buffer_hold_margin_ps ps"
 }
 if {$step3} {
     source $rc_tcl
@@ -396,6 +456,17 @@ if {$step3} {
     if {[info exists rule_clock_layers($design)]} {
         set_global_routing_layer_adjustment [join $rule_clock_layers($design) -] 0
     }
+    # The layers where a non-default rule widens the trunk wires get no new routes here. Beside
+    # such a wire that stands, the router kept only 64 nm on M6 where the LEF asks 72 nm beside a
+    # 96 nm wire (two markers in sign-off's routing check on top-13e, four on top-14), and raising
+    # the rule's spacing below did not change that; where it routes both wires, as in the route
+    # stage, it keeps the LEF's figure. The global route gives those layers no capacity for the
+    # nets it takes here, so their guides, and the detailed route's wires, stay below them.
+    set closed_layers [widened_layers]
+    foreach layer $closed_layers {
+        set_global_routing_layer_adjustment $layer 1.0
+    }
+    note "step 3: no new routes on [expr {[llength $closed_layers] ? [join $closed_layers {, }] : {any layer}}] (layers where a non-default rule widens the wire)"
     global_route -start_incremental
 
     # clock pins: the driver to a faster flavour, which keeps its wires. If that is not enough,
@@ -526,7 +597,8 @@ if {$step3} {
     # wires, and only the rule's beside a wide wire that stands: on top-13 this step's new wires
     # came 64 nm from two trunk wires on M6, which sign-off's routing check failed. Each layer of
     # a rule therefore gets at least the LEF's spacing for its width here; the routes that stand
-    # keep it already (top-13's routing check passed).
+    # keep it already (top-13's routing check passed). On top-14 that alone did not keep four
+    # markers away, so the widened layers are also closed to this step's routes (above).
     foreach rule [$block getNonDefaultRules] {
         foreach layer [[ord::get_db_tech] getLayers] {
             set layer_rule [$rule getLayerRule $layer]
@@ -544,6 +616,7 @@ if {$step3} {
     # the nets whose pins changed lose their wires
     set rewired 0
     set new_nets 0
+    set routed_here {}
     foreach net [$block getNets] {
         set name [$net getName]
         if {![dict exists $keys $name]} {
@@ -551,6 +624,7 @@ if {$step3} {
         } elseif {[dict get $keys $name] eq [net_key $net]} {
             continue
         }
+        lappend routed_here $name
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -571,6 +645,20 @@ if {$step3} {
     set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
     detailed_route -output_drc $report_dir/${eco_out}_drc.rpt {*}$iterations -verbose 1
     note "step 3: detailed route [detailed_route_num_drvs] violations"
+    # which of the nets routed here have wires on the closed layers (a count, not a rule check)
+    set on_closed 0
+    foreach name $routed_here {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        foreach layer $closed_layers {
+            if {[wire_on_layer [$net getWire] $layer]} {
+                incr on_closed
+                note "  $name has wires on $layer"
+                break
+            }
+        }
+    }
+    note "step 3: $on_closed of [llength $routed_here] nets routed here have wires on [join $closed_layers {, }]"
     judge min
     note "step 3: hold [worst min] ps, setup [worst max] ps on the old routes and estimates for the new nets"
 }

@@ -80,7 +80,8 @@ $(TOP)/reports/5_route_rules.txt: $(TOP)/5_route.odb scripts/rules.py
 # ECO on the routed database (flow/eco.tcl)
 eco-top: $(TOP)/5_3_eco.odb
 
-$(TOP)/5_3_eco.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc FORCE
+$(TOP)/5_3_eco.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc \
+		flow/dvu/flow.sdc FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
@@ -88,17 +89,19 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
 	$(call run,5_3_eco,LEVEL=dvu $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_3_eco.txt
 
-# A second ECO pass on the first one's routes, by swaps alone: the buffers of the first pass are
-# placed and routed on estimates, and on top-14 sign-off then read -3.0 ps of hold at FF on four
-# ring stop endpoints, which a slower flavour mends without new wires.
+# A second ECO pass on the first one's extracted routes, by swaps and then hold buffers alone: the
+# first pass places and routes its cells on estimates, and its clock copy adds wire to a net that
+# other leaves hang from. On top-14, a swaps-only second pass left -3.0 ps of hold at FF on four
+# ring stop endpoints under such a leaf (sign-off: -2.5 ps), with no slower flavour left.
 eco2-top: $(TOP)/5_4_eco.odb
 
-$(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc FORCE
+$(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc \
+		flow/dvu/flow.sdc FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
 	$(call run,5_4_eco_extract,LEVEL=dvu ECO_IN=5_3_eco $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=swaps $(OPENROAD) flow/eco.tcl)
+	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=hold $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_4_eco.txt
 
 # How far the clock moved from the tree stage's and the global route's estimates to the routes
