@@ -25,7 +25,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/lib/kit.tcl flow/lib/abc.script
 LANE_SETUP := flow/dvu_lane/setup.tcl
 TOP_SETUP := flow/dvu/setup.tcl
 
-.PHONY: all ci signoff kit rules lane top synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane lane-views \
+.PHONY: all ci signoff signoff-lane kit rules lane top synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane lane-views \
 	synth-top rules-lane test-rules clean-lane clean-top FORCE
 
 all: place-lane
@@ -217,11 +217,18 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha256 | kit
 	$(call run,1_synth,LEVEL=dvu $(YOSYS) -c flow/synth.tcl)
 	@cat $(TOP)/reports/synth_cells.txt
 
-# sign-off of both levels from a clean checkout: every stage to GDS, then signoff and the
-# project's own checks. It takes hours and runs outside CI. The rule reports fail on a violation,
-# so they are left to scripts/signoff.sh, which runs every check whatever the others give.
-signoff: $(LANE)/6_final.gds $(LANE_VIEWS) $(TOP)/6_final.gds handoff
-	bash scripts/signoff.sh
+# sign-off of both levels from a clean checkout: every stage to GDS, then signoff, the hand-off
+# views and the project's own checks. It takes hours and runs outside CI. The lane's sign-off run
+# goes beside the top's flow (make -j 2 keeps at most one of each going), and the top's run beside
+# the hand-off views and the checks that need no sign-off output (scripts/signoff.sh). The rule
+# reports fail on a violation, so they are left to scripts/signoff.sh, which runs every check
+# whatever the others give. RELEASE=1 adds a run with the release bars on each level.
+signoff:
+	$(MAKE) -j 2 signoff-lane $(TOP)/6_final.gds
+	bash scripts/signoff.sh top
+
+signoff-lane: $(LANE)/6_final.gds $(LANE_VIEWS)
+	bash scripts/signoff.sh lane
 
 clean-lane:
 	rm -rf $(LANE)

@@ -70,9 +70,9 @@ It runs the model's unit tests, the long testbench runs, the rule script, the ha
 | `make final-lane` | the lane's clock tree, routing, ECO, fill, netlist, SPEF, GDS and rule report |
 | `make lane-views` | the lane's LEF abstract and SS, TT and FF Liberty views, from the routed lane |
 | `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make eco2-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
-| `make eco-lane`, `make eco-top`, `make eco2-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps with no wire change, then hold buffers, slew drivers and clock leaf copies routed incrementally; at the top a second pass by swaps alone on the first one's routes (`runs/eco.rst`) |
+| `make eco-lane`, `make eco-top`, `make eco2-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps with no wire change, then hold buffers, slew drivers and clock leaf copies routed incrementally below the layers of the wide trunk wires; at the top a second pass by swaps and hold buffers alone on the first one's extracted routes (`runs/eco.rst`) |
 | `make handoff` | GDS, LEF, SS, TT and FF Liberty, netlist, SPEF at each corner and SDC of both levels under `build/handoff/`, each read back once, with the rule reports; from the final databases, which it never rebuilds |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks (`scripts/signoff.sh`); hours, outside CI |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the hand-off views and the project's own checks (`scripts/signoff.sh`); the lane's sign-off run goes beside the top's flow, and the top's beside the hand-off views; `RELEASE=1` adds `signoff run --release` on each level; hours, outside CI |
 | `make flat-timing`, `make clock-report`, `make vt-mix` | flat timing across the hierarchy at SS and FF, clock insertion and spread, Vt mix |
 | `make scan-shift`, `make four-state` | scan shift through every chain, and the four-state reset check |
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
