@@ -5,8 +5,10 @@
 #                             checks that need no sign-off output, then those that do
 # Each part prints one line per check and writes them to build/signoff/logs/summary_PART.txt.
 # 'top' then prints both parts' lines and "N passed, N failed" last, and fails if any check
-# failed or the lane's part is missing; the lane's part always ends well. With RELEASE=1 each level also gets a run with the
-# release bars (signoff run --release, in build/signoff/release/NAME), beside the plain one.
+# failed or the lane's part is missing; the lane's part always ends well. With RELEASE=1 each
+# level also gets a run with the release bars (signoff run --release, in
+# build/signoff/release/NAME), beside the plain one, and with SIGNOFF_RECORD=1 the plain runs
+# write their figures to runs/signoff.csv (--record).
 # Threads: the top's run takes SIGNOFF_JOBS (8), the hand-off views 4 and the scan shift 3; the
 # lane's run takes SIGNOFF_LANE_JOBS (6), beside the top's flow on 8.
 set -uo pipefail
@@ -42,7 +44,7 @@ step() {
 
 # Only SIGNOFF PASS is signed off; OPEN exits 0, so the verdict line is read as well.
 signoff_level() {
-    signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "$2"
+    signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "$2" ${SIGNOFF_RECORD:+--record}
     local status=$?
     [ $status -eq 0 ] && tail -1 "$logs/signoff_$1.log" | grep -q "^SIGNOFF PASS"
 }
@@ -67,7 +69,7 @@ step_power_sources() {
     step power_sources diff <(tail -n +2 signoff/dvu.power.toml) <(tail -n +2 build/dvu/power_sources.toml)
 }
 step_handoff() { step handoff make handoff; }
-step_rules() { step rules make rules-lane rules-top; }
+step_rules() { step rules make -k rules-lane rules-top; }
 step_utilization() { step utilization make build/dvu_lane/reports/2_floorplan_utilization.txt; }
 step_floorplan() { step floorplan make check-floorplan check-floorplan-top; }
 step_vt_mix() { step vt_mix make vt-mix; }
