@@ -242,7 +242,7 @@ The block's supply pins are its M9 straps, 3.9 um wide, alternating VDD and VSS 
 
 The chip feeds VDD and VSS through 20 by 5 flip-chip bumps on a 40 um pitch over the block, centred on it, with VDD and VSS alternating along both rows and columns and VSS at the south-west corner (18.115, 26.515 um). Each bump column lies midway between a VDD and a VSS strap, so the pad of either net covers a strap of its own. The drop analysis feeds each bump at three points 5 um apart on that strap (``signoff/dvu.power.toml``, written by ``scripts/bump_points.tcl``), which needs pads at least 14 um across.
 
-The static drop limit of 3% a rail (18.9 mV at 0.63 V, judged at SS) counts from these bump points, and the drop in the chip's grid above them is outside it. Inside the block it is shared out as 2.25% at the top level and 0.75% in each lane. The lane meets its share: 0.43% on VDD and 0.46% on VSS in lane-16's sign-off run, as in lane-15's. The top's share has no sign-off figure on the new grid yet: top-11's run could not compute it, since 174 of its clock tree cells had their supply pins on no net. The project's check on top-10's global route reads 0.30% and 0.32% at the lanes and about 1.1% at the top's own cells, with top-8's power for the top. Top-8's sign-off run read 28.2% and 23.1% on the old grid. The sign-off power of the workload is 50.97 mW a lane (lane-16) and 416.1 mW for the block (top-11) at SS.
+The static drop limit of 3% a rail (18.9 mV at 0.63 V, judged at SS) counts from these bump points, and the drop in the chip's grid above them is outside it. Inside the block it is shared out as 2.25% at the top level and 0.75% in each lane. The lane meets its share: 0.43% on VDD and 0.46% on VSS in lane-16's sign-off run, as in lane-15's. The top meets its share: sign-off reads VDD 0.89% (5.64 mV) and VSS 0.77% (4.85 mV) at the worst cell of top-15, with the lanes' current, and the project's check, which takes each lane's current at its own VIA56 cuts, reads 1.11% and 0.93% at the top's cells and at most 1.03% and 1.05% at a lane (``make top-ir``). The sign-off power of the workload is 50.97 mW a lane (lane-16) and 416.6 mW for the block (top-15) at SS.
 
 Estimates
 ---------
@@ -289,6 +289,10 @@ Each view is read back once in a fresh session. The LEF is read beside the kit's
 
 Note that the kit's sequential views give the clock gates' arcs a ``when`` condition. With them, OpenSTA leaves the registers behind the clock gates unclocked in ``shift`` (8,157 unconstrained endpoints on top-8). Sign-off and ``make flat-timing`` read copies of those views with the condition taken out, and the same should be done at chip level. ``make test-handoff`` shows each read-back failing on a broken view in ``tests/cases/handoff``. The results of the last run are in the run record for the hand-off.
 
-The lane has a SIGNOFF PASS (lane-16), and the block does not. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-14, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +15.0 ps of hold at FF), and the port registers lie within 33.4 ps of their mean at SS (46.9 ps allowed). The hold misses left at FF are inside the top's ring stop (-2.5 ps on two endpoints in the block's own run). Flat timing also misses hold at FF from the ring inputs (``ring_in[4]`` into the ring stop, -15.4 ps), which the block's own run passes; that difference has not been traced, and the ring's input timing should be checked at chip level. The hand-off views were last written from lane-16 and top-13 (``runs/handoff.rst``), with a mean clock arrival of 515.2, 398.8 and 330.8 ps at the registers on ``clk`` at SS, TT and FF; top-14's sign-off puts the port registers' mean at 513.4, 403.2 and 341.5 ps, and top-14's views have not been written yet.
+The lane has a SIGNOFF PASS (lane-16), and the block does not. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-15, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +15.0 ps of hold at FF), and the port registers lie within 33.5 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+5.4 ps at FF) and in flat timing across the lanes.
+
+The ring inputs are timed against the register nearest the mean ``ring_clk`` arrival. In the block's own run, with the lanes as hardened blocks, that mean is the top's 304 ring registers; over the whole block it also counts the lanes' 1,152 ring registers, which arrive earlier (at FF on top-14: 290.4 ps against 343.9 ps, a flat mean of 301.6 ps). The block's ECO therefore repairs the ring inputs' hold 50 ps before the SDC's reference, and flat timing passes them on top-15. A chip that times ``ring_in`` against its own ring clock should allow for the lanes' earlier registers in the same way.
+
+The hand-off views were written from lane-16 and top-15 (``runs/handoff.rst``), with a mean clock arrival of 513.4, 397.5 and 329.8 ps at the registers on ``clk`` at SS, TT and FF, and 492.4, 394.4 and 336.2 ps on ``ring_clk``.
 
 The lanes' SRAM model places 35 of its signal pins 24 nm from its own supply bars, so the kit's deck marks M4.S.2 wherever the lanes reach those pins (``runs/sram-pins.rst``). A real memory's abstract has to be checked for the same at integration.

@@ -16,6 +16,8 @@ A third step takes what the swaps leave, and runs only if something is left:
 
 Every placed cell is held (FIRM) while the step works, so that only the cells it adds or resizes are legalised. A key of every net's pins, cells, footprints (the master without its Vt flavour) and places is taken first, and each net whose key changed loses its wires. The global route runs between ``-start_incremental`` and ``-end_incremental`` with the global route stage's layer capacities, and the detailed route then routes the stripped and new nets among the wiring that stands, since OpenROAD's router leaves routed nets alone in its first passes. Before it, the trunk nets' wide rule gets the technology LEF's spacing for its width on M6 and M7 (72 nm for 96 nm, against the rule's 64 nm): the router keeps the LEF's figure where it routes both wires, but only the rule's beside a wide wire that stands, and top-13's trial below left two new wires 64 nm from trunk wires. The report gives the router's markers after the step. With nothing to mend in any step the stage writes the routed database on unchanged, and says so in ``reports/5_3_eco.txt``.
 
+Since top-15 the incremental global route gives no capacity on the layers where a non-default rule widens the wire (M6 and M7 at the top), so that the step's nets are guided below the wide trunk wires; the report counts the nets it routed that still have wires there. At the top a second pass (``make eco2-top``, ``ECO_STEPS=hold``) reads the first pass's extracted routes, makes the two swap steps, and puts hold buffers alone at a 4 ps margin; its slew and clock steps stay off, so it changes no driver and no clock net. The top's ECO also reads ``flow/dvu/flow.sdc``, which times the ring inputs' hold 50 ps before the SDC's reference (``runs/top-15.rst``).
+
 Setup is judged at SS with the neighbours' SS latency, and hold at FF with their FF latency. With both corners loaded, the SDC gives the neighbours' clock its SS figure as the maximum and its FF figure as the minimum, and the timer then captures the stream outputs at the FF figure for setup, and launches the stream inputs at it for hold at SS. The stage's first version read top-11's routed database so and saw -115.7 ps of setup and -133.6 ps of hold, neither of them real.
 
 What was tried and dropped
@@ -80,3 +82,8 @@ Run top-14, second version
 --------------------------
 
 With the 10 ps margin, the copy of the clock leaf's driver, the trunk rule's spacing raised and a second pass by swaps alone, top-14's ECO ended at hold -3.0 ps on two ring stop endpoints and routed its 534 changed nets from 545 markers to 0 in six iterations (``runs/top-14.rst``). Sign-off then passed clocks, electrical and IR, read hold -2.5 ps at FF on those two endpoints, and found four M6 spacing markers on one net that the ECO's router had taken up again, 64 nm from two wide trunk wires where the LEF asks 72 nm. Raising the rule's spacing did not keep the router off that figure.
+
+Run top-15: M6 and M7 closed, and a hold pass
+---------------------------------------------
+
+On top-14's routed database again, with M6 and M7 closed to the step's global route, a second pass with hold buffers and the ring inputs timed 50 ps early (``runs/top-15.rst``): the first pass put 395 hold buffers and the clock copy in, routed 745 nets from 1,484 markers to 0 in seven iterations (1,966 s), and left seven of them with M6 wires, two with M6 in their guides and five outside them. The second pass, on the extracted routes, read hold -4.2 ps on five endpoints, moved 10 cells to a slower flavour, put 7 hold buffers in at a 4 ps margin and routed 14 nets from 111 markers to 0 (1,380 s). Sign-off then passed slack at every corner (hold +5.4 ps at FF), clocks and electrical, and found five M6 spacing markers beside wide trunk wires: three on two of the seven nets, and two on two nets that the step had not changed and the router took up again. Closing the layers in the global route does not keep the router off a trunk wire that stands.

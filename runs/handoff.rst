@@ -206,3 +206,19 @@ Hand-off views of lane-16 and top-13
     SDC_READBACK PASS: build/handoff/dvu_lane/dvu_lane_func_SS.sdc (and func FF, shift SS, shift FF)
 
 The block's abstract has its 493 signal pins on the south (360, M5), north (67, M5) and west (66, M4) edges, and all 2,489 reserved M7 tracks and all 5,368 lane M6 tracks open. The GDS holds the eight lane placements and no layout for the SRAM model, which has none. The mean clock arrival at the block's registers that the SDC views carry is 515.2, 398.8 and 330.8 ps on ``clk`` at SS, TT and FF, and 449.3, 354.7 and 298.4 ps on ``ring_clk``. The rule reports read 61 lane and 279 block trunk pieces (``runs/top-13.rst``).
+
+Hand-off views of lane-16 and top-15
+------------------------------------
+
+``make handoff`` ran as a step of ``scripts/signoff.sh top`` on the final databases of lane-16 and top-15, on four threads beside the block's sign-off run, in 858 s. It wrote the block's views again (top-15's database changed) and every read-back passed::
+
+    GDS_READBACK PASS: build/handoff/dvu/dvu.gds
+    LEF_READBACK PASS: build/handoff/dvu/dvu.lef
+    LIB_READBACK PASS: build/handoff/dvu/dvu_SS.lib (and TT, FF)
+    SDC_READBACK PASS: build/handoff/dvu/dvu_func_SS.sdc (and func FF, shift SS, shift FF)
+    GDS_READBACK PASS: build/handoff/dvu_lane/dvu_lane.gds
+    LEF_READBACK PASS: build/handoff/dvu_lane/dvu_lane.lef
+    LIB_READBACK PASS: build/handoff/dvu_lane/dvu_lane_SS.lib (and TT, FF)
+    SDC_READBACK PASS: build/handoff/dvu_lane/dvu_lane_func_SS.sdc (and func FF, shift SS, shift FF)
+
+The block's abstract has its 493 signal pins on M5 (427) and M4 (66), and all 2,489 reserved M7 tracks and all 5,368 lane M6 tracks open. The mean clock arrival at the block's registers that the SDC views carry is 513.4, 397.5 and 329.8 ps on ``clk`` at SS, TT and FF, and 492.4, 394.4 and 336.2 ps on ``ring_clk``. The rule reports read 61 lane and 317 block trunk pieces (``runs/top-15.rst``). The block picture in the README is drawn from this ``dvu.gds``.

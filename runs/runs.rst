@@ -426,3 +426,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 1,962 at the tree, 190 in front of stream outputs, 448 behind stream inputs and 36 at global route, 264 in the ECO
      - 22,801
      - ``top-14.rst``
+   * - top-15
+     - ``dvu``, top-14's routes through the ECO stage with M6 and M7 closed to its new routes, a second pass with hold buffers, and the ring inputs' hold repaired against the flat mean arrival
+     - ECO, filled, GDS, hand-off views, the project's checks and a whole sign-off run (SIGNOFF FAIL, 26 passed; failed: slack, on a stale pending row alone; open: routing, drc)
+     - +10.3 (sign-off)
+     - 0
+     - +5.4 (sign-off, FF; +28.2 at SS, +18.8 at TT); flat +5.4 at FF
+     - 0
+     - 0 (router, 1,484 markers to 0 in seven iterations, and 111 to 0 in the second pass); sign-off 5 M6 spacing markers beside wide trunk wires
+     - 4,284.9 (sign-off)
+     - top-14's at the tree and global route, 395 in the ECO's first pass and 7 in its second
+     - 22,939
+     - ``top-15.rst``
