@@ -19,6 +19,7 @@ source flow/$level/setup.tcl
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
 set eco_steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "all"}]
+set reroute_trunks [expr {[info exists ::env(ECO_REROUTE_TRUNKS)] && $::env(ECO_REROUTE_TRUNKS) eq "1"}]
 if {$eco_steps ni {all hold swaps}} {
     error "ECO_STEPS is all, hold or swaps, not $eco_steps"
 }
@@ -632,6 +633,32 @@ if {$step3} {
         }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
+    # A trial setting (ECO_REROUTE_TRUNKS=1, run top-16): the trunk nets on a wide rule lose their
+    # wires too, and the detailed route takes them again on their own guides. Beside a trunk wire
+    # that stands, the router kept only the default rule's spacing: four markers on top-14 and
+    # five on top-15 (sign-off's routing check), 64 nm from a 96 nm wire where the LEF asks 72 nm,
+    # although the rule's spacing was raised to 72 nm and this step's new routes were kept off M6
+    # and M7 by the global route. Where it routes both wires, as in the route stage, sign-off's
+    # routing check has found none. The trunk wires follow their old guides, but the clock moves
+    # after the step's hold repair: on top-16 the second pass's reroute left -8.8 ps of hold at FF
+    # on 53 endpoints in sign-off, so the setting stays off by default.
+    if {$reroute_trunks} {
+        set trunk_rewired 0
+        set trunk_unguided {}
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            if {[llength [$net getGuides]] == 0} {
+                lappend trunk_unguided [$net getName]
+                continue
+            }
+            odb::dbWire_destroy $wire
+            incr trunk_rewired
+        }
+        set kept [expr {[llength $trunk_unguided] ? "; kept for want of guides: [join $trunk_unguided {, }]" : ""}]
+        note "step 3: $trunk_rewired trunk nets on a wide rule lose their wires, to be routed again on their guides$kept"
+    }
     set unrouted 0
     foreach net [$block getNets] {
         if {[$net getWire] eq "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -87,3 +87,9 @@ Run top-15: M6 and M7 closed, and a hold pass
 ---------------------------------------------
 
 On top-14's routed database again, with M6 and M7 closed to the step's global route, a second pass with hold buffers and the ring inputs timed 50 ps early (``runs/top-15.rst``): the first pass put 395 hold buffers and the clock copy in, routed 745 nets from 1,484 markers to 0 in seven iterations (1,966 s), and left seven of them with M6 wires, two with M6 in their guides and five outside them. The second pass, on the extracted routes, read hold -4.2 ps on five endpoints, moved 10 cells to a slower flavour, put 7 hold buffers in at a 4 ps margin and routed 14 nets from 111 markers to 0 (1,380 s). Sign-off then passed slack at every corner (hold +5.4 ps at FF), clocks and electrical, and found five M6 spacing markers beside wide trunk wires: three on two of the seven nets, and two on two nets that the step had not changed and the router took up again. Closing the layers in the global route does not keep the router off a trunk wire that stands.
+
+Run top-16: the trunk nets routed again (trial)
+-----------------------------------------------
+
+With ``ECO_REROUTE_TRUNKS=1`` the step also strips the 77 wide-rule trunk nets after its global route, so that the detailed route routes them together with the changed nets (``runs/top-16.rst``). In both passes the route converged (3,757 markers to 0 in seven iterations, 2,893 to 0 in four), and sign-off's routing check found no marker: the router keeps the LEF's spacing beside a wide wire that it routes in the same run. But the second pass routed the trunk nets again after its hold repair, on which sign-off read -8.8 ps of hold at FF on 53 endpoints. The setting therefore stays off by default, and the default flow is top-15's.
+

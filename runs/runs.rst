@@ -438,3 +438,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - top-14's at the tree and global route, 395 in the ECO's first pass and 7 in its second
      - 22,939
      - ``top-15.rst``
+   * - top-16
+     - ``dvu``, as top-15 with the wide-rule trunk nets routed again in both ECO passes (``ECO_REROUTE_TRUNKS=1``), a trial in a build of its own
+     - ECO, filled, GDS and a whole sign-off run, recorded before its DRC and the project's checks after it had finished
+     - +8.19 (final stage)
+     - 0
+     - -8.8 (sign-off, FF, 53 endpoints; the second pass routed the trunk nets after its hold repair)
+     - 0
+     - 0 (router); sign-off's routing check: no marker
+     - not recorded
+     - top-14's at the tree and global route, 395 in the ECO's first pass and 6 in its second
+     - not recorded
+     - ``top-16.rst``
