@@ -440,7 +440,7 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - ``top-15.rst``
    * - top-16
      - ``dvu``, as top-15 with the wide-rule trunk nets routed again in both ECO passes (``ECO_REROUTE_TRUNKS=1``), a trial in a build of its own
-     - ECO, filled, GDS and a whole sign-off run, recorded before its DRC and the project's checks after it had finished
+     - ECO, filled, GDS and a whole sign-off run (SIGNOFF FAIL, 26 passed; failed: routing, on its stale pending row alone, and slack; open: drc); flat hold -8.8 ps at FF, clock spread 96.0 ps at SS
      - +8.19 (final stage)
      - 0
      - -8.8 (sign-off, FF, 53 endpoints; the second pass routed the trunk nets after its hold repair)

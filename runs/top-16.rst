@@ -25,4 +25,8 @@ Sign-off
 - Hold at FF: -8.8 ps on 53 endpoints (178.4 ps in all), in the merge buffers among others, where the second pass had estimated +4.5 ps. The second pass timed and repaired hold on the first pass's extracted trunk wires, and then routed the trunk nets again, so the clock that sign-off times is not the one that the pass repaired against. The first pass's own trunk reroute had moved the clock far less (hold -0.1 ps on its extracted routes).
 - Electrical, parasitics, clocks, IR, LVS, grid, placement and power pass.
 
-The rule script reads 315 trunk pieces off M6-M7 at the top. The rest of the run (DRC, and the flat timing, clock and IR checks after it) was still going when this record was written, and its verdict is not recorded here. Top-16 is not taken on: top-15 stays the block's last whole run. The trunk reroute serves routing, but the clock must be timed on the wires that stand at the end. A first pass that routes the trunk nets again, followed by a second pass that times them as extracted and then routes only its own few nets beside trunk wires that stand, is the next thing to try; it has not been run.
+The whole run ended::
+
+    SIGNOFF FAIL dvu (not signed off): 26 passed; failed: routing, slack; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC is unchanged (the same 102 M4.S.2 markers at the lanes' SRAM pins). Of the project's checks, 10 of 13 passed. The failures were sign-off, the rule script (315 trunk pieces off M6-M7 at the top, 61 in the lane) and flat timing: hold -8.8 ps at FF on 59 endpoints (-189.7 ps in all) in both modes, with setup +4.9 ps at SS. The clock moved with the rerouted trunk wires: ``make clock-report`` reads insertion 576.5, 450.5 and 379.6 ps and spread 96.0, 74.5 and 67.5 ps at SS, TT and FF (top-15: 557.1, 431.9 and 361.4 ps; 79.8, 58.5 and 51.8 ps). That still passes, but it leaves 4 ps of the 100 ps spread at SS. A reroute of the trunks on their old guides does not give back the old trunk wires. Top-16 is not taken on: top-15 stays the block's last whole run. The trunk reroute serves routing, but the clock must be timed on the wires that stand at the end. A first pass that routes the trunk nets again, followed by a second pass that times them as extracted and then routes only its own few nets beside trunk wires that stand, is the next thing to try; it has not been run.

@@ -13,7 +13,7 @@ The RTL is frozen (see below). The design is **not signed off**: the lane has a 
 - The lane (run lane-16, `runs/lane-16.rst`) passes its whole `signoff run` with SIGNOFF PASS: setup +8.9 ps and hold +12.7 ps, IR drop 0.43% and 0.46% against 0.75%, clock slew 39.2 ps at TT. It was rebuilt from an empty `build/` on a new machine for run top-13 and gave the same database and verdict (29 checks passed). Its route took 2.0 ps from setup, which the ECO stage mended with seven Vt swaps and no wire change (`runs/eco.rst`).
 - The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off finds these markers inside the lanes. The lanes' own runs draw 36 of 162 windows and have not met them, so the lane's DRC pass does not cover its SRAM pins. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
 - The block's last whole run is top-15's (`runs/top-15.rst`): top-14's routes on lane-16's views (`runs/top-14.rst`: the grid's stacks kept on the first rail above and below each lane, every scan chain in tree order, a global route with no overflow and a detailed route that converged in nine iterations), through a changed ECO stage (`runs/eco.rst`). The ECO's first pass put 395 hold buffers and one copy of a ring clock leaf driver on the routes, moved two slew drivers to a faster flavour (one also a size up), and routed the changed nets below M6 and M7 to 0 markers; its second pass, on the first one's extracted routes, put 7 more hold buffers in. The ring inputs are now repaired against the flat mean `ring_clk` arrival, which the lanes' ring registers pull 42 ps earlier than the top's own at FF. The whole sign-off run is SIGNOFF FAIL with 26 checks passed: setup, hold at every corner, clocks, electrical, IR, grid, LVS and levels pass, and slack fails only on its own pending row, which had nothing left under it and is now removed. Routing stays open on five M6 spacing markers where signal wires run 64 nm from wide trunk wires (the LEF asks 72 nm), and the SRAM spacing markers stay open. The project's checks all pass on the same databases but the rule script's, with flat timing now passing at SS and FF.
-- A trial, top-16 (`runs/top-16.rst`), routed the wide-rule trunk nets again in both ECO passes (`ECO_REROUTE_TRUNKS=1`, off by default). Sign-off's routing check then found no marker, but the second pass's reroute moved the clock after its hold repair, and hold missed by 8.8 ps at FF on 53 endpoints, so top-15 stays the block's last whole run.
+- A trial, top-16 (`runs/top-16.rst`), routed the wide-rule trunk nets again in both ECO passes (`ECO_REROUTE_TRUNKS=1`, off by default). Sign-off's routing check then found no marker, but the second pass's reroute moved the clock after its hold repair, and hold missed by 8.8 ps at FF on 53 endpoints. The flat clock spread also rose to 96.0 ps at SS, against top-15's 79.8 ps. So top-15 stays the block's last whole run.
 - A `make signoff` from an empty `build/` now runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks. From this session's stage times (lane-16's flow 7,161 s and views about 7 minutes, top-14's flow with top-15's ECO about 8,650 s, and top-15's sign-off part 2 h 5 min) it takes about 6 h 10 min end to end, more with `RELEASE=1`; no such run has been made yet, and no release.
 - The hand-off views (`make handoff`) were written and read back from lane-16 and top-15 in the same run (`build/signoff/logs/summary_top.txt`, 858 s).
 
