@@ -670,7 +670,9 @@ if {$step3} {
 
     set report_dir build/$design/reports
     set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
+    set_thread_count [route_threads]
     detailed_route -output_drc $report_dir/${eco_out}_drc.rpt {*}$iterations -verbose 1
+    set_thread_count $thread_count
     note "step 3: detailed route [detailed_route_num_drvs] violations"
     # which of the nets routed here have wires on the closed layers (a count, not a rule check)
     set on_closed 0

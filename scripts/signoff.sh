@@ -9,8 +9,14 @@
 # level also gets a run with the release bars (signoff run --release, in
 # build/signoff/release/NAME), beside the plain one, and with SIGNOFF_RECORD=1 the plain runs
 # write their figures to runs/signoff.csv (--record).
-# Threads: the top's run takes SIGNOFF_JOBS (8), the hand-off views 4 and the scan shift 3; the
-# lane's run takes SIGNOFF_LANE_JOBS (6), beside the top's flow on 8.
+# The checks that read the top's sign-off netlist, parasitics and power report (flat timing, the
+# clock report and the top's IR) start as soon as the run has written those files, which it does
+# in its first quarter hour, and run beside the rest of it. A file counts as written once it is
+# newer than the run's start and has not changed for a minute. Should the run change one of them
+# later, the check runs again on the new file after the run ends.
+# Threads: the top's run takes SIGNOFF_JOBS (8), the hand-off views 4, the scan shift 3 and the flat
+# timing and clock report 3 each; the lane's run takes SIGNOFF_LANE_JOBS (6), beside the top's
+# flow on 8 (14 in a detailed route).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -57,6 +63,42 @@ release_level() {
     [ $status -eq 0 ] && tail -1 "$logs/release_$1.log" | grep -q "^SIGNOFF PASS"
 }
 
+# signature FILE...: size and time of each file
+signature() { stat -c '%n %s %Y' "$@" 2>&1; }
+
+# written STAMP PID FILE...: waits until each file is newer than STAMP and, while the process PID
+# runs, a minute old; fails once PID has ended without them
+written() {
+    local stamp=$1 pid=$2
+    shift 2
+    while true; do
+        local alive=1 ready=1 file
+        kill -0 "$pid" 2> /dev/null || alive=0
+        for file in "$@"; do
+            if [ ! -f "$file" ] || [ ! "$file" -nt "$stamp" ]; then
+                ready=0
+            elif [ $alive = 1 ] && [ $(( $(date +%s) - $(stat -c %Y "$file") )) -lt 60 ]; then
+                ready=0
+            fi
+        done
+        [ $ready = 1 ] && return 0
+        [ $alive = 0 ] && return 1
+        sleep 20
+    done
+}
+
+# after NAME STAMP PID: the check once the top's run has written its inputs, with their signature
+after() {
+    local name=$1 stamp=$2 pid=$3
+    read -r -a files <<< "${after_inputs[$name]}"
+    if written "$stamp" "$pid" "${files[@]}"; then
+        signature "${files[@]}" > "$results/$name.inputs"
+        "step_$name"
+    else
+        echo "FAIL $name: the top's sign-off run ended without writing ${files[*]}" | tee "$results/$name"
+    fi
+}
+
 # steps in the order given, one after the other
 in_turn() {
     for name in "$@"; do
@@ -76,6 +118,15 @@ step_vt_mix() { step vt_mix make vt-mix; }
 step_scan_shift() { step scan_shift make scan-shift; }
 step_four_state() { step four_state make four-state; }
 step_flat_timing() { step flat_timing make flat-timing; }
+# inputs of the checks after the top's run, from that run's folder (flow/lib/timing.mk, checks.mk)
+top_run=build/signoff/dvu
+flat_files=("$top_run/layout/final.v" "$top_run/parasitics/SS.spef" "$top_run/parasitics/TT.spef"
+    "$top_run/parasitics/FF.spef")
+declare -A after_inputs=(
+    [flat_timing]="${flat_files[*]}"
+    [clock_tree]="${flat_files[*]}"
+    [top_ir]="$top_run/power/instances.tsv"
+)
 step_clock_tree() { step clock_tree make clock-report; }
 step_top_ir() { step top_ir make top-ir; }
 
@@ -93,8 +144,11 @@ else
         exit 1
     fi
     order=(signoff_dvu)
+    stamp=$logs/.signoff_dvu_started
+    touch "$stamp"
     step signoff_dvu signoff_level dvu "${SIGNOFF_JOBS:-8}" &
-    pids=($!)
+    run_pid=$!
+    pids=($run_pid)
     if [ "${RELEASE:-0}" = 1 ]; then
         order+=(release_dvu)
         step release_dvu release_level dvu "${SIGNOFF_RELEASE_JOBS:-6}" &
@@ -105,16 +159,23 @@ else
     order+=("${beside[@]}")
     in_turn "${beside[@]}" &
     pids+=($!)
-    wait "${pids[@]}"
-    # after it: the checks that read the sign-off runs' netlists, parasitics and power
-    after=(flat_timing clock_tree top_ir)
-    order+=("${after[@]}")
-    pids=()
-    for name in "${after[@]}"; do
-        "step_$name" &
+    # the checks that read the top's sign-off netlist, parasitics and power, once they are written
+    after_steps=(flat_timing clock_tree top_ir)
+    order+=("${after_steps[@]}")
+    for name in "${after_steps[@]}"; do
+        after "$name" "$stamp" "$run_pid" &
         pids+=($!)
     done
     wait "${pids[@]}"
+    # a check whose inputs the run changed after it had read them runs again
+    for name in "${after_steps[@]}"; do
+        [ -f "$results/$name.inputs" ] || continue
+        read -r -a files <<< "${after_inputs[$name]}"
+        if [ "$(signature "${files[@]}")" != "$(cat "$results/$name.inputs")" ]; then
+            echo "$name: the top's run changed its inputs after the check had read them; running it again"
+            "step_$name"
+        fi
+    done
 fi
 
 summary=$logs/summary_$part.txt

@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 source flow/dvu/setup.tcl
 source build/rules/rules.tcl
 
-set_thread_count $thread_count
+set_thread_count [route_threads]
 open_stage $design 5_1_global_route SS
 read_liberty $lane_view_dir/${lane_master}_SS.lib
 apply_rules $design $signal_layers

@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 source flow/dvu_lane/setup.tcl
 source build/rules/rules.tcl
 
-set_thread_count $thread_count
+set_thread_count [route_threads]
 read_db build/$design/5_1_grt.odb
 apply_rules $design $signal_layers
 set report_dir build/$design/reports

@@ -2,6 +2,8 @@
 
 set design dvu_lane
 set thread_count 8
+# detailed routes, which make signoff runs with nothing beside them (flow/lib/flow.tcl)
+set route_thread_count 14
 
 # synthesis
 set clock_period_ps 938

@@ -34,6 +34,18 @@ proc open_stage {level stage corners} {
     read_libraries $corners
 }
 
+# Threads of a detailed route. The router's workers run in fixed batches, so a route gives the
+# same database on any thread count (the lane's first iteration from lane-16's global route was
+# the same on 7 and 8 threads, runs/threads.rst); the other stages keep thread_count, pinned.
+# ROUTE_THREADS overrides route_thread_count for a run beside others.
+proc route_threads {} {
+    global route_thread_count
+    if {[info exists ::env(ROUTE_THREADS)]} {
+        return $::env(ROUTE_THREADS)
+    }
+    return $route_thread_count
+}
+
 proc save_stage {level stage} {
     write_db build/$level/$stage.odb
     write_def build/$level/$stage.def
