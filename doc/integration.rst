@@ -108,7 +108,7 @@ The neighbours clock their registers at a fixed latency after our ``clk`` pin, w
 
 The chip must balance the neighbours' trees to these figures. Inside the block every flop and SRAM clock pin must be at most 595 ps from the ``clk`` pin at SS. The budgets count from the mean arrival at the block's own registers, which ``make handoff`` measures on the final databases:
 
-.. list-table:: Clock arrival after the pin (top-8 and lane-14)
+.. list-table:: Clock arrival after the pin (top-17 and lane-16; ``make handoff`` and ``make clock-report``)
    :header-rows: 1
 
    * - figure
@@ -116,23 +116,23 @@ The chip must balance the neighbours' trees to these figures. Inside the block e
      - TT
      - FF
    * - ``clk``, mean over the top level's registers
-     - 499.5 ps
-     - 385.1 ps
-     - 319.0 ps
+     - 517.1 ps
+     - 400.7 ps
+     - 332.8 ps
    * - ``clk``, latest flop or SRAM clock pin in the block (``make clock-report``)
-     - 584.7 ps
-     - 454.7 ps
-     - 379.9 ps
+     - 561.7 ps
+     - 436.3 ps
+     - 365.7 ps
    * - ``ring_clk``, mean over the top level's registers
-     - 358.6 ps
-     - 271.0 ps
-     - 219.7 ps
+     - 486.2 ps
+     - 388.7 ps
+     - 330.8 ps
    * - ``clk`` in a lane, mean from the lane's own pin
-     - 239.8 ps
-     - 173.2 ps
-     - 135.5 ps
+     - 273.4 ps
+     - 201.7 ps
+     - 162.3 ps
 
-Note that the mean at SS lies about 95 ps before the neighbours' 595 ps. The stream ports are timed against both in sign-off. Against ``neighbour_clk``, a port register early in our tree loses setup on an input and hold on an output, and a late one the reverse.
+Note that the mean at SS lies about 78 ps before the neighbours' 595 ps. The stream ports are timed against both in sign-off. Against ``neighbour_clk``, a port register early in our tree loses setup on an input and hold on an output, and a late one the reverse.
 
 The resets are asynchronous at the pins. Their wire to the block's reset synchronizers is bounded to one core period, and they have no hold check. ``scan_en`` and ``test_mode`` are held at 0 in ``func``.
 
@@ -242,7 +242,7 @@ The block's supply pins are its M9 straps, 3.9 um wide, alternating VDD and VSS 
 
 The chip feeds VDD and VSS through 20 by 5 flip-chip bumps on a 40 um pitch over the block, centred on it, with VDD and VSS alternating along both rows and columns and VSS at the south-west corner (18.115, 26.515 um). Each bump column lies midway between a VDD and a VSS strap, so the pad of either net covers a strap of its own. The drop analysis feeds each bump at three points 5 um apart on that strap (``signoff/dvu.power.toml``, written by ``scripts/bump_points.tcl``), which needs pads at least 14 um across.
 
-The static drop limit of 3% a rail (18.9 mV at 0.63 V, judged at SS) counts from these bump points, and the drop in the chip's grid above them is outside it. Inside the block it is shared out as 2.25% at the top level and 0.75% in each lane. The lane meets its share: 0.43% on VDD and 0.46% on VSS in lane-16's sign-off run, as in lane-15's. The top meets its share: sign-off reads VDD 0.89% (5.64 mV) and VSS 0.77% (4.85 mV) at the worst cell of top-15, with the lanes' current, and the project's check, which takes each lane's current at its own VIA56 cuts, reads 1.11% and 0.93% at the top's cells and at most 1.03% and 1.05% at a lane (``make top-ir``). The sign-off power of the workload is 50.97 mW a lane (lane-16) and 416.6 mW for the block (top-15) at SS.
+The static drop limit of 3% a rail (18.9 mV at 0.63 V, judged at SS) counts from these bump points, and the drop in the chip's grid above them is outside it. Inside the block it is shared out as 2.25% at the top level and 0.75% in each lane. The lane meets its share: 0.43% on VDD and 0.46% on VSS in lane-16's sign-off run, as in lane-15's. The top meets its share: sign-off reads VDD 0.89% (5.63 mV) and VSS 0.77% (4.85 mV) at the worst cell of top-17, with the lanes' current, and the project's check, which takes each lane's current at its own VIA56 cuts, reads 1.11% and 0.93% at the top's cells and at most 1.03% and 1.05% at a lane (``make top-ir``). The sign-off power of the workload is 50.97 mW a lane (lane-16) and 416.6 mW for the block (top-15) at SS.
 
 Estimates
 ---------
@@ -289,10 +289,10 @@ Each view is read back once in a fresh session. The LEF is read beside the kit's
 
 Note that the kit's sequential views give the clock gates' arcs a ``when`` condition. With them, OpenSTA leaves the registers behind the clock gates unclocked in ``shift`` (8,157 unconstrained endpoints on top-8). Sign-off and ``make flat-timing`` read copies of those views with the condition taken out, and the same should be done at chip level. ``make test-handoff`` shows each read-back failing on a broken view in ``tests/cases/handoff``. The results of the last run are in the run record for the hand-off.
 
-The lane has a SIGNOFF PASS (lane-16), and the block does not. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-15, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +15.0 ps of hold at FF), and the port registers lie within 33.5 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+5.4 ps at FF) and in flat timing across the lanes.
+The lane has a SIGNOFF PASS (lane-16), and the block does not. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-17, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +17.3 ps of hold at FF), and the port registers lie within 35.0 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+5.6 ps at FF) and in flat timing across the lanes (+5.6 ps at FF).
 
-The ring inputs are timed against the register nearest the mean ``ring_clk`` arrival. In the block's own run, with the lanes as hardened blocks, that mean is the top's 304 ring registers; over the whole block it also counts the lanes' 1,152 ring registers, which arrive earlier (at FF on top-14: 290.4 ps against 343.9 ps, a flat mean of 301.6 ps). The block's ECO therefore repairs the ring inputs' hold 50 ps before the SDC's reference, and flat timing passes them on top-15. A chip that times ``ring_in`` against its own ring clock should allow for the lanes' earlier registers in the same way.
+The ring inputs are timed against the register nearest the mean ``ring_clk`` arrival. In the block's own run, with the lanes as hardened blocks, that mean is the top's 304 ring registers; over the whole block it also counts the lanes' 1,152 ring registers, which arrive earlier (at FF on top-14: 290.4 ps against 343.9 ps, a flat mean of 301.6 ps). The block's ECO therefore repairs the ring inputs' hold 50 ps before the SDC's reference, and flat timing passes them on top-15 and top-17. A chip that times ``ring_in`` against its own ring clock should allow for the lanes' earlier registers in the same way.
 
-The hand-off views were written from lane-16 and top-15 (``runs/handoff.rst``), with a mean clock arrival of 513.4, 397.5 and 329.8 ps at the registers on ``clk`` at SS, TT and FF, and 492.4, 394.4 and 336.2 ps on ``ring_clk``.
+The hand-off views were written from lane-16 and top-17 (``runs/handoff.rst``), with a mean clock arrival of 517.1, 400.7 and 332.8 ps at the registers on ``clk`` at SS, TT and FF, and 486.2, 388.7 and 330.8 ps on ``ring_clk``.
 
 The lanes' SRAM model places 35 of its signal pins 24 nm from its own supply bars, so the kit's deck marks M4.S.2 wherever the lanes reach those pins (``runs/sram-pins.rst``). A real memory's abstract has to be checked for the same at integration.

@@ -633,15 +633,16 @@ if {$step3} {
         }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
-    # A trial setting (ECO_REROUTE_TRUNKS=1, run top-16): the trunk nets on a wide rule lose their
-    # wires too, and the detailed route takes them again on their own guides. Beside a trunk wire
-    # that stands, the router kept only the default rule's spacing: four markers on top-14 and
-    # five on top-15 (sign-off's routing check), 64 nm from a 96 nm wire where the LEF asks 72 nm,
-    # although the rule's spacing was raised to 72 nm and this step's new routes were kept off M6
-    # and M7 by the global route. Where it routes both wires, as in the route stage, sign-off's
-    # routing check has found none. The trunk wires follow their old guides, but the clock moves
-    # after the step's hold repair: on top-16 the second pass's reroute left -8.8 ps of hold at FF
-    # on 53 endpoints in sign-off, so the setting stays off by default.
+    # With ECO_REROUTE_TRUNKS=1 the trunk nets on a wide rule lose their wires too, and the
+    # detailed route takes them again on their own guides. Beside a trunk wire that stands, the
+    # router kept only the default rule's spacing: four markers on top-14 and five on top-15
+    # (sign-off's routing check), 64 nm from a 96 nm wire where the LEF asks 72 nm, although the
+    # rule's spacing was raised to 72 nm and this step's new routes were kept off M6 and M7 by the
+    # global route. Where it routes both wires, sign-off's routing check has found none. The clock
+    # moves with the rerouted trunks, so only the top's first pass sets it (flow/dvu/flow.mk): its
+    # second pass repairs hold on the extracted trunk wires and leaves them standing. On top-16,
+    # which rerouted them in both passes, the second pass's reroute came after its hold repair and
+    # left -8.8 ps of hold at FF on 53 endpoints; top-17, first pass only, read +5.6 ps.
     if {$reroute_trunks} {
         set trunk_rewired 0
         set trunk_unguided {}

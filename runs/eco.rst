@@ -93,3 +93,14 @@ Run top-16: the trunk nets routed again (trial)
 
 With ``ECO_REROUTE_TRUNKS=1`` the step also strips the 77 wide-rule trunk nets after its global route, so that the detailed route routes them together with the changed nets (``runs/top-16.rst``). In both passes the route converged (3,757 markers to 0 in seven iterations, 2,893 to 0 in four), and sign-off's routing check found no marker: the router keeps the LEF's spacing beside a wide wire that it routes in the same run. But the second pass routed the trunk nets again after its hold repair, on which sign-off read -8.8 ps of hold at FF on 53 endpoints. The setting therefore stays off by default, and the default flow is top-15's.
 
+
+Run top-17: the trunk nets routed again in the first pass alone
+---------------------------------------------------------------
+
+The top's first pass now runs with ``ECO_REROUTE_TRUNKS=1`` and the second with it off
+(``flow/dvu/flow.mk``, ``runs/top-17.rst``). The first pass converged as on top-16 (3,757 markers
+to 0 in seven iterations, 2,940 s on a shared machine). The second pass read hold -0.1 ps at FF on
+the extracted trunk wires, mended it with six swaps and six hold buffers, and routed their 12 nets
+alone (97 markers to 0 in four iterations, none on M6 or M7). Sign-off's routing check found no
+marker, and hold read +5.6 ps at FF, setup +14.7 ps at SS. The lane's ECO is unchanged: the setting
+is off there.

@@ -222,3 +222,15 @@ Hand-off views of lane-16 and top-15
     SDC_READBACK PASS: build/handoff/dvu_lane/dvu_lane_func_SS.sdc (and func FF, shift SS, shift FF)
 
 The block's abstract has its 493 signal pins on M5 (427) and M4 (66), and all 2,489 reserved M7 tracks and all 5,368 lane M6 tracks open. The mean clock arrival at the block's registers that the SDC views carry is 513.4, 397.5 and 329.8 ps on ``clk`` at SS, TT and FF, and 492.4, 394.4 and 336.2 ps on ``ring_clk``. The rule reports read 61 lane and 317 block trunk pieces (``runs/top-15.rst``). The block picture in the README is drawn from this ``dvu.gds``.
+
+Hand-off views of lane-16 and top-17
+------------------------------------
+
+``make handoff`` ran as a step of ``scripts/signoff.sh top`` on the final databases of lane-16 and
+top-17, on four threads beside the block's sign-off run, in 1,114 s. It wrote the block's views
+again (top-17's database changed) and every read-back passed (GDS, LEF, SS, TT and FF Liberty and
+the four SDC sessions at each level, as for top-15 above). The mean clock arrival at the block's
+registers that the SDC views carry is 517.1, 400.7 and 332.8 ps on ``clk`` at SS, TT and FF, and
+486.2, 388.7 and 330.8 ps on ``ring_clk``. The Liberty read-back's worst ``neighbour_clk`` hold out
+of the block is +34.3 ps at ``s_axis_tready``. The rule reports read 61 lane and 307 block trunk
+pieces (``runs/top-17.rst``). The block picture in the README is drawn from this ``dvu.gds``.

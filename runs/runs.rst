@@ -450,3 +450,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - top-14's at the tree and global route, 395 in the ECO's first pass and 6 in its second
      - not recorded
      - ``top-16.rst``
+   * - top-17
+     - ``dvu``, as top-15 with the wide-rule trunk nets routed again in the first ECO pass alone; the second pass times them as extracted and routes only its own nets
+     - ECO, filled, GDS, hand-off views, the project's checks and a whole sign-off run (SIGNOFF FAIL, 28 passed; failed: routing, on its stale pending row alone; open: drc)
+     - +14.7 (sign-off); flat +9.0
+     - 0
+     - +5.6 (sign-off, FF; +29.2 at SS, +18.8 at TT); flat +5.6 at FF
+     - 0
+     - 0 (router, 3,757 markers to 0 in seven iterations, and 97 to 0 in the second pass); sign-off's routing check: no marker
+     - 4,284.9 (sign-off)
+     - top-14's at the tree and global route, 395 in the ECO's first pass and 6 in its second
+     - 22,938
+     - ``top-17.rst``

@@ -86,9 +86,13 @@ $(TOP)/5_3_eco.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extr
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
 	$(call run,5_3_eco_extract,LEVEL=dvu $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_3_eco,LEVEL=dvu $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,LEVEL=dvu ECO_REROUTE_TRUNKS=1 $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_3_eco.txt
 
+# The first pass also routes the wide-rule trunk nets again, beside its own nets, so that the router
+# keeps the LEF's spacing from them (ECO_REROUTE_TRUNKS=1); the second pass times those trunk wires
+# as extracted and routes only its own nets (top-17: no marker in sign-off's routing check, hold
+# +5.6 ps at FF; top-16, with the reroute in both passes: -8.8 ps).
 # A second ECO pass on the first one's extracted routes, by swaps and then hold buffers alone: the
 # first pass places and routes its cells on estimates, and its clock copy adds wire to a net that
 # other leaves hang from. On top-14, a swaps-only second pass left -3.0 ps of hold at FF on four
@@ -101,7 +105,7 @@ $(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extr
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
 	$(call run,5_4_eco_extract,LEVEL=dvu ECO_IN=5_3_eco $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=hold $(OPENROAD) flow/eco.tcl)
+	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=hold ECO_REROUTE_TRUNKS=0 $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_4_eco.txt
 
 # How far the clock moved from the tree stage's and the global route's estimates to the routes

@@ -4,7 +4,7 @@ Bushlark-DVU is the detection vector unit of a 4D imaging radar processor. It ta
 
 ![The block with its eight lanes](doc/images/dvu_routed.png)
 
-The block as routed in run top-15, drawn by `flow/lib/gds_picture.py` from its merged GDS, with the eight lanes' own layout (run lane-16) in place: SRAM stacks in blue, lane and top M5 in green, M6 in violet, the top's M7 in orange. M8 and M9, which carry only power, are left out.
+The block as routed in run top-17, drawn by `flow/lib/gds_picture.py` from its merged GDS, with the eight lanes' own layout (run lane-16) in place: SRAM stacks in blue, lane and top M5 in green, M6 in violet, the top's M7 in orange. M8 and M9, which carry only power, are left out.
 
 ## Status
 
@@ -12,36 +12,36 @@ The RTL is frozen (see below). The design is **not signed off**: the lane has a 
 
 - The lane (run lane-16, `runs/lane-16.rst`) passes its whole `signoff run` with SIGNOFF PASS: setup +8.9 ps and hold +12.7 ps, IR drop 0.43% and 0.46% against 0.75%, clock slew 39.2 ps at TT. It was rebuilt from an empty `build/` on a new machine for run top-13 and gave the same database and verdict (29 checks passed). Its route took 2.0 ps from setup, which the ECO stage mended with seven Vt swaps and no wire change (`runs/eco.rst`).
 - The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off finds these markers inside the lanes. The lanes' own runs draw 36 of 162 windows and have not met them, so the lane's DRC pass does not cover its SRAM pins. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
-- The block's last whole run is top-15's (`runs/top-15.rst`): top-14's routes on lane-16's views (`runs/top-14.rst`: the grid's stacks kept on the first rail above and below each lane, every scan chain in tree order, a global route with no overflow and a detailed route that converged in nine iterations), through a changed ECO stage (`runs/eco.rst`). The ECO's first pass put 395 hold buffers and one copy of a ring clock leaf driver on the routes, moved two slew drivers to a faster flavour (one also a size up), and routed the changed nets below M6 and M7 to 0 markers; its second pass, on the first one's extracted routes, put 7 more hold buffers in. The ring inputs are now repaired against the flat mean `ring_clk` arrival, which the lanes' ring registers pull 42 ps earlier than the top's own at FF. The whole sign-off run is SIGNOFF FAIL with 26 checks passed: setup, hold at every corner, clocks, electrical, IR, grid, LVS and levels pass, and slack fails only on its own pending row, which had nothing left under it and is now removed. Routing stays open on five M6 spacing markers where signal wires run 64 nm from wide trunk wires (the LEF asks 72 nm), and the SRAM spacing markers stay open. The project's checks all pass on the same databases but the rule script's, with flat timing now passing at SS and FF.
-- A trial, top-16 (`runs/top-16.rst`), routed the wide-rule trunk nets again in both ECO passes (`ECO_REROUTE_TRUNKS=1`, off by default). Sign-off's routing check then found no marker, but the second pass's reroute moved the clock after its hold repair, and hold missed by 8.8 ps at FF on 53 endpoints. The flat clock spread also rose to 96.0 ps at SS, against top-15's 79.8 ps. So top-15 stays the block's last whole run.
-- A `make signoff` from an empty `build/` now runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks. From this session's stage times (lane-16's flow 7,161 s and views about 7 minutes, top-14's flow with top-15's ECO about 8,650 s, and top-15's sign-off part 2 h 5 min) it takes about 6 h 10 min end to end, more with `RELEASE=1`; no such run has been made yet, and no release.
-- The hand-off views (`make handoff`) were written and read back from lane-16 and top-15 in the same run (`build/signoff/logs/summary_top.txt`, 858 s).
+- The block's last whole run is top-17's (`runs/top-17.rst`): top-14's routes on lane-16's views (`runs/top-14.rst`) through the ECO stage (`runs/eco.rst`). The ECO's first pass puts 395 hold buffers and one copy of a ring clock leaf driver on the routes, moves two slew drivers to a faster flavour, and routes the changed nets below M6 and M7 together with the 77 wide-rule trunk nets, which it routes again so that the router keeps the LEF's spacing beside them. Its second pass, on the first one's extracted routes, mends hold with six swaps and six hold buffers and routes only their nets. The ring inputs are repaired against the flat mean `ring_clk` arrival, which the lanes' ring registers pull 42 ps earlier than the top's own at FF. The whole sign-off run is SIGNOFF FAIL with 28 checks passed: setup (+14.7 ps), hold at every corner (+5.6 ps at FF), clocks, electrical, IR, grid, LVS, levels and now routing (no marker) pass. Routing fails only on its own pending row, which had nothing left under it and is now removed, so on this database the verdict would be SIGNOFF OPEN with drc open on the SRAM spacing markers. The project's checks all pass on the same databases but the rule script's.
+- Routing took three runs to close: top-15 kept the ECO's routes off M6 and M7 (five markers beside standing trunk wires), top-16 routed the trunk nets again in both ECO passes (no marker, but hold -8.8 ps at FF, since the second pass moved the clock after its hold repair), and top-17 in the first pass alone.
+- A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks; flat timing, the clock report and the top's IR check start as soon as the top's sign-off run has written their inputs. Detailed routes now take 14 threads, since the router gave the same lane route on 7 and 8 (`runs/threads.rst`). From the stage times of lane-16, top-14 and top-17, such a run is estimated at about 5 hours with `RELEASE=1` (lane about 80 minutes, top flow about 110, the top's sign-off part about 110); no such run has been made yet, and no release.
+- The hand-off views (`make handoff`) were written and read back from lane-16 and top-17 in the same run (1,114 s).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | lane size | about 28,000 cells | 29,104 cells at synthesis (`REF_CELLS` = 6), 32,011 placed after routing | lane-16 |
-| top size | about 14,000 cells | 15,926 cells at synthesis (lanes as black boxes, before scan), 22,939 placed after routing and ECO | top-15 |
-| block size | about 240,000 placed cells and 64 SRAM macros | 8 x 32,011 + 22,939 = 279,027 placed cells, 64 SRAMs | lane-16, top-15 |
+| top size | about 14,000 cells | 15,926 cells at synthesis (lanes as black boxes, before scan), 22,938 placed after routing and ECO | top-17 |
+| block size | about 240,000 placed cells and 64 SRAM macros | 8 x 32,011 + 22,938 = 279,026 placed cells, 64 SRAMs | lane-16, top-17 |
 | lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.79% (core 86.886 x 169.560 um) | lane-16 |
 | block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-11 |
-| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +8.9 ps (+271.3 ps at TT, +412.0 ps at FF); top +10.3 ps; flat +9.0 ps | lane-16, top-15 |
-| hold at SS, TT and FF | met | lane +35.0, +22.1 and +12.7 ps; top +28.2, +18.8 and +5.4 ps; flat +5.4 ps at FF (functional and shift) | lane-16, top-15, `make flat-timing` |
-| detailed routing | no violation | lane 0 in five iterations; top 0 in nine, and 0 again after the ECO's buffers (seven iterations, and three in its second pass) | lane-16, top-14, top-15 |
+| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +8.9 ps (+271.3 ps at TT, +412.0 ps at FF); top +14.7 ps; flat +9.0 ps | lane-16, top-17 |
+| hold at SS, TT and FF | met | lane +35.0, +22.1 and +12.7 ps; top +29.2, +18.8 and +5.6 ps; flat +5.6 ps at FF (functional and shift) | lane-16, top-17, `make flat-timing` |
+| detailed routing | no violation | lane 0 in five iterations; top 0 in nine, and 0 again after the ECO's buffers and trunk nets (seven iterations, and four in its second pass); sign-off's routing check: no marker at either level | lane-16, top-14, top-17 |
 | lane clock, from its pin | 40 ps of spread, 60 ps of slew at TT | spread 30.9 ps at SS, 24.0 ps at TT, 20.9 ps at FF over 4,923 pins (`make clock-report`, the lane alone); slew 39.2 ps at TT | lane-16 |
-| clock insertion and spread, flat | at most 595 ps and 100 ps at every corner | 557.1 ps and 79.8 ps at SS, 431.9 and 58.5 ps at TT, 361.4 and 51.8 ps at FF | lane-16 and top-15, `make clock-report` |
-| port registers from their mean | 46.9 ps (lane and top) | lane 15.0 ps; top 33.5, 26.1 and 32.0 ps at SS, TT and FF (`head_data[251]` 546.9 ps against a mean of 513.4 ps at SS) | lane-16, top-15 |
-| SLVT share | at most 28% at each level | lane 6.8% of 32,011 cells, top 7.9% of 22,939 | lane-16, top-15, `make vt-mix` |
-| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144, stitched again by clock leaf, all five shifting on lane-16's routed netlist; top 3 x 2,156 and 1 x 302 in tree order, all 44 chains shifting on top-15's netlist with lane-16's in the lanes (4,412 shift cycles) and agreeing with the flow's chain reports | lane-16, top-15, `make scan-shift` |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists of lane-16 and top-15 | `make four-state` |
-| sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst`, lane-16 and top-15 sign-off |
-| testbench, coverage and mutants | every run passes, 90% coverage, 85% / 70% of mutants | 16 of 16 items, coverage and mutants pass at both levels | lane-16, top-15 sign-off |
-| manufacturability rules | 0 violations | lane 61 short pieces of clock trunk wire off M5-M6; top 317 pieces off M6-M7 (114 on the wide H-tree nets); no reserved-track or padding violation | lane-16, top-15 |
-| static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VDD 0.89% (5.64 mV at `clock_south_normal_gate_4`) and VSS 0.77% (4.85 mV at `clock_tree1`) in sign-off's files, with the lanes' current; our check with each lane's current at its own cuts: VDD 1.11% at the top's cells and at most 1.03% at a lane, VSS 0.93% at the top's cells and at most 1.05% at a lane | lane-16, top-15, `make top-ir` |
-| DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none in 2 x 36 of 162 windows; top 102 M4.S.2 markers, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-16 (default and seed 7), top-15 |
-| power | measured at SS on the workload | lane 50.97 mW (44.20 mW of it the SRAMs); block 416.6 mW | lane-16, top-15 |
-| `signoff run` | SIGNOFF PASS at every level | lane PASS, 29 passed; top FAIL, 26 passed (failed: slack, on its stale pending row alone; open: routing, drc) | lane-16, top-15 |
+| clock insertion and spread, flat | at most 595 ps and 100 ps at every corner | 561.7 ps and 81.2 ps at SS, 436.3 and 60.7 ps at TT, 365.7 and 53.6 ps at FF | lane-16 and top-17, `make clock-report` |
+| port registers from their mean | 46.9 ps (lane and top) | lane 15.0 ps; top 35.0, 27.0 and 32.9 ps at SS, TT and FF (`head_data[251]` 552.1 ps against a mean of 517.1 ps at SS) | lane-16, top-17 |
+| SLVT share | at most 28% at each level | lane 6.8% of 32,011 cells, top 8.0% of 22,938 | lane-16, top-17, `make vt-mix` |
+| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144, stitched again by clock leaf, all five shifting on lane-16's routed netlist; top 3 x 2,156 and 1 x 302 in tree order, all 44 chains shifting on top-17's netlist with lane-16's in the lanes (4,412 shift cycles) and agreeing with the flow's chain reports | lane-16, top-17, `make scan-shift` |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists of lane-16 and top-17 | `make four-state` |
+| sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst`, lane-16 and top-17 sign-off |
+| testbench, coverage and mutants | every run passes, 90% coverage, 85% / 70% of mutants | 16 of 16 items, coverage and mutants pass at both levels | lane-16, top-17 sign-off |
+| manufacturability rules | 0 violations | lane 61 short pieces of clock trunk wire off M5-M6; top 307 pieces off M6-M7; no reserved-track or padding violation | lane-16, top-17 |
+| static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VDD 0.89% (5.64 mV at `clock_south_normal_gate_4`) and VSS 0.77% (4.85 mV at `clock_tree1`) in sign-off's files, with the lanes' current; our check with each lane's current at its own cuts: VDD 1.11% at the top's cells and at most 1.03% at a lane, VSS 0.93% at the top's cells and at most 1.05% at a lane | lane-16, top-17, `make top-ir` |
+| DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none in 2 x 36 of 162 windows; top 102 M4.S.2 markers, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-16 (default and seed 7), top-17 |
+| power | measured at SS on the workload | lane 50.97 mW (44.20 mW of it the SRAMs); block 416.6 mW | lane-16, top-17 |
+| `signoff run` | SIGNOFF PASS at every level | lane PASS, 29 passed; top FAIL, 28 passed (failed: routing, on its stale pending row alone; open: drc) | lane-16, top-17 |
 
-All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route took 6,264 s on eight threads in its rebuild and its whole sign-off run about 26 minutes on six cores; the block's detailed route took 3,334 s on eight threads (top-14), its two ECO passes 1,966 s and 1,380 s, and its sign-off run 4,513 s on ten threads beside the hand-off views and the project's checks (top-15).
+All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route took 6,264 s on eight threads in its rebuild and its whole sign-off run about 26 minutes on six cores; the block's detailed route took 3,334 s on eight threads (top-14), its two ECO passes 2,940 s and 1,743 s on a shared machine, and its sign-off run 6,118 s on eight jobs beside the hand-off views, the project's checks and a 7-thread route probe (top-17).
 
 ## RTL freeze
 
@@ -72,7 +72,7 @@ It runs the model's unit tests, the long testbench runs, the rule script, the ha
 | `make final-lane` | the lane's clock tree, routing, ECO, fill, netlist, SPEF, GDS and rule report |
 | `make lane-views` | the lane's LEF abstract and SS, TT and FF Liberty views, from the routed lane |
 | `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make eco2-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
-| `make eco-lane`, `make eco-top`, `make eco2-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps with no wire change, then hold buffers, slew drivers and clock leaf copies routed incrementally below the layers of the wide trunk wires; at the top a second pass by swaps and hold buffers alone on the first one's extracted routes; `ECO_REROUTE_TRUNKS=1` also routes the wide-rule trunk nets again (trial, `runs/top-16.rst`) (`runs/eco.rst`) |
+| `make eco-lane`, `make eco-top`, `make eco2-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps with no wire change, then hold buffers, slew drivers and clock leaf copies routed incrementally below the layers of the wide trunk wires; at the top a second pass by swaps and hold buffers alone on the first one's extracted routes; at the top the first pass also routes the wide-rule trunk nets again (`ECO_REROUTE_TRUNKS=1`, `runs/top-17.rst`) (`runs/eco.rst`) |
 | `make handoff` | GDS, LEF, SS, TT and FF Liberty, netlist, SPEF at each corner and SDC of both levels under `build/handoff/`, each read back once, with the rule reports; from the final databases, which it never rebuilds |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the hand-off views and the project's own checks (`scripts/signoff.sh`); the lane's sign-off run goes beside the top's flow, and the top's beside the hand-off views; `RELEASE=1` adds `signoff run --release` on each level; hours, outside CI |
 | `make flat-timing`, `make clock-report`, `make vt-mix` | flat timing across the hierarchy at SS and FF, clock insertion and spread, Vt mix |
