@@ -46,5 +46,14 @@ route took 6,264 s on 8 threads (lane-16's rebuild) and the top's 3,334 s (top-1
 been run on 14 threads yet, so the time a clean ``make signoff`` saves is an estimate (about 45
 and 20 minutes, from the router's CPU time, which was about 7 times its wall time on 8 threads).
 
-Not shown: that later iterations, or other designs, repeat across thread counts. Only iterations
-0 and 1 of the lane were compared.
+Whole route
+-----------
+
+The same setup then ran the whole route (``detailed_route -verbose 1``, no end iteration) on 7
+threads, niced, beside trial top-17's ECO and sign-off run. It converged as lane-16's did (12,127,
+2,108, 1,681, 52 and 0 violations) in 2 h 13 min of wall time and 12 h 47 min of CPU time, and its
+DEF (``2fe3fffb...733d2bd2``) is byte for byte lane-16's ``5_route.def``, which was routed on 8
+threads.
+
+Not shown: that the top's route and the ECO's routes repeat across thread counts; only the lane
+was compared, and no route has run on 14 threads yet.
