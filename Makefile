@@ -223,7 +223,10 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha256 | kit
 # the hand-off views and the checks that need no sign-off output (scripts/signoff.sh). The rule
 # reports fail on a violation, so they are left to scripts/signoff.sh, which runs every check
 # whatever the others give. RELEASE=1 adds a run with the release bars on each level.
+# No top target asks make for the lane (flow/dvu/flow.mk), so the lane's views and GDS are built
+# first, beside the top's synthesis, and only then the top's floorplan.
 signoff:
+	$(MAKE) -j 2 $(TOP)/1_synth.v $(LANE_VIEWS) $(LANE)/6_final.gds
 	$(MAKE) -j 2 signoff-lane $(TOP)/6_final.gds
 	bash scripts/signoff.sh top
 
