@@ -25,7 +25,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/lib/kit.tcl flow/lib/abc.script
 LANE_SETUP := flow/dvu_lane/setup.tcl
 TOP_SETUP := flow/dvu/setup.tcl
 
-.PHONY: all ci signoff signoff-lane kit rules lane top synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane lane-views \
+.PHONY: all ci signoff release signoff-lane kit rules lane top synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane final-lane lane-views \
 	synth-top rules-lane test-rules clean-lane clean-top FORCE
 
 all: place-lane
@@ -229,6 +229,11 @@ signoff:
 	$(MAKE) -j 2 $(TOP)/1_synth.v $(LANE_VIEWS) $(LANE)/6_final.gds
 	$(MAKE) -j 2 signoff-lane $(TOP)/6_final.gds
 	bash scripts/signoff.sh top
+
+# the release run: make signoff with the release bars and records, from a committed checkout with
+# build/ empty, and its wall time (scripts/release.sh)
+release:
+	bash scripts/release.sh
 
 signoff-lane: $(LANE)/6_final.gds $(LANE_VIEWS)
 	bash scripts/signoff.sh lane
