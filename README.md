@@ -14,7 +14,7 @@ The RTL is frozen (see below). The design is **not signed off**: the lane has a 
 - The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off finds these markers inside the lanes. The lanes' own runs draw 36 of 162 windows and have not met them, so the lane's DRC pass does not cover its SRAM pins. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
 - The block's last whole run is top-17's (`runs/top-17.rst`): top-14's routes on lane-16's views (`runs/top-14.rst`) through the ECO stage (`runs/eco.rst`). The ECO's first pass puts 395 hold buffers and one copy of a ring clock leaf driver on the routes, moves two slew drivers to a faster flavour, and routes the changed nets below M6 and M7 together with the 77 wide-rule trunk nets, which it routes again so that the router keeps the LEF's spacing beside them. Its second pass, on the first one's extracted routes, mends hold with six swaps and six hold buffers and routes only their nets. The ring inputs are repaired against the flat mean `ring_clk` arrival, which the lanes' ring registers pull 42 ps earlier than the top's own at FF. The whole sign-off run is SIGNOFF FAIL with 28 checks passed: setup (+14.7 ps), hold at every corner (+5.6 ps at FF), clocks, electrical, IR, grid, LVS, levels and now routing (no marker) pass. Routing fails only on its own pending row, which had nothing left under it and is now removed, so on this database the verdict would be SIGNOFF OPEN with drc open on the SRAM spacing markers. The project's checks all pass on the same databases but the rule script's.
 - Routing took three runs to close: top-15 kept the ECO's routes off M6 and M7 (five markers beside standing trunk wires), top-16 routed the trunk nets again in both ECO passes (no marker, but hold -8.8 ps at FF, since the second pass moved the clock after its hold repair), and top-17 in the first pass alone.
-- A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks; flat timing, the clock report and the top's IR check start as soon as the top's sign-off run has written their inputs. Detailed routes now take 14 threads, since the router gave the same lane route on 7 and 8 (`runs/threads.rst`). From the stage times of lane-16, top-14 and top-17, such a run is estimated at about 5 hours with `RELEASE=1` (lane about 80 minutes, top flow about 110, the top's sign-off part about 110); no such run has been made yet, and no release.
+- A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks; flat timing, the clock report and the top's IR check start as soon as the top's sign-off run has written their inputs. Detailed routes now take 14 threads, since the router gave the same lane route on 7 and 8 (`runs/threads.rst`). From the stage times of lane-16, top-14 and top-17, such a run is estimated at about 5 hours with `RELEASE=1` (lane about 80 minutes, top flow about 110, the top's sign-off part about 110); no whole such run has been made yet, and no release. A rehearsal from an empty `build/` on a new machine (`runs/release.rst`) built the lane to SIGNOFF PASS, plain (27 passed) and with the release bars (28 passed), with lane-16's figures, and reached the top's detailed route before it was stopped; it first found that `make signoff` began the top's floorplan before the lane's views existed, now fixed. `make release` starts such a run and records its wall time.
 - The hand-off views (`make handoff`) were written and read back from lane-16 and top-17 in the same run (1,114 s).
 
 | target (specification) | limit | measured | run |
