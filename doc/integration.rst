@@ -289,7 +289,7 @@ Each view is read back once in a fresh session. The LEF is read beside the kit's
 
 Note that the kit's sequential views give the clock gates' arcs a ``when`` condition. With them, OpenSTA leaves the registers behind the clock gates unclocked in ``shift`` (8,157 unconstrained endpoints on top-8). Sign-off and ``make flat-timing`` read copies of those views with the condition taken out, and the same should be done at chip level. ``make test-handoff`` shows each read-back failing on a broken view in ``tests/cases/handoff``. The results of the last run are in the run record for the hand-off.
 
-The lane has a SIGNOFF PASS (lane-16), and the block does not. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-17, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +17.3 ps of hold at FF), and the port registers lie within 35.0 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+5.6 ps at FF) and in flat timing across the lanes (+5.6 ps at FF).
+Release 1.0 (commit 9db3004, tag ``v1.0``) was built from an empty ``build/`` by ``make release`` and gave lane-16's and top-17's databases again. The lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN on ``drc`` alone (102 M4.S.2 markers inside the lanes, where routes end on the SRAMs' signal pins next to their supply bars), and SIGNOFF FAIL with the release bars on the same row, so the block is not signed off. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-17, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +17.3 ps of hold at FF), and the port registers lie within 35.0 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+5.6 ps at FF) and in flat timing across the lanes (+5.6 ps at FF).
 
 The ring inputs are timed against the register nearest the mean ``ring_clk`` arrival. In the block's own run, with the lanes as hardened blocks, that mean is the top's 304 ring registers; over the whole block it also counts the lanes' 1,152 ring registers, which arrive earlier (at FF on top-14: 290.4 ps against 343.9 ps, a flat mean of 301.6 ps). The block's ECO therefore repairs the ring inputs' hold 50 ps before the SDC's reference, and flat timing passes them on top-15 and top-17. A chip that times ``ring_in`` against its own ring clock should allow for the lanes' earlier registers in the same way.
 

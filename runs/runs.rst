@@ -462,3 +462,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - top-14's at the tree and global route, 395 in the ECO's first pass and 6 in its second
      - 22,938
      - ``top-17.rst``
+   * - release 1.0
+     - ``dvu_lane`` and ``dvu`` from an empty ``build/`` by ``make release`` on commit 9db3004 (tag ``v1.0``): lane-16's and top-17's flow, 14 route threads
+     - both levels to GDS, hand-off views, the project's checks, and ``signoff run`` plain and ``--release`` on each level (lane SIGNOFF PASS 27 and 28 passed; top SIGNOFF OPEN, 27 passed, open: drc, and with ``--release`` SIGNOFF FAIL, 28 passed, failed: drc); 8,876 s in all
+     - lane +8.9, top +14.7 (sign-off); flat +9.0
+     - 0
+     - lane +12.7, top +5.6 (sign-off, FF); flat +5.6 at FF
+     - 0
+     - 0 at both levels (router; lane in five iterations, top in nine and 0 after both ECO passes); sign-off's routing check: no marker
+     - lane 4,661.8, top 4,284.9 (sign-off)
+     - as lane-16 and top-17 (ECO: 396 cells in the top's first pass, 6 in its second)
+     - lane 32,011, top 22,938
+     - ``release.rst``

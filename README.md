@@ -8,14 +8,17 @@ The block as routed in run top-17, drawn by `flow/lib/gds_picture.py` from its m
 
 ## Status
 
-The RTL is frozen (see below). The design is **not signed off**: the lane has a SIGNOFF PASS, the block does not, and every open item is listed in `signoff/pending` with its figure.
+The RTL is frozen (see below). Release 1.0 is commit 9db3004, tagged `v1.0`, built from an empty `build/` by `make release` (`runs/release.rst`). The design is **not signed off**: the lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one row, `drc` (102 M4.S.2 markers at the lanes' SRAM pins). Every open item is listed in `signoff/pending` with its figure.
 
+- The release run took 2 h 28 min (8,876 s) on a new machine with nothing else running, and rebuilt lane-16 and top-17 from the committed files with the same figures on every line of the table below that it measures. Verdicts: `SIGNOFF PASS dvu_lane: 27 passed` and, with `--release`, `28 passed`; `SIGNOFF OPEN dvu (not signed off): 27 passed; open: drc` and, with `--release`, `SIGNOFF FAIL dvu (not signed off): 28 passed; failed: drc`. `levels` passes at the top. The project's checks all pass on the same databases but the rule script (lane 61, top 307 pieces of clock trunk wire off their layers). The lock was not compared in that run, since the clone had no lock beside it, as in CI.
 - The lane (run lane-16, `runs/lane-16.rst`) passes its whole `signoff run` with SIGNOFF PASS: setup +8.9 ps and hold +12.7 ps, IR drop 0.43% and 0.46% against 0.75%, clock slew 39.2 ps at TT. It was rebuilt from an empty `build/` on a new machine for run top-13 and gave the same database and verdict (29 checks passed). Its route took 2.0 ps from setup, which the ECO stage mended with seven Vt swaps and no wire change (`runs/eco.rst`).
 - The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off finds these markers inside the lanes. The lanes' own runs draw 36 of 162 windows and have not met them, so the lane's DRC pass does not cover its SRAM pins. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
 - The block's last whole run is top-17's (`runs/top-17.rst`): top-14's routes on lane-16's views (`runs/top-14.rst`) through the ECO stage (`runs/eco.rst`). The ECO's first pass puts 395 hold buffers and one copy of a ring clock leaf driver on the routes, moves two slew drivers to a faster flavour, and routes the changed nets below M6 and M7 together with the 77 wide-rule trunk nets, which it routes again so that the router keeps the LEF's spacing beside them. Its second pass, on the first one's extracted routes, mends hold with six swaps and six hold buffers and routes only their nets. The ring inputs are repaired against the flat mean `ring_clk` arrival, which the lanes' ring registers pull 42 ps earlier than the top's own at FF. The whole sign-off run is SIGNOFF FAIL with 28 checks passed: setup (+14.7 ps), hold at every corner (+5.6 ps at FF), clocks, electrical, IR, grid, LVS, levels and now routing (no marker) pass. Routing fails only on its own pending row, which had nothing left under it and is now removed, so on this database the verdict would be SIGNOFF OPEN with drc open on the SRAM spacing markers. The project's checks all pass on the same databases but the rule script's.
 - Routing took three runs to close: top-15 kept the ECO's routes off M6 and M7 (five markers beside standing trunk wires), top-16 routed the trunk nets again in both ECO passes (no marker, but hold -8.8 ps at FF, since the second pass moved the clock after its hold repair), and top-17 in the first pass alone.
-- A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks; flat timing, the clock report and the top's IR check start as soon as the top's sign-off run has written their inputs. Detailed routes now take 14 threads, since the router gave the same lane route on 7 and 8 (`runs/threads.rst`). From the stage times of lane-16, top-14 and top-17, such a run is estimated at about 5 hours with `RELEASE=1` (lane about 80 minutes, top flow about 110, the top's sign-off part about 110); no whole such run has been made yet, and no release. A rehearsal from an empty `build/` on a new machine (`runs/release.rst`) built the lane to SIGNOFF PASS, plain (27 passed) and with the release bars (28 passed), with lane-16's figures, and reached the top's detailed route before it was stopped; it first found that `make signoff` began the top's floorplan before the lane's views existed, now fixed. `make release` starts such a run and records its wall time.
+- A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks; flat timing, the clock report and the top's IR check start as soon as the top's sign-off run has written their inputs. Detailed routes take 14 threads, since the router gave the same lane route on 7 and 8 (`runs/threads.rst`). In the release run the lane's detailed route took 29 minutes and the top's 16; an earlier rehearsal on a slower machine took 81 minutes for the lane's route alone. `make release` starts such a run and records its wall time.
 - The hand-off views (`make handoff`) were written and read back from lane-16 and top-17 in the same run (1,114 s).
+
+The release run (1.0, commit 9db3004, `runs/release.rst`) gave every figure below again from an empty `build/`, but for the lane's DRC on a second seed (seed 7), which it does not run; the run column names the run that first gave each figure.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -39,7 +42,7 @@ The RTL is frozen (see below). The design is **not signed off**: the lane has a 
 | static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VDD 0.89% (5.64 mV at `clock_south_normal_gate_4`) and VSS 0.77% (4.85 mV at `clock_tree1`) in sign-off's files, with the lanes' current; our check with each lane's current at its own cuts: VDD 1.11% at the top's cells and at most 1.03% at a lane, VSS 0.93% at the top's cells and at most 1.05% at a lane | lane-16, top-17, `make top-ir` |
 | DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none in 2 x 36 of 162 windows; top 102 M4.S.2 markers, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-16 (default and seed 7), top-17 |
 | power | measured at SS on the workload | lane 50.97 mW (44.20 mW of it the SRAMs); block 416.6 mW | lane-16, top-17 |
-| `signoff run` | SIGNOFF PASS at every level | lane PASS, 29 passed; top FAIL, 28 passed (failed: routing, on its stale pending row alone; open: drc) | lane-16, top-17 |
+| `signoff run` | SIGNOFF PASS at every level | lane PASS, 27 passed, and with `--release` 28 passed; top OPEN, 27 passed, open: drc, and with `--release` FAIL, 28 passed, failed: drc | release 1.0 (commit 9db3004) |
 
 All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. The lane's detailed route took 6,264 s on eight threads in its rebuild and its whole sign-off run about 26 minutes on six cores; the block's detailed route took 3,334 s on eight threads (top-14), its two ECO passes 2,940 s and 1,743 s on a shared machine, and its sign-off run 6,118 s on eight jobs beside the hand-off views, the project's checks and a 7-thread route probe (top-17).
 
