@@ -166,22 +166,22 @@ In ``shift`` the read-back of the block lists 8,157 unconstrained endpoints, mos
 Rule reports
 ------------
 
-``scripts/rules.py`` on the routed databases, as kept under ``build/handoff``::
+``scripts/rules.py`` on the routed databases of the release 1.0 run (commit 9db3004, ``make release`` from an empty ``build/``, lane-16 and top-17 rebuilt), as kept under ``build/handoff``::
 
     rules on build/dvu_lane/6_final.def (dvu_lane)
-    clock trunks on M5-M6                             33
+    clock trunks on M5-M6                             61
     padding of 1 site                                  0
     reserved M6 tracks (1 in 4)                        0
-    RULES FAIL (33 violations)
+    RULES FAIL (61 violations)
 
     rules on build/dvu/6_final.def (dvu)
-    clock trunks on M6-M7                            143
+    clock trunks on M6-M7                            307
     padding of 1 site                                  0
     reserved M7 tracks (1 in 5)                        0
     dvu_lane M6 tracks (1 in 4)                        0
-    RULES FAIL (143 violations)
+    RULES FAIL (307 violations)
 
-These are the figures of ``signoff/pending`` (row ``rules``). The hand-off keeps a report that ends in its verdict and goes on, while ``scripts/signoff.sh`` still fails on it.
+The pieces are sorted by kind, layer and length in ``runs/trunk-pieces.rst``. These are the figures of ``signoff/pending`` (row ``rules``). The hand-off keeps a report that ends in its verdict and goes on, while ``scripts/signoff.sh`` still fails on it.
 
 Not checked
 -----------
