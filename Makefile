@@ -151,12 +151,25 @@ $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.sha256 | kit
 	$(call run,5_1_grt,$(OPENROAD) flow/dvu_lane/global_route.tcl)
 	@head -3 $(LANE)/reports/5_1_grt_timing.txt
 
-$(LANE)/5_route.sha256: $(LANE)/5_1_grt.odb $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/route.tcl \
+# TRUNKS_FIRST=1 routes the clock trunk nets alone before the detailed route (flow/route_trunks.tcl),
+# a trial that does not close yet (runs/trunk-pieces.rst).
+TRUNKS_FIRST ?= 0
+LANE_ROUTE_IN := $(if $(filter 1,$(TRUNKS_FIRST)),$(LANE)/5_route_trunks.odb flow/trunks.tcl,$(LANE)/5_1_grt.odb)
+
+$(LANE)/5_route_trunks.sha256: $(LANE)/5_1_grt.odb $(FLOW_LIB) $(LANE_SETUP) flow/route_trunks.tcl \
+		flow/trunks.tcl $(RULES)/rules.tcl FORCE
+	$(stamp)
+
+$(LANE)/5_route_trunks.odb: $(LANE)/5_route_trunks.sha256 | kit
+	$(call run,5_route_trunks,LEVEL=dvu_lane $(OPENROAD) flow/route_trunks.tcl)
+	@cat $(LANE)/reports/5_route_trunks.txt
+
+$(LANE)/5_route.sha256: $(LANE_ROUTE_IN) $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/route.tcl \
 		$(RULES)/rules.tcl FORCE
 	$(stamp)
 
 $(LANE)/5_route.odb: $(LANE)/5_route.sha256 | kit
-	$(call run,5_route,$(OPENROAD) flow/dvu_lane/route.tcl)
+	$(call run,5_route,TRUNKS_FIRST=$(TRUNKS_FIRST) $(OPENROAD) flow/dvu_lane/route.tcl)
 	@tail -3 $(LANE)/logs/5_route.log
 
 # lane: ECO on the routed database (flow/eco.tcl)

@@ -463,7 +463,7 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 22,938
      - ``top-17.rst``
    * - release 1.0
-     - ``dvu_lane`` and ``dvu`` from an empty ``build/`` by ``make release`` on commit 9db3004 (tag ``v1.0``): lane-16's and top-17's flow, 14 route threads
+     - ``dvu_lane`` and ``dvu`` from an empty ``build/`` by ``make release`` on commit 9db3004: lane-16's and top-17's flow, 14 route threads
      - both levels to GDS, hand-off views, the project's checks, and ``signoff run`` plain and ``--release`` on each level (lane SIGNOFF PASS 27 and 28 passed; top SIGNOFF OPEN, 27 passed, open: drc, and with ``--release`` SIGNOFF FAIL, 28 passed, failed: drc); 8,876 s in all
      - lane +8.9, top +14.7 (sign-off); flat +9.0
      - 0
@@ -474,3 +474,27 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - as lane-16 and top-17 (ECO: 396 cells in the top's first pass, 6 in its second)
      - lane 32,011, top 22,938
      - ``release.rst``
+   * - lane-17 (trial)
+     - ``dvu_lane``, lane-16's global route with the trunk nets routed alone first (``TRUNKS_FIRST=1``) and held through the detailed route
+     - detailed route, stopped after 8 iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - trunk route 138 (34 not against its temporary obstructions); detailed route 390 (252 M1 and 136 M2 spacing), not closed
+     - not measured
+     - as lane-16 (its global route)
+     - as lane-16 (its global route)
+     - ``trunk-pieces.rst``
+   * - top-18 (trial)
+     - ``dvu``, top-17's flow on lane-16's views with the trunk rule 32 nm wide on M7
+     - detailed route
+     - +11.90 (global route)
+     - 0.00
+     - +9.98 (global route)
+     - 0
+     - 0 (router)
+     - not measured
+     - not recorded
+     - not measured
+     - ``top-18.rst``
