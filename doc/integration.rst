@@ -3,14 +3,14 @@ Integration notes
 
 The DVU is delivered as one hard block, ``dvu``, of 796.230 × 213.030 um, fixed at RTL freeze. It holds eight copies of the hardened lane ``dvu_lane`` (89.046 × 171.720 um) in one row, ``u_lane0`` at the west, with the top level's logic in the strips and channels around them. The Doppler FFT engine feeds it from the south, the consumer of detections sits to the north, and the host reaches it over the control ring from the west. The ports, records and registers are specified in the Interface document, and the derivation of the figures below is in the Plan (sections Floorplan, Power and Timing budgets).
 
-Each figure below names the run that made it. Today these are lane-14 for the lane and top-8 for the block, and ``make handoff`` writes most of them afresh for any later run.
+Each figure below names the run that made it. The pins, scan chains, lane positions and reserved tracks are read from lane-16 and top-17 as the release 1.0 run (commit 9db3004) rebuilt them, and ``scripts/integration_tables.py`` prints those figures from a build (``python3 scripts/integration_tables.py --build build``). ``make handoff`` writes most of the other figures afresh for any later run.
 
 Pins
 ----
 
 Signal pins stand on the die edge. The chip sees only the block's pins. The lane's pins are listed too, because the lane's views are delivered with the block's.
 
-.. list-table:: ``dvu`` signal pins (top-8)
+.. list-table:: ``dvu`` signal pins (top-17, release 1.0)
    :header-rows: 1
 
    * - edge
@@ -49,7 +49,7 @@ Signal pins stand on the die edge. The chip sees only the block's pins. The lane
      - 66
      - y = 190.2 to 202.7 um
 
-.. list-table:: ``dvu_lane`` signal pins (lane-14)
+.. list-table:: ``dvu_lane`` signal pins (lane-16, release 1.0)
    :header-rows: 1
 
    * - edge
@@ -188,7 +188,7 @@ Scan chains
 
 Scan is full, with 44 chains of one clock domain each. Chain ``n`` of lane ``i`` is on bit ``5i + n`` of ``scan_in`` and ``scan_out``, and bits 40 to 43 belong to the top level. The kit's scan flop has only an inverted output, so a chain may invert data along its length, and pattern generation must allow for that.
 
-.. list-table:: Chains (lane-14 and top-8, at most 2,500 flops)
+.. list-table:: Chains (lane-16 and top-17 of release 1.0, at most 2,500 flops)
    :header-rows: 1
 
    * - bits
@@ -231,9 +231,9 @@ The block routes signals on M1 to M7, and the lanes on M1 to M6. M8 and M9 carry
      - 0.256 um
      - 671 a lane
 
-The lanes stand at x = 1.296 + 100.656 · i um and y = 17.280 um (top-8), so the M6 tracks over lane i run from that x for the lane's width of 89.046 um. The M6 tracks end at the lane edges, and the chip reaches them from a reserved M7 track. The lowest M6 track of each lane lies 16 nm above the lane's edge, so its spacing reaches into the south strip, where the top's own M6 is not held back. The abstract keeps the strip closed, and a chip router that keeps full spacing will leave that track alone, which leaves 670 usable tracks a lane. Both patterns start on the kit's first track of their layer (``make_tracks``), counted from the block's origin and from each lane's origin. The rule script derives them from the installed kit at build time, and the flow, the power grid and the checker all read them from there.
+The lanes stand at x = 1.296 + 100.656 · i um and y = 17.280 um (top-17, release 1.0), so the M6 tracks over lane i run from that x for the lane's width of 89.046 um. The M6 tracks end at the lane edges, and the chip reaches them from a reserved M7 track. The lowest M6 track of each lane lies 16 nm above the lane's edge, so its spacing reaches into the south strip, where the top's own M6 is not held back. The abstract keeps the strip closed, and a chip router that keeps full spacing will leave that track alone, which leaves 670 usable tracks a lane. Both patterns start on the kit's first track of their layer (``make_tracks``), counted from the block's origin and from each lane's origin. The rule script derives them from the installed kit at build time, and the flow, the power grid and the checker all read them from there.
 
-The block's abstract (``dvu.lef``) opens each reserved track and one minimum spacing on either side (0.048 um from the track's centre) through the M6 and M7 obstructions, and obstructs the rest of M1 to M8. The lane's own abstract (``dvu_lane.lef``) is the one the block was built on, and it keeps M6 closed apart from its supply pins. From lane-15 on it gives each supply pin as abutting pieces 2.7 um long, so that an analysis which joins each pin shape to one node takes the lane's current in along the pin. At lane-14 and top-8 the rule reports find no reserved-track violation at either level, and the read-back of the block's abstract finds all 2,489 M7 tracks and all 5,368 lane M6 tracks open.
+The block's abstract (``dvu.lef``) opens each reserved track and one minimum spacing on either side (0.048 um from the track's centre) through the M6 and M7 obstructions, and obstructs the rest of M1 to M8. The lane's own abstract (``dvu_lane.lef``) is the one the block was built on, and it keeps M6 closed apart from its supply pins. From lane-15 on it gives each supply pin as abutting pieces 2.7 um long, the last one 0.486 um, so that an analysis which joins each pin shape to one node takes the lane's current in along the pin. In the release 1.0 run the rule reports of lane-16 and top-17 find no reserved-track violation at either level, and the read-back of the block's abstract finds all 2,489 M7 tracks and all 5,368 lane M6 tracks open.
 
 Power
 -----
@@ -289,7 +289,7 @@ Each view is read back once in a fresh session. The LEF is read beside the kit's
 
 Note that the kit's sequential views give the clock gates' arcs a ``when`` condition. With them, OpenSTA leaves the registers behind the clock gates unclocked in ``shift`` (8,157 unconstrained endpoints on top-8). Sign-off and ``make flat-timing`` read copies of those views with the condition taken out, and the same should be done at chip level. ``make test-handoff`` shows each read-back failing on a broken view in ``tests/cases/handoff``. The results of the last run are in the run record for the hand-off.
 
-Release 1.0 (commit 9db3004, tag ``v1.0``) was built from an empty ``build/`` by ``make release`` and gave lane-16's and top-17's databases again. The lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN on ``drc`` alone (102 M4.S.2 markers inside the lanes, where routes end on the SRAMs' signal pins next to their supply bars), and SIGNOFF FAIL with the release bars on the same row, so the block is not signed off. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-17, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +17.3 ps of hold at FF), and the port registers lie within 35.0 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+5.6 ps at FF) and in flat timing across the lanes (+5.6 ps at FF).
+Release 1.0 (commit 9db3004) was built from an empty ``build/`` by ``make release`` and gave lane-16's and top-17's databases again. The lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN on ``drc`` alone (102 M4.S.2 markers inside the lanes, where routes end on the SRAMs' signal pins next to their supply bars), and SIGNOFF FAIL with the release bars on the same row, so the block is not signed off. Every open item stands in ``signoff/pending`` with its figure. At the block's boundary in top-17, the stream ports meet setup and hold against ``neighbour_clk`` at every corner (``s_axis_tready`` +17.3 ps of hold at FF), and the port registers lie within 35.0 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+5.6 ps at FF) and in flat timing across the lanes (+5.6 ps at FF).
 
 The ring inputs are timed against the register nearest the mean ``ring_clk`` arrival. In the block's own run, with the lanes as hardened blocks, that mean is the top's 304 ring registers; over the whole block it also counts the lanes' 1,152 ring registers, which arrive earlier (at FF on top-14: 290.4 ps against 343.9 ps, a flat mean of 301.6 ps). The block's ECO therefore repairs the ring inputs' hold 50 ps before the SDC's reference, and flat timing passes them on top-15 and top-17. A chip that times ``ring_in`` against its own ring clock should allow for the lanes' earlier registers in the same way.
 

@@ -8,17 +8,18 @@ The block as routed in run top-17, drawn by `flow/lib/gds_picture.py` from its m
 
 ## Status
 
-The RTL is frozen (see below). Release 1.0 is commit 9db3004, tagged `v1.0`, built from an empty `build/` by `make release` (`runs/release.rst`). The design is **not signed off**: the lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one row, `drc` (102 M4.S.2 markers at the lanes' SRAM pins). Every open item is listed in `signoff/pending` with its figure.
+The RTL is frozen (see below). Release 1.0 is commit 9db3004, built from an empty `build/` by `make release` (`runs/release.rst`). The design is **not signed off**: the lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one row, `drc` (102 M4.S.2 markers at the lanes' SRAM pins). Every open item is listed in `signoff/pending` with its figure.
 
 - The release run took 2 h 28 min (8,876 s) on a new machine with nothing else running, and rebuilt lane-16 and top-17 from the committed files with the same figures on every line of the table below that it measures. Verdicts: `SIGNOFF PASS dvu_lane: 27 passed` and, with `--release`, `28 passed`; `SIGNOFF OPEN dvu (not signed off): 27 passed; open: drc` and, with `--release`, `SIGNOFF FAIL dvu (not signed off): 28 passed; failed: drc`. `levels` passes at the top. The project's checks all pass on the same databases but the rule script (lane 61, top 307 pieces of clock trunk wire off their layers). The lock was not compared in that run, since the clone had no lock beside it, as in CI.
 - The lane (run lane-16, `runs/lane-16.rst`) passes its whole `signoff run` with SIGNOFF PASS: setup +8.9 ps and hold +12.7 ps, IR drop 0.43% and 0.46% against 0.75%, clock slew 39.2 ps at TT. It was rebuilt from an empty `build/` on a new machine for run top-13 and gave the same database and verdict (29 checks passed). Its route took 2.0 ps from setup, which the ECO stage mended with seven Vt swaps and no wire change (`runs/eco.rst`).
-- The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off finds these markers inside the lanes. The lanes' own runs draw 36 of 162 windows and have not met them, so the lane's DRC pass does not cover its SRAM pins. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
+- The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off, which runs the deck on 352 of its 1,760 windows, finds these markers inside the lanes. The lane's sign-off runs it on 36 of 162 windows, none of them on an SRAM's pin edge. The lane's `drc` alone on release 1.0's lane with seeds 1 to 26 drew 107 of the 162 windows but only 8 of the 36 that hold a pin edge, and counted no marker there, because the lane takes the SRAM as its LEF pins, so a wire merges with the pin it covers. So the lane's DRC pass does not cover its SRAM pins, and drawing the rest would not change its verdict. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
+- The clock trunk rule stays open at 61 pieces in the lane and 307 at the top (`runs/trunk-pieces.rst`, made by `scripts/trunk_pieces.py`). Most are 1 to 4 um wires by which the router joins neighbouring pins of one trunk net below the clock layers. At the top, a 96 nm wide-rule wire has no M7 track between two reserved tracks, so the five north feeds ran 183 to 193 um on M5. Two trials in this round did not close: routing the lane's trunk nets first (lane-17, `TRUNKS_FIRST=1`, off by default) left 9 pieces but a detailed route stuck at 390 spacing markers beside the held trunk wires, and a 32 nm M7 width for the top's trunk rule (top-18, `runs/top-18.rst`) took the feeds back to M7 and the top to 245 pieces at its detailed route, without timing or sign-off. The flow is release 1.0's.
 - The block's last whole run is top-17's (`runs/top-17.rst`): top-14's routes on lane-16's views (`runs/top-14.rst`) through the ECO stage (`runs/eco.rst`). The ECO's first pass puts 395 hold buffers and one copy of a ring clock leaf driver on the routes, moves two slew drivers to a faster flavour, and routes the changed nets below M6 and M7 together with the 77 wide-rule trunk nets, which it routes again so that the router keeps the LEF's spacing beside them. Its second pass, on the first one's extracted routes, mends hold with six swaps and six hold buffers and routes only their nets. The ring inputs are repaired against the flat mean `ring_clk` arrival, which the lanes' ring registers pull 42 ps earlier than the top's own at FF. The whole sign-off run is SIGNOFF FAIL with 28 checks passed: setup (+14.7 ps), hold at every corner (+5.6 ps at FF), clocks, electrical, IR, grid, LVS, levels and now routing (no marker) pass. Routing fails only on its own pending row, which had nothing left under it and is now removed, so on this database the verdict would be SIGNOFF OPEN with drc open on the SRAM spacing markers. The project's checks all pass on the same databases but the rule script's.
 - Routing took three runs to close: top-15 kept the ECO's routes off M6 and M7 (five markers beside standing trunk wires), top-16 routed the trunk nets again in both ECO passes (no marker, but hold -8.8 ps at FF, since the second pass moved the clock after its hold repair), and top-17 in the first pass alone.
 - A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks; flat timing, the clock report and the top's IR check start as soon as the top's sign-off run has written their inputs. Detailed routes take 14 threads, since the router gave the same lane route on 7 and 8 (`runs/threads.rst`). In the release run the lane's detailed route took 29 minutes and the top's 16; an earlier rehearsal on a slower machine took 81 minutes for the lane's route alone. `make release` starts such a run and records its wall time.
 - The hand-off views (`make handoff`) were written and read back from lane-16 and top-17 in the same run (1,114 s).
 
-The release run (1.0, commit 9db3004, `runs/release.rst`) gave every figure below again from an empty `build/`, but for the lane's DRC on a second seed (seed 7), which it does not run; the run column names the run that first gave each figure.
+The release run (1.0, commit 9db3004, `runs/release.rst`) gave every figure below again from an empty `build/`, but for the lane's DRC on seeds 1 to 26, which it does not run and which ran on its lane database afterwards; the run column names the run that first gave each figure.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -38,9 +39,9 @@ The release run (1.0, commit 9db3004, `runs/release.rst`) gave every figure belo
 | no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists of lane-16 and top-17 | `make four-state` |
 | sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst`, lane-16 and top-17 sign-off |
 | testbench, coverage and mutants | every run passes, 90% coverage, 85% / 70% of mutants | 16 of 16 items, coverage and mutants pass at both levels | lane-16, top-17 sign-off |
-| manufacturability rules | 0 violations | lane 61 short pieces of clock trunk wire off M5-M6; top 307 pieces off M6-M7; no reserved-track or padding violation | lane-16, top-17 |
+| manufacturability rules | 0 violations | lane 61 pieces of clock trunk wire off M5-M6 (1.01 to 2.83 um); top 307 off M6-M7, five of them north feeds of 183 to 193 um on M5; no reserved-track or padding violation | lane-16, top-17 (`runs/trunk-pieces.rst`) |
 | static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VDD 0.89% (5.64 mV at `clock_south_normal_gate_4`) and VSS 0.77% (4.85 mV at `clock_tree1`) in sign-off's files, with the lanes' current; our check with each lane's current at its own cuts: VDD 1.11% at the top's cells and at most 1.03% at a lane, VSS 0.93% at the top's cells and at most 1.05% at a lane | lane-16, top-17, `make top-ir` |
-| DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none in 2 x 36 of 162 windows; top 102 M4.S.2 markers, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-16 (default and seed 7), top-17 |
+| DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none counted in 36 of 162 windows, and none in 107 with seeds 1 to 26, which reach 8 of the 36 windows on an SRAM pin edge; top 102 M4.S.2 markers in 352 of 1,760 windows, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-16 (default seed), release 1.0's lane (seeds 1 to 26), top-17 |
 | power | measured at SS on the workload | lane 50.97 mW (44.20 mW of it the SRAMs); block 416.6 mW | lane-16, top-17 |
 | `signoff run` | SIGNOFF PASS at every level | lane PASS, 27 passed, and with `--release` 28 passed; top OPEN, 27 passed, open: drc, and with `--release` FAIL, 28 passed, failed: drc | release 1.0 (commit 9db3004) |
 
@@ -84,6 +85,10 @@ It runs the model's unit tests, the long testbench runs, the rule script, the ha
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
 | `make clock-drift-top` | how far the routed top's clock arrivals moved from the tree stage's and the global route's estimates |
 | `bash tests/sram_pins/run.sh` | the SRAM pin access test of `runs/sram-pins.rst` |
+| `make route-lane TRUNKS_FIRST=1` | the lane's trial route: the clock trunk nets routed alone first (`flow/route_trunks.tcl`), then the rest with the trunk wires held; it does not close yet (`runs/trunk-pieces.rst`) |
+| `python3 scripts/trunk_pieces.py DEF --level LEVEL --rules build/rules/rules.json --csv FILE` | every piece of clock trunk wire off its layers, with its net's kind, its layer and length and its distance to the nearest tree cell pin (`--block-lef` for the top) |
+| `python3 scripts/drc_windows.py --def build/dvu_lane/6_final.def OUT/seed*` | which of the lane's DRC windows on an SRAM pin edge a set of `signoff run --only drc --seed N` runs drew, and the deck's markers there; exits 1 while one is undrawn |
+| `python3 scripts/integration_tables.py --build build` | the pin, scan chain, lane position and reserved track figures of `doc/integration.rst`, from a build |
 
 Each stage saves its database and reruns only when the content of its inputs changes. `build/` can be a link to a cache folder.
 
