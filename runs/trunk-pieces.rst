@@ -117,7 +117,7 @@ The three earlier attempts (a layer assignment in the flow, the wide trunk rule 
    * - detailed route of the rest, with the 848 held
      - 13,245, 1,825, 1,384, 429, 390 and 390 violations after 8 iterations (about 30 minutes on 14 threads); 252 M1 and 136 M2 spacing markers in the last report. Stopped.
 
-The trunk wires themselves come out nearly on their layers, so the gaps do what they should. The held wires then leave the neighbouring cells' pins no room for their own access on M1 and M2, and a router that may not move a trunk wire cannot clear those markers. Two more probes bear on the next step. A detailed route started on a routed database routed it afresh (227 violations 60% into the first iteration, where the database had none), so the trunk wires can only stand through the main route if they are held out of it. On lane-16's routed database, with the trunk nets' guides aside and 1,588 other nets stripped, the router stopped in its third iteration with ``DRT-1231`` (a pin without an access point). Two probes before these seemed to show the closed layers changing nothing; the router had read the design once, at ``pin_access``, and did not see obstructions made after it. The stages above make their obstructions before any router command.
+The trunk wires themselves come out nearly on their layers, so the gaps do what they should. A diagnostic rerun of the detailed route to its fourth iteration (429 violations, the same path as above) wrote the markers out. 398 of them touch a held trunk wire, on 145 trunk nets: 129 lie between the trunk wire and a neighbouring cell's own shapes, 122 within the trunk net alone (its M1 and M2 landings), and 147 against another net. So the markers sit on the held trunk wires, on M1 and M2 beside the cells, and a router that may not move a trunk wire cannot clear them. The trunk route's own report ended with 138 markers, so many of these appear only once the other nets are routed; why has not been traced. Two more probes bear on the next step. A detailed route started on a routed database routed it afresh (227 violations 60% into the first iteration, where the database had none), so the trunk wires can only stand through the main route if they are held out of it. On lane-16's routed database, with the trunk nets' guides aside and 1,588 other nets stripped, the router stopped in its third iteration with ``DRT-1231`` (a pin without an access point). Two probes before these seemed to show the closed layers changing nothing; the router had read the design once, at ``pin_access``, and did not see obstructions made after it. The stages above make their obstructions before any router command.
 
 **The trunk rule at M7's minimum width** (run top-18, a trial to the detailed route): 245 pieces against top-17's 293, the north feeds back on M7, and 0 router violations (``runs/top-18.rst``). The pieces at tree pins stay.
 
@@ -126,4 +126,4 @@ None of this reached a routed database that closes, so the flow stays as in rele
 Open
 ----
 
-The ``rules`` row stays in ``signoff/pending`` with release 1.0's figures, 61 and 307. The small pieces at tree pins need the trunk nets to climb before the signal nets take the tracks above the tree cells, while the router keeps the room the neighbouring pins need for their access. Room around the tree cells on M1 and M2 (padding before the route, or a cut-out of the trunk wires' landings) is the next thing to try with the trunk route above. Nothing in the cell geometry forces these pieces: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece. At the top, the north feeds' long pieces follow from the 96 nm rule on M7. With a 32 nm M7 width the feeds went back on M7 and the wide nets' pieces fell from 114 to 71 at the detailed route (top-18), which has not been timed or signed off.
+The ``rules`` row stays in ``signoff/pending`` with release 1.0's figures, 61 and 307. The small pieces at tree pins need the trunk nets to climb before the signal nets take the tracks above the tree cells, while the router keeps the room the neighbouring pins need for their access. The next step is the trunk route above with its markers judged on the trunk wires alone, once the obstructions are gone, and every trunk net in a marker then given back to the detailed route with its guides, rather than held. Nothing in the cell geometry forces these pieces: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece. At the top, the north feeds' long pieces follow from the 96 nm rule on M7. With a 32 nm M7 width the feeds went back on M7 and the wide nets' pieces fell from 114 to 71 at the detailed route (top-18), which has not been timed or signed off.
