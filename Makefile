@@ -154,6 +154,11 @@ $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.sha256 | kit
 # TRUNKS_FIRST=1 routes the clock trunk nets alone before the detailed route (flow/route_trunks.tcl),
 # a trial that does not close yet (runs/trunk-pieces.rst).
 TRUNKS_FIRST ?= 0
+# TRUNK_GAPS=1 closes the layers below the clock layers between neighbouring pins of each trunk
+# net, at both levels, for the detailed route and the ECO's route (flow/trunks.tcl), a trial that
+# does not close yet (runs/trunk-pieces.rst).
+TRUNK_GAPS ?= 0
+TRUNK_GAPS_IN := $(if $(filter 1,$(TRUNK_GAPS)),flow/trunks.tcl)
 LANE_ROUTE_IN := $(if $(filter 1,$(TRUNKS_FIRST)),$(LANE)/5_route_trunks.odb flow/trunks.tcl,$(LANE)/5_1_grt.odb)
 
 $(LANE)/5_route_trunks.sha256: $(LANE)/5_1_grt.odb $(FLOW_LIB) $(LANE_SETUP) flow/route_trunks.tcl \
@@ -165,23 +170,23 @@ $(LANE)/5_route_trunks.odb: $(LANE)/5_route_trunks.sha256 | kit
 	@cat $(LANE)/reports/5_route_trunks.txt
 
 $(LANE)/5_route.sha256: $(LANE_ROUTE_IN) $(FLOW_LIB) $(LANE_SETUP) flow/dvu_lane/route.tcl \
-		$(RULES)/rules.tcl FORCE
+		$(RULES)/rules.tcl $(TRUNK_GAPS_IN) FORCE
 	$(stamp)
 
 $(LANE)/5_route.odb: $(LANE)/5_route.sha256 | kit
-	$(call run,5_route,TRUNKS_FIRST=$(TRUNKS_FIRST) $(OPENROAD) flow/dvu_lane/route.tcl)
+	$(call run,5_route,TRUNKS_FIRST=$(TRUNKS_FIRST) TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/dvu_lane/route.tcl)
 	@tail -3 $(LANE)/logs/5_route.log
 
 # lane: ECO on the routed database (flow/eco.tcl)
 eco-lane: $(LANE)/5_3_eco.odb
 
 $(LANE)/5_3_eco.sha256: $(LANE)/5_route.odb $(FLOW_LIB) $(LANE_SETUP) flow/eco.tcl flow/eco_extract.tcl \
-		constraints/dvu_lane/func.sdc flow/dvu_lane/flow.sdc $(RULES)/rules.tcl FORCE
+		constraints/dvu_lane/func.sdc flow/dvu_lane/flow.sdc $(RULES)/rules.tcl $(TRUNK_GAPS_IN) FORCE
 	$(stamp)
 
 $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.sha256 | kit
 	$(call run,5_3_eco_extract,LEVEL=dvu_lane $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_3_eco,LEVEL=dvu_lane $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,LEVEL=dvu_lane TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/eco.tcl)
 	@cat $(LANE)/reports/5_3_eco.txt
 
 # lane: fill, netlist, parasitics and GDS

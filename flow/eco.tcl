@@ -672,9 +672,22 @@ if {$step3} {
     set report_dir build/$design/reports
     set iterations [expr {[info exists route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
     set_thread_count [route_threads]
+    # With TRUNK_GAPS=1 the trunk nets routed here keep off the layers below the clock layers
+    # between their neighbouring pins, as in the detailed route stage (flow/trunks.tcl).
+    set gap_obstructions {}
+    set trunk_gaps [expr {[info exists ::env(TRUNK_GAPS)] && $::env(TRUNK_GAPS) eq "1"}]
+    if {$trunk_gaps} {
+        source flow/trunks.tcl
+        set gap_obstructions [close_level_trunk_gaps $design 1]
+    }
     detailed_route -output_drc $report_dir/${eco_out}_drc.rpt {*}$iterations -verbose 1
     set_thread_count $thread_count
-    note "step 3: detailed route [detailed_route_num_drvs] violations"
+    if {$trunk_gaps} {
+        set real_markers [open_trunk_gaps $gap_obstructions $report_dir/${eco_out}_drc.rpt]
+        note "step 3: detailed route [detailed_route_num_drvs] violations, $real_markers of them not against the closed gaps"
+    } else {
+        note "step 3: detailed route [detailed_route_num_drvs] violations"
+    }
     # which of the nets routed here have wires on the closed layers (a count, not a rule check)
     set on_closed 0
     foreach name $routed_here {

@@ -155,3 +155,154 @@ proc box_less_holes {box holes} {
     }
     return $pieces
 }
+
+# The signal pins of every placed instance, bucketed by bin (dbu): {box trunk} in each bin that the
+# box touches
+proc pin_bins {trunk_ids bin} {
+    set bins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set trunk [expr {$net ne "NULL" && [dict exists $trunk_ids [$net getId]]}]
+            set box [$iterm getBBox]
+            set entry [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $trunk]
+            for {set bx [expr {[$box xMin] / $bin - 1}]} {$bx <= [$box xMax] / $bin + 1} {incr bx} {
+                for {set by [expr {[$box yMin] / $bin - 1}]} {$by <= [$box yMax] / $bin + 1} {incr by} {
+                    dict lappend bins "$bx,$by" $entry
+                }
+            }
+        }
+    }
+    return $bins
+}
+
+proc pins_near {bins box bin} {
+    lassign $box x1 y1 x2 y2
+    set near [dict create]
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            if {[dict exists $bins "$bx,$by"]} {
+                foreach entry [dict get $bins "$bx,$by"] {
+                    dict set near $entry 1
+                }
+            }
+        }
+    }
+    return [dict keys $near]
+}
+
+proc grown {box margin} {
+    lassign $box x1 y1 x2 y2
+    return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+# Gaps closed for the whole detailed route, so that no trunk net joins two of its pins below the
+# clock layers: the box over each pair of pins of one trunk net within reach_um, side_um to either
+# side, is closed on the layers from M2 to the one below the clock layers, with these holes:
+#   - about every trunk pin, window_um on every closed layer, where the pin climbs to the clock
+#     layers;
+#   - about every other pin, pin_um on the first closed layer (M2), and a slot pin_um to either
+#     side of it across the whole box on the second (M3), so that the pin leaves the gap upright
+#     and never along it.
+# Returns the obstructions, to be destroyed once the route has run.
+# With only_unrouted, only the trunk nets without a wire get their gaps closed (an ECO's route).
+proc close_trunk_gaps {layer_names window_um pin_um reach_um side_um {only_unrouted 0}} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {2 * $dbu}]
+    set window [expr {round($window_um * $dbu)}]
+    set margin [expr {round($pin_um * $dbu)}]
+    set trunks [trunk_nets]
+    set trunk_ids [dict create]
+    foreach net $trunks {
+        dict set trunk_ids [$net getId] 1
+    }
+    set bins [pin_bins $trunk_ids $bin]
+    set closing $trunks
+    if {$only_unrouted} {
+        set closing [lmap net $trunks {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+    }
+    set gaps [trunk_gaps $closing {} [expr {round($reach_um * $dbu)}] [expr {round($side_um * $dbu)}]]
+    set layers [lmap name $layer_names {$tech findLayer $name}]
+    set obstructions {}
+    set pieces 0
+    foreach gap $gaps {
+        lassign $gap gx1 gy1 gx2 gy2
+        set trunk_holes {}
+        set pin_holes {}
+        set slots {}
+        foreach entry [pins_near $bins $gap $bin] {
+            lassign $entry box trunk
+            if {$trunk} {
+                lappend trunk_holes [grown $box $window]
+            } else {
+                lassign [grown $box $margin] x1 y1 x2 y2
+                lappend pin_holes [list $x1 $y1 $x2 $y2]
+                lappend slots [list $x1 $gy1 $x2 $gy2]
+            }
+        }
+        set index 0
+        foreach layer $layers {
+            set holes $trunk_holes
+            switch $index {
+                0 {lappend holes {*}$pin_holes}
+                1 {lappend holes {*}$slots}
+            }
+            incr index
+            foreach piece [box_less_holes $gap $holes] {
+                incr pieces
+                lassign $piece x1 y1 x2 y2
+                lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    puts "trunks: [llength $gaps] gaps between pins of [llength $closing] trunk nets closed on\
+        [join $layer_names {, }] in $pieces pieces"
+    return $obstructions
+}
+# The route's markers, split into those against the obstructions, which go with them, and the rest.
+proc markers_besides_obstructions {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set total 0
+    set real 0
+    foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        incr total
+        if {![string match *obstruction* $entry]} {
+            incr real
+        }
+    }
+    return [list $total $real]
+}
+
+# The layers that close_trunk_gaps closes on a level: M2 up to the one below its clock layers
+proc trunk_gap_layers {design} {
+    set tech [ord::get_db_tech]
+    set lowest [[$tech findLayer [lindex $::rule_clock_layers($design) 0]] getRoutingLevel]
+    set names {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] < $lowest} {
+            lappend names [$layer getName]
+        }
+    }
+    return $names
+}
+
+# the settings of every route that closes the gaps: windows of 0.25 um about the trunk pins and
+# 0.1 um about the others, between pins up to 3 um apart and 0.3 um to either side
+proc close_level_trunk_gaps {design {only_unrouted 0}} {
+    return [close_trunk_gaps [trunk_gap_layers $design] 0.25 0.1 3.0 0.3 $only_unrouted]
+}
+
+proc open_trunk_gaps {obstructions report} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    lassign [markers_besides_obstructions $report] total real
+    puts "trunks: $total router markers, $real of them not against the closed gaps"
+    return $real
+}

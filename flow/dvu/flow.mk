@@ -65,11 +65,11 @@ $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | kit
 
 route-top: $(TOP)/5_route.odb $(TOP)/reports/5_route_rules.txt
 
-$(TOP)/5_route.sha256: $(TOP)/5_1_global_route.odb $(TOP_FLOW) flow/dvu/route.tcl FORCE
+$(TOP)/5_route.sha256: $(TOP)/5_1_global_route.odb $(TOP_FLOW) flow/dvu/route.tcl $(TRUNK_GAPS_IN) FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_route.odb: $(TOP)/5_route.sha256 | kit
-	$(call run,5_route,$(OPENROAD) flow/dvu/route.tcl)
+	$(call run,5_route,TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/dvu/route.tcl)
 	@tail -1 $(TOP)/reports/5_route_drc_count.txt
 
 $(TOP)/reports/5_route_rules.txt: $(TOP)/5_route.odb scripts/rules.py
@@ -81,12 +81,12 @@ $(TOP)/reports/5_route_rules.txt: $(TOP)/5_route.odb scripts/rules.py
 eco-top: $(TOP)/5_3_eco.odb
 
 $(TOP)/5_3_eco.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc \
-		flow/dvu/flow.sdc FORCE
+		flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
 	$(call run,5_3_eco_extract,LEVEL=dvu $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_3_eco,LEVEL=dvu ECO_REROUTE_TRUNKS=1 $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,LEVEL=dvu ECO_REROUTE_TRUNKS=1 TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_3_eco.txt
 
 # The first pass also routes the wide-rule trunk nets again, beside its own nets, so that the router
@@ -100,12 +100,12 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
 eco2-top: $(TOP)/5_4_eco.odb
 
 $(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc \
-		flow/dvu/flow.sdc FORCE
+		flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
 	$(call run,5_4_eco_extract,LEVEL=dvu ECO_IN=5_3_eco $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=hold ECO_REROUTE_TRUNKS=0 $(OPENROAD) flow/eco.tcl)
+	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=hold ECO_REROUTE_TRUNKS=0 TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_4_eco.txt
 
 # How far the clock moved from the tree stage's and the global route's estimates to the routes

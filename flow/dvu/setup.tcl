@@ -88,9 +88,12 @@ set lane_clock_latency_ps 300
 # global route (runs/top-12.rst). The lanes get delay buffers until their mean register arrival,
 # the top's target, is at least this, within the insertion limit.
 set register_floor_ps 535
-# the hand-built trunk nets' wide rule: 3 x 32 nm wide, 64 nm apart, on M6 and M7
+# the hand-built trunk nets' wide rule: 96 nm wide on M6 and M7's own 32 nm on M7, 64 nm apart on
+# both. A 96 nm M7 wire fits on no track between two reserved M7 tracks (320 nm apart, 72 nm asked
+# beside it), so the router took those nets' vertical runs below M7; at 32 nm the north feeds stay
+# on M7 (runs/trunk-pieces.rst, runs top-18 and top-19).
 set trunk_ndr TRUNK3W2S
-set trunk_ndr_width {M6 0.096 M7 0.096}
+set trunk_ndr_width {M6 0.096 M7 0.032}
 set trunk_ndr_spacing {M6 0.064 M7 0.064}
 set ring_lane_clock_latency_ps 100
 set stream_input_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}
