@@ -498,3 +498,39 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - not recorded
      - not measured
      - ``top-18.rst``
+   * - top-19
+     - ``dvu``, release 1.0's flow with the trunk rule 32 nm wide on M7, on release 1.0's lane (commit 340dd61)
+     - sign-off
+     - +9.4 (sign-off)
+     - 0.00
+     - +3.0 at FF (sign-off)
+     - 0
+     - 0 at the router and after both ECO passes; sign-off's routing check: no marker; drc open on 102 M4.S.2
+     - 4,287 (sign-off)
+     - 406 and 19 cells in the two ECO passes
+     - 22,968
+     - ``top-19.rst``
+   * - lane-18 (trial)
+     - ``dvu_lane``, release 1.0's global route with the trunk gaps closed for the detailed route (``TRUNK_GAPS=1``)
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - see ``trunk-pieces.rst``
+     - not measured
+     - as lane-16 (its global route)
+     - as lane-16 (its global route)
+     - ``trunk-pieces.rst``
+   * - top-20 (trial)
+     - ``dvu``, top-19's global route with the trunk gaps closed for the detailed route (``TRUNK_GAPS=1``)
+     - detailed route, stopped in its fifth iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 40,336, 8,615, 6,062 and 2,124 after four iterations (top-19: 13,849, 2,363, 1,818 and 148)
+     - not measured
+     - as top-19 (its global route)
+     - as top-19 (its global route)
+     - ``trunk-pieces.rst``
