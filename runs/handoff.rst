@@ -1,6 +1,8 @@
 Hand-off views of lane-14 and top-8
 ===================================
 
+The latest views are those of the release 1.1 run (last section), and the rule reports below are that run's. The sections in between record the earlier runs as they stood.
+
 ``make handoff`` wrote the views of both levels from the final databases of runs lane-14 and top-8, read each view back once, and ran the rule script on both routed databases. Every OpenROAD and OpenSTA session ran on four threads, one after the other. The last whole run, from an empty ``build/handoff``, took 1,060 s and passed, while other jobs kept the machine's load between 12 and 16. An earlier whole run without the SDC read-back took 765 s on a quieter machine. A second call with nothing changed takes 13 s, most of it the read-backs' self-test.
 
 .. list-table:: Steps of the 1,060 s run
@@ -166,20 +168,33 @@ In ``shift`` the read-back of the block lists 8,157 unconstrained endpoints, mos
 Rule reports
 ------------
 
-``scripts/rules.py`` on the routed databases of the release 1.0 run (commit 9db3004, ``make release`` from an empty ``build/``, lane-16 and top-17 rebuilt), as kept under ``build/handoff``::
+``scripts/rules.py`` on the routed databases of the release 1.1 run (commit 256278d, ``make release`` from an empty ``build/``, lane-16 and top-19 rebuilt), as kept under ``build/handoff``, first and last lines::
 
     rules on build/dvu_lane/6_final.def (dvu_lane)
     clock trunks on M5-M6                             61
     padding of 1 site                                  0
     reserved M6 tracks (1 in 4)                        0
+    ...
+    clock: net clknet_1_0__leaf_u_engine0.level\[0\].u_level_gate.gated_clk: 1.33 um on M2
+    clock: net clknet_0_u_packer.g_entry\[14\].entry_clk: 2.84 um on M4
+    clock: ... 41 more
+
     RULES FAIL (61 violations)
 
     rules on build/dvu/6_final.def (dvu)
-    clock trunks on M6-M7                            307
+    clock trunks on M6-M7                            281
     padding of 1 site                                  0
     reserved M7 tracks (1 in 5)                        0
     dvu_lane M6 tracks (1 in 4)                        0
-    RULES FAIL (307 violations)
+    ...
+    clock: net ring_tree010_clock: 4.57 um on M4
+    clock: net ring_tree010_clock: 7.42 um on M4
+    clock: net ring_tree010_clock: 4.00 um on M4
+    clock: ... 261 more
+
+    RULES FAIL (281 violations)
+
+Release 1.0 (commit 9db3004, lane-16 and top-17) read 61 and 307 here.
 
 The pieces are sorted by kind, layer and length in ``runs/trunk-pieces.rst``. These are the figures of ``signoff/pending`` (row ``rules``). The hand-off keeps a report that ends in its verdict and goes on, while ``scripts/signoff.sh`` still fails on it.
 
@@ -234,3 +249,16 @@ registers that the SDC views carry is 517.1, 400.7 and 332.8 ps on ``clk`` at SS
 486.2, 388.7 and 330.8 ps on ``ring_clk``. The Liberty read-back's worst ``neighbour_clk`` hold out
 of the block is +34.3 ps at ``s_axis_tready``. The rule reports read 61 lane and 307 block trunk
 pieces (``runs/top-17.rst``). The block picture in the README is drawn from this ``dvu.gds``.
+
+Hand-off views of release 1.1
+-----------------------------
+
+``make handoff`` ran as a step of the release 1.1 run (commit 256278d) on the final databases of
+lane-16 and top-19, beside the block's sign-off run, in 693 s. Every read-back passed: GDS, LEF,
+SS, TT and FF Liberty and the SDC sessions of both modes at each level. The mean clock arrival at
+the block's registers that the SDC views carry is 526.5, 408.2 and 339.4 ps on ``clk`` at SS, TT
+and FF, and 499.7, 401.4 and 342.9 ps on ``ring_clk``
+(``build/handoff/dvu/dvu_clock_arrival.txt``). The Liberty read-back's worst ``neighbour_clk``
+hold into the block is +130.9 ps at ``s_axis_tdata[103]`` at FF, and out of it +42.7 ps at
+``s_axis_tready``. The rule reports read 61 lane and 281 block trunk pieces (above). The block
+picture in the README is drawn from this run's ``dvu.gds``.

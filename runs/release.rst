@@ -1,7 +1,7 @@
 Release run
 ===========
 
-Release 1.0 is commit 9db3004, tagged ``v1.0``. It was built by ``make release`` in a fresh clone
+Release 1.0 is commit 9db3004. It was built by ``make release`` in a fresh clone
 of that commit, with ``build/`` a link to an empty folder, on a new machine (15 cores, 48 GB),
 started 2026-12-22 17:27:46 UTC with nothing else running. ``build/signoff/logs/release_run.txt``
 of the run reads::

@@ -534,3 +534,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - as top-19 (its global route)
      - as top-19 (its global route)
      - ``trunk-pieces.rst``
+   * - release 1.1
+     - both levels from an empty ``build/`` by ``make release`` (commit 256278d): lane-16 and top-19 rebuilt
+     - sign-off, hand-off and the project's checks
+     - lane +8.9, top +9.4 (sign-off)
+     - 0.00
+     - lane +12.7, top +3.0 at FF (sign-off); flat -0.2 at FF
+     - 0
+     - 0 at the router at both levels; drc open at the top on 102 M4.S.2
+     - 4,287 (top, sign-off)
+     - 406 and 19 cells in the top's two ECO passes
+     - 32,011 a lane, 22,968 at the top
+     - ``release-1.1.rst``

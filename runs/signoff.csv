@@ -1,18 +1,18 @@
 name,figure,value
 dvu,bench_input_stall_cycles,0
-dvu,cell_area_um2,4284.87
+dvu,cell_area_um2,4287.02
 dvu,core_area_um2,167354
 dvu,die_area_um2,169621
 dvu,excepted_endpoints,683
 dvu,exceptions,17
-dvu,hold_slack_ns,0.005572
+dvu,hold_slack_ns,0.002959
 dvu,max_delays_ns,0.938
 dvu,period_ns,0.938
-dvu,power_mw,416.643
-dvu,setup_slack_ns,0.014729
+dvu,power_mw,416.664
+dvu,setup_slack_ns,0.009409
 dvu,synth_cells,15926
 dvu,timed_endpoints,29370
-dvu,wire_length_um,423322
+dvu,wire_length_um,423410
 dvu_lane,bench_input_stall_cycles,0
 dvu_lane,cell_area_um2,4661.78
 dvu_lane,core_area_um2,14732.4

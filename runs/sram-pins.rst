@@ -176,3 +176,38 @@ The runs and the table come from these commands, with ``build`` a link to the re
      - 7,10
 
 The 26 runs took 8,606 s in all. When a newer lane database is checked, the same seeds 1 to 26 should be run. The draw depends on where the signal wires lie, so the same seeds may reach other windows there. No seed set tried here covers every pin edge window. Only the release's database was run, and no other rule was looked at in the windows drawn.
+
+Further seeds on release 1.1's lane
+-----------------------------------
+
+Release 1.1 rebuilt the lane with a GDS identical to release 1.0's (the same sha256,
+``a509ca56...``). The lane's ``drc`` alone ran on it with seeds 1 to 31, one run at a time on four
+jobs at the lowest priority beside the release run and its trials
+(``signoff run signoff/dvu_lane.toml --only drc --seed N -j 4 --out OUT/seedN``), and
+``scripts/drc_windows.py`` read the 31 runs. Seeds 1 to 26 drew the same pin edge windows as on
+1.0's lane. Seeds 27 to 31 added three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - pin edge windows drawn
+     - SRAMs
+   * - 27
+     - 1,13
+     - ``u_bank2``, ``u_bank3``
+   * - 28
+     - 1,3
+     - ``u_bank0``
+   * - 31
+     - 7,9
+     - ``u_bank6``
+
+In all, 111 of the 162 windows and 11 of the 36 on a pin edge have now been drawn; ``u_bank7``'s
+five windows (column 7, rows 13 to 17) have never been drawn. Every run passed with no judged
+rule. In the three new windows the deck again marks the bar-track pins' own edges (M4.S.2 16, 6
+and 16 edges, M4.S.3 beside them) and sign-off counts none of them; the only markers kept are the
+stock supply via rules (V5.M6.AUX.2 and V4.M5.AUX.2), which are not judged. Coverage of every pin
+edge window is still not reached: 25 of the 36 remain undrawn, and at the rate seen (three new
+windows in five seeds here, 8 in 26 before) reaching them all would take well over a hundred
+further seeds. The lane's verdict would not change, for the reason above.

@@ -1,7 +1,7 @@
 Clock trunk pieces off their layers
 ===================================
 
-The requirements' manufacturability rules put every clock net above the last buffer level on M5 to M6 in the lane and on M6 to M7 at the top. The rule script (``scripts/rules.py``) takes as a trunk every clock net that feeds a buffer, an inverter, a delay cell or a clock gate, and counts each of its wire segments below those layers that is longer than the 1 um it allows a pin's access. Release 1.0 (commit 9db3004, lane-16 and top-17) reads 61 such pieces in the lane and 307 at the top. This record sorts them, traces where they come from, and lists what was tried in this round.
+The requirements' manufacturability rules put every clock net above the last buffer level on M5 to M6 in the lane and on M6 to M7 at the top. The rule script (``scripts/rules.py``) takes as a trunk every clock net that feeds a buffer, an inverter, a delay cell or a clock gate, and counts each of its wire segments below those layers that is longer than the 1 um it allows a pin's access. Release 1.0 (commit 9db3004, lane-16 and top-17) reads 61 such pieces in the lane and 307 at the top, and release 1.1 (commit 256278d, lane-16 and top-19) 61 and 281. This record sorts them, traces where they come from, and lists what was tried.
 
 Classification
 --------------
@@ -121,9 +121,59 @@ The trunk wires themselves come out nearly on their layers, so the gaps do what 
 
 **The trunk rule at M7's minimum width** (run top-18, a trial to the detailed route): 245 pieces against top-17's 293, the north feeds back on M7, and 0 router violations (``runs/top-18.rst``). The pieces at tree pins stay.
 
-None of this reached a routed database that closes, so the flow stays as in release 1.0. ``TRUNKS_FIRST=1`` is kept as the switch for the lane's trial, off by default, and the wide rule stays at 96 nm on M7.
+None of this reached a routed database that closes, so the flow stayed as in release 1.0 for that round. ``TRUNKS_FIRST=1`` is kept as the switch for the lane's trial, off by default.
+
+The M7 width through the whole flow, and the gaps closed in the whole route
+-----------------------------------------------------------------------------
+
+**The trunk rule at M7's own width, top to GDS** (run top-19, ``runs/top-19.rst``). The hand-built trunk nets' rule is now 96 nm on M6 and 32 nm on M7, 64 nm apart on both (``flow/dvu/setup.tcl``). Top-19 took it through the whole top flow, both ECO passes and a whole ``signoff run``, on release 1.0's lane: setup +9.4 ps, hold +28.4, +19.1 and +3.0 ps at SS, TT and FF, port registers 38.8 ps from their mean, clock slew 38.5 ps, routing and IR passing, and ``drc`` open on the same 102 M4.S.2 markers. The rule script reads 245 pieces after its detailed route and 281 at its final stage (release 1.0: 293 and 307). ``scripts/trunk_pieces.py`` on its final database, which the release 1.1 run rebuilt with the same pieces (its list is ``runs/trunk-pieces-top-19.csv``; the release's lane list equals ``runs/trunk-pieces-lane-16.csv`` line for line)::
+
+    dvu: 281 pieces off M6-M7 on 154 of 558 trunk nets (build/dvu/6_final.def)
+
+    kind                         pieces  nets  layers                     length um   to pin um  wide  mixed
+    H-tree, tap or feed              82    29  M2:4 M3:7 M4:67 M5:4     1.00-7.87   0.00-98.80     79      0
+    first net below a root           64    46  M2:7 M3:18 M4:26 M5:13   1.01-2.93   0.00-5.91       0      0
+    leaf level net                   59    13  M2:2 M3:13 M4:31 M5:13   1.04-144.29 0.00-5.65       0      0
+    delay chain link                 45    38  M2:1 M4:44               1.01-4.86   0.00-3.65       0      0
+    clock gate output                24    23  M2:8 M3:14 M4:2          1.01-1.91   0.00-0.38       0      0
+    tree level net                    5     4  M3:4 M4:1                1.02-2.16   0.00-0.22       0      0
+    ring entry repeater               2     1  M4:2                     1.30-2.40  14.59-25.49      0      0
+
+The north feeds stay on M7 through both ECO passes, so the 183 to 193 um M5 pieces are gone, and the longest piece on a wide net is now 7.9 um. Most of the wide nets' 82 pieces lie in one row of H-tree buffers (``ring_tree0``, ``ring_tree01`` and ``ring_tree010`` at y = 204.7 um), where M4 wires join the inputs of neighbouring buffers of one net: the same cause as the lane's pieces, on a wider net. The first ECO pass adds 36 pieces. When it routes the wide nets again their pieces go from 74 to 82, and the leaf level's go from 32 to 59, among them a 144.3 um M4 and M5 run of the leaf net that feeds the copied ring clock driver, which the pass routes with M6 closed to its new routes (``flow/eco.tcl``). Release 1.1 carries this rule; its figures are in ``runs/release-1.1.rst``.
+
+**The gaps closed in the whole detailed route** (``TRUNK_GAPS=1``, off by default; runs lane-18 and top-20, trials on the global routes of release 1.0's lane and of top-19). Lane-17 showed that obstructions over the gaps between neighbouring pins of one trunk net keep the trunk wires on their layers, but that holding those wires made the rest unroutable. The switch keeps the obstructions for the whole detailed route instead, so that every net is routed together and may still move. ``close_trunk_gaps`` (``flow/trunks.tcl``) finds the gaps between pins of one trunk net up to 3 um apart and closes them 0.3 um to either side on M2 up to the layer below the clock layers, leaving holes of 0.25 um about the trunk pins on every such layer, of 0.1 um about other nets' pins on M2, and vertical slots over other nets' pins on M3, so that no pin loses its access. The obstructions are removed after the route, and the stage counts only the router's markers that do not name one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - gaps and obstructions
+     - router markers by iteration
+     - outcome
+   * - lane-16 (release 1.0, no gaps)
+     -
+     - 12,127, 2,108, 1,681, 52 and 0 (29 min on 14 threads)
+     - routed, 61 pieces at the end
+   * - lane-18
+     - 977 gaps on 868 trunk nets, 38,038 obstruction pieces on M2 to M4 (21 s to make)
+     - 18,569, 3,918, 3,361, 473, 106, 24, 16, 15, 15; the ninth iteration's ``stubborn tiles`` pass took about 25 min without a change
+     - stopped in the ninth iteration, no database
+   * - top-19 (no gaps)
+     -
+     - 13,849, 2,363, 1,818, 148, 43, 1 and 0
+     - routed, 245 pieces at the detailed route
+   * - top-20
+     - 499 gaps on 558 trunk nets, 32,042 obstruction pieces on M2 to M5
+     - 40,336, 8,615, 6,062 and 2,124 after four iterations
+     - stopped in the fifth iteration to free the machine, no database
+
+With the gaps closed, the lane's route settles at 15 markers in eight iterations, where release 1.0's reached none in five, and the top's starts at three times its markers and falls more slowly. Neither run wrote a database, so which of the lane's 15 markers lie against the obstructions, and how many pieces such a route leaves, has not been measured. A rerun of lane-18 that stops after eight iterations (``-droute_end_iter 8``, now in ``flow/dvu_lane/route.tcl`` when the switch is on) started beside the release 1.1 run on its lane's global route, at the lowest priority on six threads; it repeated lane-18's first two iterations exactly (18,569 and 3,918 markers) and was stopped after four hours, short of its third, to free the machine. So that measurement is still the next step. The switch stays off in the flow.
 
 Open
 ----
 
-The ``rules`` row stays in ``signoff/pending`` with release 1.0's figures, 61 and 307. The small pieces at tree pins need the trunk nets to climb before the signal nets take the tracks above the tree cells, while the router keeps the room the neighbouring pins need for their access. The next step is the trunk route above with its markers judged on the trunk wires alone, once the obstructions are gone, and every trunk net in a marker then given back to the detailed route with its guides, rather than held. Nothing in the cell geometry forces these pieces: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece. At the top, the north feeds' long pieces follow from the 96 nm rule on M7. With a 32 nm M7 width the feeds went back on M7 and the wide nets' pieces fell from 114 to 71 at the detailed route (top-18), which has not been timed or signed off.
+The ``rules`` row stays in ``signoff/pending``, now with release 1.1's figures: 61 pieces in the lane, the same as release 1.0's, and 281 at the top, against 307. Four different attempts have missed: the ECO's trunk reroutes (top-15 to top-17), the trunk nets routed first and held (lane-17), the trunk rule at M7's own width (top-18 and top-19, now in the flow, which took the north feeds back to M7 and 26 pieces off the top), and the gaps closed through the whole detailed route (lane-18 and top-20, which did not converge). The best figures are release 1.1's, 61 and 281, for a routed database that passes sign-off, and lane-17's 9 pieces for the trunk nets routed alone, on a database whose other nets did not route.
+
+The causes that stand are the two above. First, the routers join neighbouring pins of one trunk net below the clock layers, on 1 to 8 um wires beside the tree cells; once the signal nets are routed, the tracks over those cells are taken, and neither holding the trunk wires nor closing the gaps for the whole route has yet given a route that closes. Second, at the top, the first ECO pass reroutes the changed leaf nets with M6 and M7 closed, which laid the 144.3 um M4 and M5 run of the leaf net feeding the copied ring clock driver and 26 more leaf level pieces. Nothing in the cell geometry forces any piece: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece, so no piece is argued as forced and none is set aside.
+
+The next steps, in order: rerun lane-18's route to its eighth iteration and sort its markers into those against the obstructions and the real ones, and its pieces; in the ECO, route a changed net that feeds a tree cell on the trunk layers rather than below them; and at the top, give the H-tree buffers that stand in one row (``ring_tree0``, ``ring_tree01``, ``ring_tree010``) room above their inputs.
