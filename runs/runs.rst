@@ -546,3 +546,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 406 and 19 cells in the top's two ECO passes
      - 32,011 a lane, 22,968 at the top
      - ``release-1.1.rst``
+   * - top-21 (trial)
+     - ``dvu``, release 1.1's routed top with the core inputs' hold repaired 12 ps earlier in the ECO (``flow/dvu/flow.sdc``)
+     - sign-off and flat timing
+     - +9.1 (sign-off)
+     - 0.00
+     - +2.7 at FF (sign-off); flat +2.7 at FF
+     - 0
+     - 0 after both ECO passes; drc open on 102 M4.S.2
+     - 4,289 (sign-off)
+     - 419 and 34 cells in the two ECO passes
+     - not counted
+     - ``top-21.rst``

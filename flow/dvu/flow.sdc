@@ -12,3 +12,16 @@
 # the 42 ps and 8 ps for the spread of that difference between corners and runs. Their setup
 # budget (9,000 ps of a 20,000 ps period) is not affected.
 set_input_delay {*}$ring_edge -min -50 [get_ports {ring_in[*]}]
+
+# Core inputs: hold against the whole block's mean clk arrival, for the same reason. The stream
+# inputs, m_axis_tready and the core scan inputs are timed against the register nearest the mean
+# clk arrival. In the release 1.1 run at FF (make clock-report) the top's own 6,470 register clock
+# pins average 351.7 ps and all 45,854 of the whole block 343.8 ps, so the flat reference comes
+# 7.9 ps earlier (1.6 ps at SS, 5.4 ps at TT), and scan_in[41] into u_skid_buffer.spare_data[25]
+# read -0.2 ps of hold in the flat timing while the block's own sign-off read +6.6 ps. The flow
+# therefore repairs these inputs' hold 12 ps earlier: the 7.9 ps and 4 ps for its change between
+# runs. Their setup budgets are not affected. -add_delay keeps the delays against the neighbours'
+# clock on the same ports, which a plain set_input_delay would remove.
+set_input_delay {*}$core_edge -add_delay -min -12 $stream_in
+set_input_delay {*}$core_edge -add_delay -min -12 [get_ports m_axis_tready]
+set_input_delay {*}$core_edge -add_delay -min -12 [get_ports $core_scan_in]

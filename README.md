@@ -12,7 +12,7 @@ The RTL is frozen (see below). Release 1.1 is commit 256278d, built from an empt
 
 - The release 1.1 run took 2 h 19 min (8,339 s) on a new machine, with the lock beside the clone, and rebuilt lane-16 and top-19 from the committed files. Verdicts: `SIGNOFF PASS dvu_lane: 28 passed` and, with `--release`, `29 passed`; `SIGNOFF OPEN dvu (not signed off): 28 passed; open: drc` and, with `--release`, ``SIGNOFF FAIL dvu (not signed off): 29 passed; failed: drc``. `lock` and `levels` pass. The project's checks pass on the same databases but two: the rule script (lane 61, top 281 pieces of clock trunk wire off their layers) and the flat timing (hold -0.2 ps at FF on one endpoint, below).
 - Release 1.1 changes one line of 1.0's flow: the top's hand-built trunk nets are 32 nm wide on M7, M7's own width, not 96 nm (run top-19, `runs/top-19.rst`). A 96 nm wire had no M7 track between two reserved tracks, so the five north feeds had run 183 to 193 um on M5; now they stay on M7, and the top's rule count falls from 307 to 281. Against 1.0 the top's setup is +9.4 ps (+14.7), hold +28.4, +19.1 and +3.0 ps at SS, TT and FF (+29.2, +18.8, +5.6), port registers 38.3 ps from their mean at SS (35.0), clock slew 38.5 ps, IR unchanged. The lane is 1.0's, figure for figure.
-- Flat hold at FF is -0.2 ps on `scan_in[41]` into `u_skid_buffer.spare_data[25]/SI` (1.0: +5.6 ps worst), where the block's own sign-off reads +6.6 ps. The SDC times these inputs against the register nearest the mean clock arrival, and over the whole block that mean is 7.9 ps earlier at FF than over the top's own registers. Of 1.0's table this is the one figure that no longer passes (row `flat_timing` in `signoff/pending`).
+- Flat hold at FF is -0.2 ps on `scan_in[41]` into `u_skid_buffer.spare_data[25]/SI` (1.0: +5.6 ps worst), where the block's own sign-off reads +6.6 ps. The SDC times these inputs against the register nearest the mean clock arrival, and over the whole block that mean is 7.9 ps earlier at FF than over the top's own registers. Of 1.0's table this is the one figure that no longer passes (row `flat_timing` in `signoff/pending`). The flow on main after 1.1 has the top's ECO repair these inputs' hold 12 ps before the SDC's reference, as it already did for the ring inputs (`flow/dvu/flow.sdc`); a trial of it on release 1.1's routed top (run top-21, `runs/top-21.rst`) gave flat hold +2.7 ps at FF, sign-off OPEN on `drc` alone with setup +9.1 ps and hold +2.7 ps at FF. No release has been made with it, so the row stays until one is.
 - The lane (run lane-16, `runs/lane-16.rst`) passes its whole `signoff run` with SIGNOFF PASS: setup +8.9 ps and hold +12.7 ps, IR drop 0.43% and 0.46% against 0.75%, clock slew 39.2 ps at TT. Its route took 2.0 ps from setup, which the ECO stage mended with seven Vt swaps and no wire change (`runs/eco.rst`).
 - The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off, which runs the deck on 352 of its 1,760 windows, finds these markers inside the lanes. The lane's sign-off runs it on 36 of 162 windows. The lane's `drc` alone with seeds 1 to 31 (on release 1.0's lane for 1 to 26, and on release 1.1's, whose GDS is the same, for 1 to 31) drew 111 of the 162 windows but only 11 of the 36 that hold an SRAM pin edge, none of `u_bank7`'s, and judged no marker. The lane takes the SRAM as its LEF pins, so a wire merges with the pin it covers and the lane's deck counts no marker there: the lane's DRC pass does not cover its SRAM pins, and drawing more windows would not change its verdict. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
 - The clock trunk rule stays open at 61 pieces in the lane and 281 at the top (`runs/trunk-pieces.rst`, made by `scripts/trunk_pieces.py`). Most are 1 to 8 um wires by which the router joins neighbouring pins of one trunk net below the clock layers, and at the top the first ECO pass adds a 144 um M4 and M5 run on the leaf net that feeds the ring clock driver it copies, since it routes its changed nets with M6 and M7 closed. Four different attempts missed: the ECO's trunk reroutes (top-15 to top-17), the lane's trunk nets routed first and held (lane-17: 9 pieces, but a detailed route stuck at 390 markers), the 32 nm M7 width (top-19, now in the flow: 307 to 281), and the gaps between trunk pins closed for the whole detailed route (`TRUNK_GAPS=1`, off by default; lane-18 and top-20 did not converge). No piece is forced by the cell geometry, so none is set aside; the row stays in `signoff/pending` with this figure and cause.
