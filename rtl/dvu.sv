@@ -88,6 +88,8 @@ module dvu (
     logic [4:0]      stamp_beat;
     logic [26:0]     stamp_cfg;
     logic [31:0]     error_counts;
+    logic [3:0]      error_flags;
+    logic [3:0]      error_flags_sent;
     logic [31:0]     tile_count;
     logic [31:0]     stall_count;
 
@@ -111,9 +113,11 @@ module dvu (
         .stamp_cfg    (stamp_cfg),
         .port_valid   (s_axis_tvalid),
         .port_ready   (s_axis_tready),
-        .error_counts (error_counts),
-        .tile_count   (tile_count),
-        .stall_count  (stall_count)
+        .error_counts     (error_counts),
+        .error_flags      (error_flags),
+        .error_flags_sent (error_flags_sent),
+        .tile_count       (tile_count),
+        .stall_count      (stall_count)
     );
 
     // spine
@@ -199,19 +203,21 @@ module dvu (
     logic [8:0][31:0] ring_link;
 
     dvu_ring_stop u_ring_stop (
-        .ring_clk     (ring_clk),
-        .ring_rst_n   (ring_reset_n),
-        .clk          (clk),
-        .rst_n        (stop_rst_n),
-        .test_mode    (test_mode),
-        .ring_in      (ring_in),
-        .ring_out     (ring_link[0]),
-        .error_counts (error_counts),
-        .tile_count   (tile_count),
-        .record_count (record_count),
-        .stall_count  (stall_count),
-        .cfg_bank     (cfg_bank),
-        .cfg_valid    (cfg_valid)
+        .ring_clk         (ring_clk),
+        .ring_rst_n       (ring_reset_n),
+        .clk              (clk),
+        .rst_n            (stop_rst_n),
+        .test_mode        (test_mode),
+        .ring_in          (ring_in),
+        .ring_out         (ring_link[0]),
+        .error_counts     (error_counts),
+        .error_flags      (error_flags),
+        .error_flags_sent (error_flags_sent),
+        .tile_count       (tile_count),
+        .record_count     (record_count),
+        .stall_count      (stall_count),
+        .cfg_bank         (cfg_bank),
+        .cfg_valid        (cfg_valid)
     );
 
     assign ring_out = ring_link[8];

@@ -13,6 +13,7 @@ module dvu_bank_crossing #(
     input  logic [WIDTH-1:0] src_bank,
     output logic             src_held,
     output logic             src_taken,
+    output logic             src_loaded,
 
     input  logic             dst_clk,
     input  logic             dst_rst_n,
@@ -118,15 +119,19 @@ module dvu_bank_crossing #(
         end
     end
 
+    // A load clears the taken flag at once. Only the acknowledge of a transfer that carries the newest
+    // loaded bank sets it again: while a newer bank is staged, the transfer in flight carries an older one.
     always_ff @(posedge src_clk) begin
         if (!src_rst_n) begin
             src_taken <= 1'b0;
-        end else if (load_held) begin
+        end else if (src_load) begin
             src_taken <= 1'b0;
-        end else if (request && acknowledge_sync) begin
+        end else if (request && acknowledge_sync && !staged) begin
             src_taken <= 1'b1;
         end
     end
+
+    assign src_loaded = load_held;
 
     // destination side
     logic request_sync;

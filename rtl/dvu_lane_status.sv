@@ -83,6 +83,7 @@ module dvu_lane_status (
         .src_bank   ({stalls, passes, records}),
         .src_held   (),
         .src_taken  (),
+        .src_loaded (),
         .dst_clk    (ring_clk),
         .dst_rst_n  (ring_rst_n),
         .dst_bank   (ring_counts),

@@ -89,11 +89,12 @@ module dvu_output_fifo (
     logic [61:0] output_data;
     logic        output_clk;
 
-    assign m_axis_tvalid = output_valid && port_enable;
+    assign m_axis_tvalid = output_valid;
     assign load = count != 5'd0 && (!output_valid || m_axis_tready);
 
+    // As s_axis_tready, valid falls at the first edge of a core reset, on the synchronizer's output.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !port_enable) begin
             output_valid <= 1'b0;
         end else if (load) begin
             output_valid <= 1'b1;

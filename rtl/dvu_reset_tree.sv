@@ -26,17 +26,18 @@ module dvu_reset_tree (
         .rst_n_out (core_sync_rst_n)
     );
 
-    // The synchronizer output asserts at once, so the stream ports use it to close in the first
-    // cycle of a reset, before the registered copies below have reached the logic.
+    // The synchronizer output asserts at once. The stream ports' ready and valid registers sample it,
+    // so both ports close at the first edge of a reset, before the registered copies below have
+    // reached the logic.
     assign core_released = core_sync_rst_n;
 
     always_ff @(posedge clk) begin
         centre_rst_n <= core_sync_rst_n;
     end
 
-    // Every copy sits two registers after the synchronizer, so the lanes and the top logic leave
-    // reset on the same edge. The copies are kept apart in synthesis so that each can be placed
-    // next to the logic it resets.
+    // Every copy sits two registers after the synchronizer. Each lane registers its copy once more,
+    // so the lanes leave reset one edge after the top logic. The copies are kept apart in synthesis
+    // so that each can be placed next to the logic it resets.
     for (genvar i = 0; i < 8; i++) begin : gen_lane
         logic lane_copy;
 

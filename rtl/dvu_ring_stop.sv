@@ -1,7 +1,7 @@
 // The top level's ring stop (hop 0). It holds the four settings, sends them to the core through a
 // four-phase bank crossing on every COMMIT write, and shows copies of the core's counts that a second
-// crossing renews continuously. STATUS bits compare each error count with the value recorded at its
-// last clear.
+// crossing renews continuously. Each copy also carries one flag per framing error kind, set by every
+// error counted since the previous copy was loaded, and STATUS collects the flags of every copy.
 module dvu_ring_stop (
     input  logic        ring_clk,
     input  logic        ring_rst_n,
@@ -13,6 +13,8 @@ module dvu_ring_stop (
     output logic [31:0] ring_out,
 
     input  logic [31:0] error_counts,
+    input  logic [3:0]  error_flags,
+    output logic [3:0]  error_flags_sent,
     input  logic [31:0] tile_count,
     input  logic [31:0] record_count,
     input  logic [31:0] stall_count,
@@ -138,6 +140,7 @@ module dvu_ring_stop (
         .src_bank   ({alpha, k, guard, shift}),
         .src_held   (commit_held),
         .src_taken  (commit_taken),
+        .src_loaded (),
         .dst_clk    (clk),
         .dst_rst_n  (rst_n),
         .dst_bank   (cfg_bank),
@@ -145,65 +148,73 @@ module dvu_ring_stop (
         .dst_update ()
     );
 
+    // error flags in the copy
+    // The staged bank takes the flags every cycle, so a one-cycle-old register holds the ones that a
+    // load moves into the held bank.
+    logic [3:0] staged_flags;
+    logic       copy_loaded;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            staged_flags <= 4'd0;
+        end else begin
+            staged_flags <= error_flags;
+        end
+    end
+
+    assign error_flags_sent = copy_loaded ? staged_flags : 4'd0;
+
     // counts to the ring
-    logic [127:0] status_bank;
+    logic [131:0] status_bank;
+    logic [3:0]   flags_copy;
     logic [31:0]  error_copy;
     logic [31:0]  tile_copy;
     logic [31:0]  record_copy;
     logic [31:0]  stall_copy;
-    logic         copy_valid;
+    logic         copy_update;
 
     // As in the lanes, the core side waits 128 cycles after its reset before it sends a copy.
     dvu_bank_crossing #(
-        .WIDTH      (128),
+        .WIDTH      (132),
         .RESET_HOLD (128)
     ) u_status_crossing (
         .src_clk    (clk),
         .src_rst_n  (rst_n),
         .src_load   (1'b1),
-        .src_bank   ({error_counts, tile_count, record_count, stall_count}),
+        .src_bank   ({error_flags, error_counts, tile_count, record_count, stall_count}),
         .src_held   (),
         .src_taken  (),
+        .src_loaded (copy_loaded),
         .dst_clk    (ring_clk),
         .dst_rst_n  (ring_rst_n),
         .dst_bank   (status_bank),
-        .dst_valid  (copy_valid),
-        .dst_update ()
+        .dst_valid  (),
+        .dst_update (copy_update)
     );
 
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign {error_copy, tile_copy, record_copy, stall_copy} = status_bank;
+    assign {flags_copy, error_copy, tile_copy, record_copy, stall_copy} = status_bank;
 
     // STATUS
-    // A bit is set when a new copy of the counts shows that count changed to a value other than
-    // zero, so a core reset (counts back to zero) sets nothing. The first copy after a ring reset
-    // only primes the comparison.
-    logic [31:0] previous_errors;
-    logic        compare_valid;
-    logic [3:0]  status;
-    logic [3:0]  status_set;
-    logic        clear_write;
-
-    assign clear_write = reg_write && reg_address == ADDRESS_STATUS;
+    // The bank is taken on the edge that ends copy_update, so its flags are set one ring cycle later.
+    // A new error wins over a clear written in the same cycle.
+    logic       copy_arrived;
+    logic [3:0] status;
+    logic [3:0] status_set;
+    logic       clear_write;
 
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            previous_errors <= 32'd0;
-            compare_valid <= 1'b0;
+            copy_arrived <= 1'b0;
         end else begin
-            previous_errors <= error_copy;
-            compare_valid <= copy_valid;
+            copy_arrived <= copy_update;
         end
     end
 
-    for (genvar n = 0; n < 4; n++) begin : gen_status
-        assign status_set[n] = compare_valid
-                            && error_copy[8*n +: 8] != previous_errors[8*n +: 8]
-                            && error_copy[8*n +: 8] != 8'd0;
-    end
+    assign status_set = copy_arrived ? flags_copy : 4'd0;
+    assign clear_write = reg_write && reg_address == ADDRESS_STATUS;
 
-    // A new error wins over a clear written in the same cycle.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             status <= 4'd0;

@@ -28,6 +28,8 @@ module dvu_sequencer (
     input  logic            port_ready,
 
     output logic [31:0]     error_counts,
+    output logic [3:0]      error_flags,
+    input  logic [3:0]      error_flags_sent,
     output logic [31:0]     tile_count,
     output logic [31:0]     stall_count
 );
@@ -174,6 +176,18 @@ module dvu_sequencer (
     end
 
     assign error_counts = {blocks_count, order_count, last_count, restart_count};
+
+    // errors since the last status copy
+    // The ring stop returns the flags that went into a copy, and only those are cleared, so an error
+    // counted in the same cycle is kept for the next copy.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            error_flags <= 4'd0;
+        end else begin
+            error_flags <= (error_flags & ~error_flags_sent)
+                         | {blocks_event, order_event, last_event, restart_event};
+        end
+    end
 
     // tile count
     logic tile_clk;

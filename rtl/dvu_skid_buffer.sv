@@ -32,7 +32,7 @@ module dvu_skid_buffer #(
     logic             spare_valid_next;
 
     // handshakes
-    assign in_ready = ready && port_enable;
+    assign in_ready = ready;
     assign push = in_valid && in_ready;
     assign pop = head_valid && out_ready;
 
@@ -45,6 +45,9 @@ module dvu_skid_buffer #(
 
     assign spare_valid_next = spare_valid ? !pop : spare_from_input;
 
+    // Ready samples the reset synchronizer's output, so it falls at the first edge of a core reset,
+    // two edges before rst_n reaches this logic. A reset that asserts inside the flop's setup window
+    // can leave ready high for one more edge.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
@@ -53,7 +56,7 @@ module dvu_skid_buffer #(
         end else begin
             head_valid <= spare_valid || push || (head_valid && !pop);
             spare_valid <= spare_valid_next;
-            ready <= open && !spare_valid_next;
+            ready <= port_enable && open && !spare_valid_next;
         end
     end
 

@@ -34,9 +34,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester holds both resets high while it shifts, as the scan shift simulation does. With the
-# synchronizers bypassed, a live rst_n would reach s_axis_tready and m_axis_tvalid through the
-# port enables in one combinational step, which no pair of tester budgets can time.
+# The tester holds both resets high while it shifts, as the scan shift simulation does.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
