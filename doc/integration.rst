@@ -68,7 +68,7 @@ Signal pins stand on the die edge. The chip sees only the block's pins. The lane
 Port budgets and the neighbours' clock
 --------------------------------------
 
-Every stream port is registered next to its pin, and no path runs combinationally from an input to an output. The budgets are the part of the cycle that the block leaves to its neighbours. They count from the mean clock arrival at the block's own registers, and the stream ports are also timed against a virtual clock ``neighbour_clk``, which stands for the neighbours' registers.
+Every stream port is registered next to its pin, and no path runs combinationally from an input to an output, ``rst_n`` included. The budgets are the part of the cycle that the block leaves to its neighbours. They count from the mean clock arrival at the block's own registers, and the stream ports are also timed against a virtual clock ``neighbour_clk``, which stands for the neighbours' registers.
 
 .. list-table:: Budgets in ``func``
    :header-rows: 1
@@ -147,7 +147,7 @@ Resets and modes
    * - event
      - effect
    * - ``rst_n`` alone
-     - clears the datapath, the tile state and the set of settings that the core took. The ring keeps its registers and sends its held set again without help from the host. ``s_axis_tready`` stays low until the release has reached every lane and the core has taken a set.
+     - clears the datapath, the tile state and the set of settings that the core took, and closes both streams at the first ``clk`` edge after ``rst_n`` falls. The ring keeps its registers and sends a set again without help from the host, first the one of a transfer that the reset cut (Interface, Resets). ``s_axis_tready`` stays low until the release has reached every lane and the core has taken a set.
    * - ``ring_rst_n`` alone
      - returns the ring registers to their defaults and drops the held set. The core keeps running on the set it took. The block ignores ``ring_in`` until it has received one idle (all-zero) word, so the host must send at least one idle word after the release.
    * - power-up
@@ -155,14 +155,14 @@ Resets and modes
 
 Note that after a ring reset the host must commit again before the core is next reset on its own, or the input stays closed after that core reset.
 
-In ``func``, ``test_mode`` and ``scan_en`` are 0 and the clocks run at 938 ps and 20 ns. In ``shift``, both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and ``rst_n`` and ``ring_rst_n`` must be held high. With ``test_mode`` set the reset synchronizers are bypassed, and a live reset would reach the stream handshake outputs without a register between. ``test_mode`` also opens every clock gate. After scan the registers hold shifted data, so both domains must be reset again, as at power-up, before the block is used.
+In ``func``, ``test_mode`` and ``scan_en`` are 0 and the clocks run at 938 ps and 20 ns. In ``shift``, both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and ``rst_n`` and ``ring_rst_n`` must be held high. With ``test_mode`` set the reset synchronizers are bypassed, and the reset pins drive the resets directly. ``test_mode`` also opens every clock gate. After scan the registers hold shifted data, so both domains must be reset again, as at power-up, before the block is used.
 
 The host brings the block up as follows:
 
 #. Run both clocks, assert both resets for at least 16 cycles of their clocks, and release them.
 #. Send one idle word on ``ring_in``.
 #. Write the settings that differ from their reset values (``SHIFT``, ``GUARD``, ``K``, ``ALPHA``), then write ``COMMIT``.
-#. If needed, read ``COMMIT`` until bit 1 is set, which shows that the core has taken the set.
+#. If needed, read ``COMMIT`` until bit 1 is set, which shows that the core has taken this set.
 #. Send tiles. The first beat of every tile has ``tile_start`` set and channel 0.
 
 For tiles of 12 channels, for example, the host sets the shift to 3 and commits. All words go to hop 0, the top's stop.

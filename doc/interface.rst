@@ -91,7 +91,7 @@ Block ports (``dvu``)
      - 44
      - scan chain outputs
 
-Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk`` with valid and ready high. A source holds valid, data, user and last until the beat moves. ``m_axis_tdata`` and ``m_axis_tlast`` also hold their last values while ``m_axis_tvalid`` is low. ``s_axis_tready`` and all ``m_axis_`` outputs come from registers, so there is no combinational path between the two streams.
+Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk`` with valid and ready high. A source holds valid, data, user and last until the beat moves. ``m_axis_tdata`` and ``m_axis_tlast`` also hold their last values while ``m_axis_tvalid`` is low. A core reset clears ``m_axis_tlast`` and leaves ``m_axis_tdata`` undefined until the next record. ``s_axis_tready`` and all ``m_axis_`` outputs come from registers and change only at rising edges of ``clk``, also at a core reset, so no path runs combinationally to them from the other stream or from ``rst_n``.
 
 The stream ports meet the input and output delays of the plan (Timing budgets) against the neighbours' registers, which are clocked 595 ps after the ``clk`` pin at SS and proportionally earlier at the faster corners, wherever the block's own registers sit in its tree.
 
@@ -139,10 +139,10 @@ The input never stalls for a framing error. The offending beat and the rest of t
      - ``ORDER``
      - as for ``LAST``
    * - a beat after 256 complete blocks without ``tlast``
-     - ``BLOCKS``
+     - ``BLOCKS`` whatever its channel, and also ``LAST`` if it carries ``tlast``
      - as for ``LAST``
 
-A ``tile_start`` beat with a channel other than 0 is an ``ORDER`` error. If a tile is open at that beat, it counts as both ``RESTART`` and ``ORDER``. Beats that arrive while no tile is open (after reset, or after a discard) are accepted and dropped without an error. A discarded tile needs no clean-up, because the next tile's first block overwrites the buffer.
+A ``tile_start`` beat with a channel other than 0 is an ``ORDER`` error. A beat that meets several cases counts in each of them, so such a beat counts as both ``RESTART`` and ``ORDER`` if a tile is open. An error is counted when the sequencer takes its beat from the input buffer, which can be later than the beat's transfer while the input is held. Beats that arrive while no tile is open (after reset, or after a discard) are accepted and dropped without an error. A discarded tile needs no clean-up, because the next tile's first block overwrites the buffer.
 
 Detection
 ---------
@@ -208,7 +208,7 @@ Order of records
 Control ring
 ------------
 
-The ring carries one 32-bit word each ``ring_clk`` cycle. Words pass nine stops in order: the top level's stop (hop 0), then lanes 0 to 7 (hops 1 to 8). Each stop adds one register, so a word on ``ring_in`` at ``ring_clk`` edge ``c`` appears on ``ring_out`` after edge ``c + 9``. An idle word is 0.
+The ring carries one 32-bit word each ``ring_clk`` cycle. Words pass nine stops in order: the top level's stop (hop 0), then lanes 0 to 7 (hops 1 to 8). Each stop adds one register. A word driven on ``ring_in`` after edge ``c`` is taken by the top level's stop at edge ``c + 1`` and appears on ``ring_out`` after edge ``c + 9``. An idle word is 0.
 
 A command is two words on consecutive cycles: a header, then a data word.
 
@@ -232,7 +232,7 @@ A command is two words on consecutive cycles: a header, then a data word.
    * - 7:0
      - register address
 
-A stop acts on a header whose hop count is 0, or whose broadcast bit is set. It passes every header on with the hop count decreased by one, modulo 16, so a command addressed to one stop reaches no other. A write takes the data word into the addressed register and passes the word on unchanged. A read replaces the data word with the register's value. The word that follows a header is always treated as data, whatever its bit 31. A broadcast read returns the value of lane 7. An address that a stop does not have reads as 0 and ignores writes. Commands may follow each other with no idle word between them.
+A stop acts on a header whose hop count is 0, or whose broadcast bit is set. It passes every header on with the hop count decreased by one, modulo 16, so a command addressed to one stop reaches no other. A write takes the data word into the addressed register and passes the word on unchanged. A read replaces the data word with the register's value. The word that follows a header is always treated as data, whatever its bit 31. A word without bit 31 where a header is expected starts no command and is passed on unchanged. A broadcast read returns the value of lane 7. An address that a stop does not have reads as 0 and ignores writes. Commands may follow each other with no idle word between them.
 
 Top-level registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,7 +274,7 @@ Top-level registers (hop 0)
      - ``COMMIT``
      - W, R
      - 0
-     - write: send 0x01 to 0x04 to the core; read: bit 0 a set is held for sending, bit 1 the core has taken the held set
+     - write: send 0x01 to 0x04 to the core; read: bit 0 a set is held for sending, bit 1 the core has taken the newest committed set. Bit 1 reads 0 from the ring edge at which the top level's stop takes the ``COMMIT`` data word until the core has taken that set, and then 1 until the next ``COMMIT`` write. A core reset leaves bit 1 as it is.
    * - 0x06
      - ``STATUS``
      - R, W1C
@@ -301,7 +301,9 @@ Top-level registers (hop 0)
      - 0
      - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, counted from the first rise of ``s_axis_tready`` after core reset
 
-A write keeps only the register's own bits, and the other bits read as 0. Registers 0x06 to 0x0A are copies of core-domain counts, renewed in the ring domain a few ring cycles after they change, and all values in one copy are from the same core cycle, also across a core reset. After a core reset the core side sends no copy for 128 core cycles, so that a transfer cut by the reset ends whole. The copies therefore show the counts from before the reset until the first copy after it arrives, which is within 140 core cycles and four ring cycles of the rise of ``rst_n``. A ``STATUS`` bit is set when a new copy shows its error count changed to a value other than 0, and stays set until a 1 is written to it. A core reset (counts back to 0) sets no bit, and the first copy after a ring reset sets none either. When a copy sets a bit in the cycle that a clear is written, the bit stays set.
+A write keeps only the register's own bits, and the other bits read as 0. Registers 0x07 to 0x0A are copies of core-domain counts, renewed in the ring domain, and all values in one copy are from the same core cycle, also across a core reset. A copy shows a count at most 12 ring cycles after it changes. After a core reset the core side sends no copy for 128 core cycles, so that a transfer cut by the reset ends whole. The copies therefore show the counts from before the reset until the first copy after it arrives, which is within 140 core cycles and four ring cycles of the rise of ``rst_n``.
+
+Each copy also carries one sticky bit for each error kind, and every copy ORs its bits into ``STATUS`` one ring cycle after it appears in registers 0x07 to 0x0A. Every framing error counted after a ``STATUS`` bit was last cleared sets that bit, at the latest one ring cycle after the first copy that shows its count, also when the count wraps to 0. A bit stays set until a 1 is written to it, and a copy that sets a bit in the ring cycle in which a 1 is written to it leaves the bit set. A core reset sets no bit, and an error counted less than nine ring cycles (180 ns) before ``rst_n`` falls may set its bit or not (its count is cleared with the others). A ring reset clears ``STATUS``, and the first copy after it sets the bits it carries like any other copy, so an error whose copy had not reached the ring side when the ring reset began sets its bit after the reset.
 
 Lane registers (hops 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,12 +328,12 @@ Lane registers (hops 1 to 8)
      - R
      - cycles in which a pass still had columns to read and was held because the packer was full
 
-These are copies of core-domain counts, renewed like the top level's.
+These are copies of core-domain counts, renewed like the top level's, and like them they read 0 after a ring reset until the next copy.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
 
-The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high, and it keeps the last set it has taken. Every ``tile_start`` beat that the sequencer takes from the input buffer loads that set for the new tile in every lane, whether or not a transfer has arrived since the tile before. A tile is therefore accumulated and tested with the newest set that the core took before the tile's first beat, in every lane. So:
+The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high, and it keeps the last set it has taken. Without a core reset, the core has taken a new set at most eight ring cycles (160 ns) after the ring edge at which the top level's stop takes the ``COMMIT`` data word. Every ``tile_start`` beat that the sequencer takes from the input buffer loads that set for the new tile in every lane, whether or not a transfer has arrived since the tile before. A tile is therefore accumulated and tested with the newest set that the core took before the tile's first beat, in every lane. So:
 
 - A commit during a tile's load changes nothing in that tile or in any CFAR pass already started, and applies from a later tile.
 - Two commits before the first one's set is sent give one set, the later one.
@@ -348,20 +350,20 @@ Resets
      - what it does
      - what it leaves
    * - ``rst_n`` alone
-     - clears the core domain: buffers' state, passes, records in flight, the output FIFO, counts, tile number and the taken set; ``s_axis_tready`` and ``m_axis_tvalid`` are low
-     - the ring registers and the held set; the ring side sends the held set again, and the input opens once the reset has been released in every lane and the core has taken a set
+     - clears the core domain: buffers' state, passes, records in flight, the output FIFO, counts, tile number and the taken set, and closes both streams as below
+     - the ring registers and the held set; the ring side sends a set again, and the input opens on it once the reset has been released in every lane and the core has taken it. After the release the core first completes the transfer that the reset cut, so a set committed shortly before or during the reset is taken after the set held before it; ``COMMIT`` bit 1 shows when
    * - ``ring_rst_n`` alone
-     - returns the ring registers to their reset values, drops the held set (``COMMIT`` bit 0 reads 0), and every stop sends idle words
+     - returns the ring registers to their reset values, drops the held set (``COMMIT`` reads 0), and every stop sends idle words
      - the core keeps running on the set it took until the host commits again; no tile is disturbed
 
-Neither stream accepts a transfer while its logic is in reset: ``s_axis_tready`` stays low during a core reset and until the input opens, and ``m_axis_tvalid`` stays low during a core reset. Words on ``ring_in`` are ignored while the ring is in reset and in the two ``ring_clk`` cycles after ``ring_rst_n`` rises, which the reset synchronizer takes. After that the top level's stop discards every word on ``ring_in``, and sends idle words on to the lanes, until it has received one idle word. The word after that idle word is taken as a header. The host must therefore send at least one idle word after a ring reset before its first command, and a command whose header directly follows that idle word is carried out. A command cut by a ring reset has no effect, and no word of it is taken as a header. After a ring reset, registers 0x06 to 0x0A read 0 until the next copy of the core's counts arrives, a few ring cycles later. Each reset pin must be held low for at least 16 cycles of its own clock. Because the handshake is four-phase and the core takes a set only while the request is high, a reset of either side during a transfer leaves the core with a whole old set or a whole new one.
+When ``rst_n`` falls, ``s_axis_tready`` and ``m_axis_tvalid`` keep their values until the first rising edge of ``clk`` after the fall, and a transfer at that edge completes (an input beat taken there is dropped with the rest of the core's state). From that edge ``s_axis_tready`` is low until the input opens after the release, and ``m_axis_tvalid`` is low until the first record after the release. Words on ``ring_in`` are ignored while the ring is in reset and in the two ``ring_clk`` cycles after ``ring_rst_n`` rises, which the reset synchronizer takes. After that the top level's stop discards every word on ``ring_in``, and sends idle words on to the lanes, until it has received one idle word. The word after that idle word is taken as a header. The host must therefore send at least one idle word after a ring reset before its first command, and a command whose header directly follows that idle word is carried out. A command cut by a ring reset has no effect, and no word of it is taken as a header. After a ring reset, registers 0x07 to 0x0A read 0 until the first copy arrives, which can hold counts from the time of the reset, and from 14 ring cycles after ``ring_rst_n`` rises they follow the counts as above. Each reset pin must be held low for at least 16 cycles of its own clock. Because the handshake is four-phase and the core takes a set only while the request is high, a reset of either side during a transfer leaves the core with a whole old set or a whole new one.
 
 After power-up the input stays closed until the host has committed once.
 
 Back-pressure and throughput
 ----------------------------
 
-``s_axis_tready`` is low during a core reset, before the core has taken a set, while the two-entry input buffer is full, and when a tile has ended while the CFAR pass on the tile before it is still running (the next tile would load into the buffer that the pass reads). With ``m_axis_tready`` high, at most one detection in 64 cells of each tile, and any number of channels per tile, the input is never held (zero stall cycles).
+``s_axis_tready`` is low after a core reset until the core has taken a set (see Resets), while the two-entry input buffer is full, and when a tile has ended while the CFAR pass on the tile before it is still running (the next tile would load into the buffer that the pass reads). With ``m_axis_tready`` high, at most one detection in 64 cells of each tile, and any number of channels per tile, the input is never held (zero stall cycles).
 
 When ``m_axis_tready`` is low the 16-entry output FIFO fills, then the lanes' credits run out, then each lane's packer fills and its CFAR pass waits, and in the end the input is held as above. No record is lost or reordered.
 
@@ -373,7 +375,7 @@ Each lane's buffers are single-port memories. The accumulator reads a word two e
 Lane partition ports (``dvu_lane``)
 -----------------------------------
 
-These ports are seen only inside the block, and the top level drives and samples all of them from registers. ``rst_n`` and ``ring_rst_n`` here are synchronous resets, already synchronized by the top level.
+These ports are seen only inside the block, and the top level drives and samples all of them from registers. ``rst_n`` and ``ring_rst_n`` here are synchronous resets, already synchronized by the top level. The lane registers each once more before use, so its logic leaves reset one edge after the top level's.
 
 .. list-table::
    :header-rows: 1

@@ -200,13 +200,13 @@ Control ring and settings
 
 The ring moves one 32-bit word each ``ring_clk`` cycle (20 ns) through nine stops: the top's stop (hop 0), then ``u_lane0`` to ``u_lane7`` (hops 1 to 8), then out on ``ring_out``. Each stop adds one register, and a word takes nine ring cycles from ``ring_in`` to ``ring_out``. A stop acts on a header whose hop count is zero, or on a broadcast, and passes every header on with its hop count decreased by one. The eight lanes are therefore identical and need no identity pins.
 
-The settings live only at the top's stop. A broadcast write would reach ``u_lane0`` and ``u_lane7`` seven ring cycles apart (140 ns, about 149 core cycles), and with settings written into each lane about 7% of such writes would split a tile between old and new values. Instead, a write to ``COMMIT`` copies the four setting registers (27 bits) into a held set, and ``dvu_bank_crossing`` sends it to the core with a four-phase request and acknowledge. The ring side keeps the set still while its request is high, and the core captures it only while it sees the request high. The ring side starts a new transfer after each completed one, for as long as it holds a set. A core that has just left reset thus receives the set again without help from the host.
+The settings live only at the top's stop. A broadcast write would reach ``u_lane0`` and ``u_lane7`` seven ring cycles apart (140 ns, about 149 core cycles), and with settings written into each lane about 7% of such writes would split a tile between old and new values. Instead, a write to ``COMMIT`` copies the four setting registers (27 bits) into a held set, and ``dvu_bank_crossing`` sends it to the core with a four-phase request and acknowledge. The ring side keeps the set still while its request is high, and the core captures it only while it sees the request high. The ring side starts a new transfer after each completed one, for as long as it holds a set, and a set committed during a transfer is sent once that transfer has completed. A core that has just left reset thus receives a set again without help from the host, first the one of the transfer that the reset cut.
 
-One handshake loop takes about six ring cycles, most of them spent by the acknowledge in the ring side's synchronizer as it rises and falls. The core has a new set within about eight ring cycles (160 ns, about 170 core cycles) of the ``COMMIT`` write. The core keeps the last set it took, and every tile-start beat that the sequencer accepts carries that set down the spine. Each lane loads it on that beat into the set of the buffer being filled. A write that arrives while a tile is loading changes nothing in that tile or in any pass, and all eight lanes change on one beat. Since the shortest tile lasts 2,048 cycles (1.92 us), a commit applies from the next tile start, or from the one after when it lands in the last 170 or so cycles before a tile start.
+One handshake loop takes about six ring cycles, most of them spent by the acknowledge in the ring side's synchronizer as it rises and falls. Without a core reset, the core has taken a new set at most eight ring cycles (160 ns, 171 core cycles) after the ring edge at which the top's stop takes the ``COMMIT`` data word. The core keeps the last set it took, and every tile-start beat that the sequencer accepts carries that set down the spine. Each lane loads it on that beat into the set of the buffer being filled. A write that arrives while a tile is loading changes nothing in that tile or in any pass, and all eight lanes change on one beat. Since the shortest tile lasts 2,048 cycles (1.92 us), a commit applies from the next tile start, or possibly only from the one after when it lands in the last 171 cycles before that start.
 
 Loading the set on every tile start, rather than only on the first tile after a transfer, keeps the two buffers' sets equal. If only the first tile took a new set, a ring reset that stopped the transfers right after it would leave the other buffer on the old set, and the tiles would alternate between the old and the new set until the next commit.
 
-The lanes' stops hold only their status counts (records, passes, stalls). These cross from the core to the ring domain through the same kind of crossing in the other direction, and the top's counts likewise. Here the source is the fast side, and a core reset of 16 cycles (15 ns) can end before the ring side has seen the request fall. If the core then reloaded its held counts and raised the request again while the ring side was still taking the old bank, a copy could mix bits of the two. After a core reset the source therefore keeps the request low and the held bank still for 128 core cycles, about six ring cycles, which lets the ring side see the request low and drop its acknowledge. It never loads the bank or raises the request while it sees the acknowledge high, and the held bank has no reset.
+The lanes' stops hold only their status counts (records, passes, stalls). These cross from the core to the ring domain through the same kind of crossing in the other direction, and the top's counts likewise. Here the source is the fast side, and a core reset of 16 cycles (15 ns) can end before the ring side has seen the request fall. If the core then reloaded its held counts and raised the request again while the ring side was still taking the old bank, a copy could mix bits of the two. After a core reset the source therefore keeps the request low and the held bank still for 128 core cycles, about six ring cycles, which lets the ring side see the request low and drop its acknowledge. It never loads the bank or raises the request while it sees the acknowledge high, and the held bank has no reset. The top's bank also carries one sticky bit for each framing error kind. The sequencer sets a bit on every error of its kind and clears exactly the bits that went into a loaded bank, and the ring side ORs the bits of every bank it takes into ``STATUS``. A core reset clears these bits with the counts, so it sets no ``STATUS`` bit.
 
 After a ring reset the top's stop cannot tell whether the word in front of it is a header or the data word of a command that the reset cut in two. It therefore discards every word on ``ring_in``, and passes idle words on to the lanes, until an idle word arrives, and it takes the word after that idle word as a header. The lanes see only idle words until then, so the whole ring restarts in step. The host sends at least one idle word after a ring reset for this reason (see ``interface.rst``).
 
@@ -246,7 +246,7 @@ Clock gates (``dvu_clock_gate``) gate each register group that holds its value, 
 Resets
 ------
 
-Both reset pins are asynchronous at the top. ``dvu_reset_sync`` asserts at once and releases on the second clock edge. Each lane and each group of top logic gets its own copy two registers behind the core synchronizer, and all of them leave reset on the same edge. Every other register uses a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. In ``test_mode`` the synchronizers are bypassed and the pin drives the reset directly.
+Both reset pins are asynchronous at the top. ``dvu_reset_sync`` asserts at once and releases on the second clock edge. Each lane and each group of top logic gets its own copy two registers behind the core synchronizer. Each lane registers its copy, and its ring reset, once more, so the lanes leave reset one edge after the top's logic. That costs nothing, because the input opens several edges later. The registers that drive ``s_axis_tready`` and ``m_axis_tvalid`` sample the synchronizer's output, so both ports close at the first ``clk`` edge of a core reset, before the copies reach the logic, and no path runs from ``rst_n`` to a port without a register. Every other register uses a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. In ``test_mode`` the synchronizers are bypassed and the pin drives the reset directly.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ Both reset pins are asynchronous at the top. ``dvu_reset_sync`` asserts at once 
    * - reset alone
      - effect
    * - ``rst_n``
-     - clears the datapath, the tile state and the taken set. The ring keeps its registers and its held set, and sends the set again. ``s_axis_tready`` stays low until the release has reached all lanes and the core has taken a set.
+     - clears the datapath, the tile state and the taken set, and closes both streams at the first ``clk`` edge. The ring keeps its registers and its held set, and sends a set again, first the one of a transfer that the reset cut. ``s_axis_tready`` stays low until the release has reached all lanes and the core has taken a set.
    * - ``ring_rst_n``
      - returns the ring registers to their defaults, drops the held set and makes all stops send idle words. The top's stop then waits for an idle word on ``ring_in`` before it takes a header. The core keeps running on the set it took, and every later tile uses it, until the host commits again.
 
@@ -264,7 +264,7 @@ Because the handshake is four-phase and the core captures only on a raised reque
 Modes and scan
 --------------
 
-There are two modes. In ``func`` the clocks run at 938 ps and 20 ns. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and the tester holds ``rst_n`` and ``ring_rst_n`` high. With the reset synchronizers bypassed in test mode, a live reset would reach the stream handshake outputs without a register between, which no pair of tester budgets can time. Scan is full, with chains of at most 2,500 flops, one clock domain a chain, and the chain ends on ``scan_in`` and ``scan_out`` at the south edge.
+There are two modes. In ``func`` the clocks run at 938 ps and 20 ns. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and the tester holds ``rst_n`` and ``ring_rst_n`` high, as the shift constraints assume. Scan is full, with chains of at most 2,500 flops, one clock domain a chain, and the chain ends on ``scan_in`` and ``scan_out`` at the south edge.
 
 .. list-table:: Scan chains
    :header-rows: 1
