@@ -303,7 +303,7 @@ Top-level registers (hop 0)
 
 A write keeps only the register's own bits, and the other bits read as 0. Registers 0x07 to 0x0A are copies of core-domain counts, renewed in the ring domain, and all values in one copy are from the same core cycle, also across a core reset. A copy shows a count at most 12 ring cycles after it changes. After a core reset the core side sends no copy for 128 core cycles, so that a transfer cut by the reset ends whole. The copies therefore show the counts from before the reset until the first copy after it arrives, which is within 140 core cycles and four ring cycles of the rise of ``rst_n``.
 
-Each copy also carries one sticky bit for each error kind, and every copy ORs its bits into ``STATUS`` one ring cycle after it appears in registers 0x07 to 0x0A. Every framing error counted after a ``STATUS`` bit was last cleared sets that bit, at the latest one ring cycle after the first copy that shows its count, also when the count wraps to 0. A bit stays set until a 1 is written to it, and a copy that sets a bit in the ring cycle in which a 1 is written to it leaves the bit set. A core reset sets no bit, and an error counted less than nine ring cycles (180 ns) before ``rst_n`` falls may set its bit or not (its count is cleared with the others). A ring reset clears ``STATUS``, and the first copy after it sets the bits it carries like any other copy, so an error whose copy had not reached the ring side when the ring reset began sets its bit after the reset.
+Each copy also carries one sticky bit for each error kind, and every copy ORs its bits into ``STATUS`` one ring cycle after it appears in registers 0x07 to 0x0A. Every framing error counted after a ``STATUS`` bit was last cleared sets that bit, at the latest one ring cycle after the first copy that shows its count, also when the count wraps to 0. A bit stays set until a 1 is written to it, and a copy that sets a bit in the ring cycle in which a 1 is written to it leaves the bit set. A core reset sets no bit. An error counted less than 13 ring cycles before ``rst_n`` falls may set its bit or not, because the reset can drop the copy that carries it (its count is cleared with the others). A ring reset clears ``STATUS``, and the first copy after it sets the bits it carries like any other copy, so an error whose copy had not reached the ring side when the ring reset began sets its bit after the reset.
 
 Lane registers (hops 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
