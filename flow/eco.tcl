@@ -531,13 +531,19 @@ if {$step3} {
 
     # hold: buffers in front of the endpoints, with the neighbours' FF latency and without them,
     # as in the global route stage (the FF latency would launch the stream inputs early at SS too)
+    # The lane has no neighbour_clk, and unset_path_exceptions fails on an empty list.
     judge min
-    set_false_path -hold -from [get_clocks -quiet neighbour_clk]
-    set_false_path -hold -to [get_clocks -quiet neighbour_clk]
+    set neighbour [get_clocks -quiet neighbour_clk]
+    if {[llength $neighbour]} {
+        set_false_path -hold -from $neighbour
+        set_false_path -hold -to $neighbour
+    }
     repair_timing -hold -hold_margin $eco_buffer_hold_margin_ps -setup_margin $eco_buffer_setup_margin_ps \
         -max_buffer_percent 2
-    unset_path_exceptions -hold -from [get_clocks -quiet neighbour_clk]
-    unset_path_exceptions -hold -to [get_clocks -quiet neighbour_clk]
+    if {[llength $neighbour]} {
+        unset_path_exceptions -hold -from $neighbour
+        unset_path_exceptions -hold -to $neighbour
+    }
     # slew: the driver of each pin over the limit, one size up at a time, at most three
     set slew_sized 0
     set slew_swapped 0
