@@ -28,6 +28,7 @@ OP_WAIT_SENT = 0x03
 OP_WAIT_DRAIN = 0x04
 OP_WAIT_CYCLES = 0x05
 OP_WAIT_RING = 0x06
+OP_STEP = 0x07
 OP_RING = 0x10
 OP_RING_FLUSH = 0x11
 OP_WAIT_TAKEN = 0x12
@@ -55,6 +56,8 @@ EXPECT_NONZERO = 8
 EXPECT_EITHER = 10
 EXPECT_LIVE_RECORDS = 11
 EXPECT_LIVE_PASSES = 12
+EXPECT_TAKEN = 13
+EXPECT_ONCE = 14
 
 # Input gaps and output ready
 GAPS_NONE = 0
@@ -276,6 +279,7 @@ class Case:
         self.open = False
         self.unstarted = None
         self.released = False
+        self.in_reset = False
 
     # Records
 
@@ -367,19 +371,25 @@ class Case:
             self.count_errors(3, 1)
 
     def count_errors(self, bit, count):
-        """Counts errors and sets their STATUS bit, which a copy sets on any change to a non-zero count."""
+        """Counts errors and sets their STATUS bit. Every counted error reaches STATUS with the next copy
+        of the counts, also right after a core reset and when its 8-bit count wraps to 0. A case must
+        read STATUS only once the copies have caught up, and must not count an error in the last
+        cycles before a core reset, which clears it before any copy carries it."""
         if count == 0:
             return
         self.errors[bit] += count
-        # A short burst that leaves the 8-bit count at 0 may be seen by no copy before it wraps.
-        if self.errors[bit] & 0xFF == 0 and count < 16:
-            raise ValueError(f"{self.name}: error count {bit} wraps to 0 in a short burst")
         self.status |= 1 << bit
 
     # Stimulus control
 
     def op(self, opcode, value=0):
         self.actions.append([(opcode << 56) | value])
+
+    def step(self, text):
+        """Names the step that follows in the testbench's failure lines; an empty text ends it."""
+        data = text.encode("ascii")
+        words = [int.from_bytes(data[at:at + 8].ljust(8, b"\0"), "big") for at in range(0, len(data), 8)]
+        self.actions.append([(OP_STEP << 56) | len(words)] + words)
 
     def wait_beat(self, tile, beat):
         self.op(OP_WAIT_BEAT, (beat << 16) | tile)
@@ -438,7 +448,8 @@ class Case:
             self.regs[ALPHA] = data & 0xFFFF
         elif address == COMMIT:
             self.held = model.Settings(self.regs[SHIFT], self.regs[GUARD], self.regs[K], self.regs[ALPHA])
-            self.commit_value = None
+            # A core in reset takes no set, so bit 1 stays 0 until after the release
+            self.commit_value = 0x1 if self.in_reset else None
         elif address == STATUS:
             self.status &= ~data & 0xF
 
@@ -497,21 +508,23 @@ class Case:
         self.write(K, k)
         self.write(ALPHA, alpha)
 
-    def commit(self, shift, guard, k, alpha, wait=True, early=False):
+    def commit(self, shift, guard, k, alpha, wait=True, early=False, polls=0):
         self.set_registers(shift, guard, k, alpha)
-        return self.send_commit(wait, early)
+        return self.send_commit(wait, early, polls)
 
-    def send_commit(self, wait=True, early=False):
+    def send_commit(self, wait=True, early=False, polls=0):
         """Commits the registers. Unless early, the last tile queued is first seen well under way, so that
-        the set can only apply from the next tile on."""
+        the set can only apply from the next tile on. Polls are COMMIT reads sent right behind the
+        write."""
         if self.unstarted is not None and not early:
             self.flush()
             self.wait_beat(self.unstarted, STARTED)
         self.write(COMMIT, 1)
+        if polls:
+            self.poll_taken(polls, first=True)
         if wait:
             self.flush()
-            self.op(OP_WAIT_TAKEN, 200)
-            self.commit_value = 3
+            self.wait_taken()
         self.core = self.held
         return self.held
 
@@ -540,6 +553,19 @@ class Case:
                 self.read(LANE_STALLS, hop=lane + 1, expect=EXPECT_NONZERO)
         self.flush()
 
+    def poll_taken(self, count, first=False):
+        """Reads COMMIT back to back. Bit 1 may rise once in the series and never falls. With first set,
+        the first read must show it 0, since no set can have crossed to the core that soon after the
+        COMMIT write."""
+        for number in range(count):
+            start = 2 | int(first) if number == 0 else 0
+            self.command(self.header(False, 0, COMMIT), 0, EXPECT_TAKEN, value=start)
+        self.flush()
+
+    def wait_taken(self):
+        self.op(OP_WAIT_TAKEN, 200)
+        self.commit_value = 3
+
     def poll_lane_counts(self, count):
         """Reads LANE_RECORDS and LANE_PASSES back to back while a pass sends records, lane 0 most
         often. The testbench bounds each value by what the ports have shown."""
@@ -550,6 +576,17 @@ class Case:
             else:
                 self.command(self.header(False, lane + 1, LANE_RECORDS), 0, EXPECT_LIVE_RECORDS, lane=lane)
 
+    def status_once(self, bits, count):
+        """Clears the STATUS bits and reads STATUS, back to back, count times. Started right after one
+        error, the series may see the error's bit in one read at most, since the copy that carries the
+        error sets it once."""
+        if self.status & ~bits:
+            raise ValueError(f"{self.name}: STATUS bits {self.status & ~bits:x} set outside the series")
+        for number in range(count):
+            self.write(STATUS, bits)
+            self.command(self.header(False, 0, STATUS), 0, EXPECT_ONCE, value=(0x10 if number == 0 else 0) | bits)
+        self.flush()
+
     def error_registers(self):
         self.settle()
         self.read(STATUS)
@@ -558,18 +595,23 @@ class Case:
 
     # Resets
 
-    def core_reset(self):
-        self.op(OP_CORE_RESET)
+    def core_reset(self, before_edge_ps=0):
+        """Asserts rst_n. With before_edge_ps, it falls that long before a rising edge of clk while both
+        streams are busy, and the testbench checks the two handshake outputs around that edge. COMMIT
+        bit 1 keeps its value."""
+        self.op(OP_CORE_RESET, before_edge_ps)
         self.core = None
         self.open = False
         self.errors = [0, 0, 0, 0]
-        if self.held is not None:
-            self.commit_value = None
+        self.in_reset = True
 
     def core_release(self):
         self.op(OP_CORE_RELEASE)
         self.core = self.held
         self.released = True
+        self.in_reset = False
+        if self.commit_value == 0x1 and self.held is not None:
+            self.commit_value = None
 
     def ring_reset(self):
         self.op(OP_RING_RESET)
@@ -794,6 +836,8 @@ def bubbles():
     return case
 
 
+TAKEN_SETS = [(2, 1, 6, 2400), (0, 2, 10, 900), (3, 0, 4, 1500), (1, 3, 8, 2600), (0, 0, 11, 1200)]
+
 SWEEP_SETS = [(0, 1, 9, 1080), (1, 2, 7, 1750), (2, 0, 11, 630), (0, 3, 5, 3220),
               (3, 1, 8, 1300), (1, 0, 12, 340), (2, 2, 3, 6700), (0, 1, 10, 860)]
 
@@ -837,6 +881,24 @@ def commit():
     case.set_registers(0, 0, 2, 0x0700)
     case.flush()
     case.tile(pattern(20), 1, previous)
+
+    # COMMIT read back to back after a commit that follows a taken set. The gaps move the write
+    # against the repeated transfers of the older set, one of which is in flight at most writes.
+    # A tile sent once bit 1 is set must use the new set.
+    case.step("COMMIT bit 1 after a commit")
+    case.drain()
+    for number, gap in enumerate((0, 1, 2, 3, 5)):
+        case.wait_taken()
+        case.set_registers(*TAKEN_SETS[number])
+        case.flush()
+        case.ring_cycles(gap)
+        newer = case.send_commit(polls=10)
+        if number in (0, 4):
+            index = case.tile(pattern(30 + number), 1, newer)
+            case.lanes_differ(index, previous)
+            case.drain()
+        previous = newer
+    case.step("")
     case.counts()
     return case
 
@@ -851,7 +913,7 @@ def resets():
         return random_targets(p, 0x8100 + number, 300)
 
     values = [(1, 1, 9, 1080), (0, 2, 5, 3220), (2, 0, 11, 630), (3, 3, 7, 1750),
-              (1, 0, 2, 11000), (0, 1, 12, 500)]
+              (1, 0, 2, 11000), (0, 1, 12, 500), (2, 2, 6, 2100)]
     sets = [model.Settings(*value) for value in values]
 
     # Closed before the first commit, with a beat offered all the while
@@ -931,6 +993,53 @@ def resets():
     case.cycles(200)
     case.closed(False)
     case.commit(*values[5], wait=False, early=True)
+    case.counts(stalls=False)
+
+    # Core resets part-way through a clk cycle with both streams busy: a tile loads while the records
+    # of the tile before wait with m_axis_tready low. The testbench checks s_axis_tready and
+    # m_axis_tvalid between the fall of rst_n and the next rising edge, and after it.
+    case.step("stream handshake outputs at a core reset")
+    for number, before_edge_ps in enumerate((229, 700, 12)):
+        first = case.tile(pattern(12 + 2 * number), 1, sets[5])
+        case.wait_beat(first, 1900)
+        case.ready(READY_LOW)
+        second = case.tile(pattern(13 + 2 * number), 1, sets[5])
+        case.wait_beat(second, 300)
+        case.core_reset(before_edge_ps)
+        case.cycles(20)
+        case.core_release()
+        case.ready(READY_RANDOM, 200)
+
+    # A commit during a core reset: bit 1 reads 0 until the core has taken the new set, and a tile
+    # sent once it is set uses that set, not the one the reset cut in transfer
+    case.step("COMMIT bit 1 after a commit during a core reset")
+    case.wait_taken()
+    case.core_reset()
+    case.cycles(40)
+    case.set_registers(*values[6])
+    case.flush()
+    case.send_commit(wait=False, early=True)
+    case.ring_cycles(40)
+    for _ in range(3):
+        case.read(COMMIT)
+    case.flush()
+
+    # Released for 16 cycles, the core completes the transfer of the older set that the reset cut,
+    # but another reset stops it before the new set can follow. Bit 1 must stay 0.
+    case.core_release()
+    case.cycles(16)
+    case.core_reset()
+    case.cycles(30)
+    case.ring_cycles(20)
+    for _ in range(3):
+        case.command(Case.header(False, 0, COMMIT), 0, EXPECT_VALUE, value=0x1)
+    case.flush()
+    case.core_release()
+    case.poll_taken(10)
+    case.wait_taken()
+    index = case.tile(pattern(18), 1, sets[6])
+    case.lanes_differ(index, sets[5])
+    case.step("")
     case.counts(stalls=False)
     return case
 
@@ -1023,7 +1132,44 @@ def framing():
     case.tile(pattern(17), 1, kind=ORDER, error_beat=100, error_channel=1, extra=10)
     case.error_registers()
 
-    # Ring reset alone: STATUS reads 0, and the next copy of the counts sets no bit
+    # An ORDER error taken in the first cycles after a core reset, before the first copy, brings the
+    # count back to the value of the last copy from before the reset. Its bit must still be set.
+    case.step("STATUS after an error that follows a core reset")
+    clear_status(0xF)
+    case.core_reset()
+    case.cycles(8)
+    case.tile(pattern(19), 1, kind=ORDER, error_beat=0, error_channel=1, extra=10)
+    case.cycles(12)
+    case.core_release()
+    case.error_registers()
+
+    # A core reset with no error sets no bit
+    case.step("STATUS after a core reset alone")
+    clear_status(0xF)
+    case.core_reset()
+    case.cycles(20)
+    case.core_release()
+    case.error_registers()
+
+    # The 256th ORDER error wraps the count to 0 and must set the bit
+    case.step("STATUS after an error count wraps to 0")
+    case.tile(pattern(20), 255, kind=BURST, error_channel=5)
+    case.error_registers()
+    clear_status(0x4)
+    case.tile(pattern(21), 1, kind=ORDER, error_beat=0, error_channel=1, extra=10)
+    case.error_registers()
+
+    # One LAST error while STATUS is cleared and read back to back: the copy that carries it sets
+    # bit 1 once, and no later copy sets it again
+    case.step("STATUS set once by one error")
+    clear_status(0xF)
+    case.tile(pattern(22), 1, kind=LAST, error_beat=4, extra=4)
+    case.status_once(0x2, 8)
+    case.error_registers()
+    case.step("")
+
+    # Ring reset alone: STATUS reads 0, and the copies that follow set no bit, because every error
+    # counted so far has already reached STATUS
     case.ring_reset()
     case.ring_cycles(20)
     case.ring_release()

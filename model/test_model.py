@@ -399,12 +399,69 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(case.errors, [1, 0, 1, 0])
         self.assertEqual(case.top_value(g.STATUS), 0x5)
 
-    def test_short_wrap_to_zero_is_refused(self):
+    def test_wrap_to_zero_sets_the_bit(self):
         case = g.Case("probe", "wrap")
         case.core = model.Settings()
         case.tile(g.noise(1), 255, kind=g.BURST, burst_last=True)
+        case.write(g.STATUS, 0xF)
+        self.assertEqual(case.top_value(g.STATUS), 0)
+        case.tile(g.noise(1), 1, kind=g.LAST, error_beat=5)
+        self.assertEqual(case.top_value(g.ERRORS), 0)
+        self.assertEqual(case.top_value(g.STATUS), 0x2)
+
+    def test_error_after_a_core_reset_at_the_old_count(self):
+        case = g.Case("probe", "order after reset")
+        case.core = model.Settings()
+        case.tile(g.noise(1), 1, kind=g.ORDER, error_beat=0, error_channel=1)
+        case.write(g.STATUS, 0xF)
+        case.core_reset()
+        case.core_release()
+        self.assertEqual(case.top_value(g.STATUS), 0)
+        case.core = model.Settings()
+        case.tile(g.noise(1), 1, kind=g.ORDER, error_beat=0, error_channel=1)
+        self.assertEqual(case.top_value(g.ERRORS), 1 << 16)
+        self.assertEqual(case.top_value(g.STATUS), 0x4)
+
+
+class Commits(unittest.TestCase):
+
+    def test_core_reset_keeps_taken(self):
+        case = g.Case("probe", "taken")
+        case.commit(1, 1, 9, 0x0400)
+        self.assertEqual(case.top_value(g.COMMIT), 3)
+        case.core_reset()
+        self.assertEqual(case.top_value(g.COMMIT), 3)
+
+    def test_commit_during_a_core_reset(self):
+        case = g.Case("probe", "commit in reset")
+        first = case.commit(1, 1, 9, 0x0400)
+        case.core_reset()
+        second = case.commit(2, 0, 4, 0x0800, wait=False, early=True)
+        self.assertNotEqual(first, second)
+        self.assertEqual(case.top_value(g.COMMIT), 1)
+        case.core_release()
+        self.assertEqual(case.core, second)
         with self.assertRaises(ValueError):
-            case.tile(g.noise(1), 1, kind=g.LAST, error_beat=5)
+            case.top_value(g.COMMIT)
+        case.wait_taken()
+        self.assertEqual(case.top_value(g.COMMIT), 3)
+
+    def test_poll_series(self):
+        case = g.Case("probe", "poll")
+        case.commit(1, 1, 9, 0x0400, wait=False, polls=3)
+        reads = [action for action in case.actions if action[0] >> 56 == g.OP_RING
+                 and action[0] & 0xFF == g.COMMIT and not action[0] >> 30 & 1]
+        self.assertEqual([action[0] >> 48 & 0xFF for action in reads], [g.EXPECT_TAKEN] * 3)
+        self.assertEqual([action[1] >> 32 for action in reads], [3, 0, 0])
+
+    def test_step_text(self):
+        case = g.Case("probe", "step")
+        case.step("COMMIT bit 1")
+        action = case.actions[-1]
+        self.assertEqual(action[0], (g.OP_STEP << 56) | 2)
+        self.assertEqual(b"".join(word.to_bytes(8, "big") for word in action[1:]).rstrip(b"\0"), b"COMMIT bit 1")
+        case.step("")
+        self.assertEqual(case.actions[-1], [g.OP_STEP << 56])
 
 
 class Boundaries(unittest.TestCase):

@@ -40,6 +40,7 @@ module dvu_tb;
     localparam int OP_WAIT_DRAIN = 'h04;
     localparam int OP_WAIT_CYCLES = 'h05;
     localparam int OP_WAIT_RING = 'h06;
+    localparam int OP_STEP = 'h07;
     localparam int OP_RING = 'h10;
     localparam int OP_RING_FLUSH = 'h11;
     localparam int OP_WAIT_TAKEN = 'h12;
@@ -74,6 +75,8 @@ module dvu_tb;
     localparam int EXPECT_EITHER = 10;
     localparam int EXPECT_LIVE_RECORDS = 11;
     localparam int EXPECT_LIVE_PASSES = 12;
+    localparam int EXPECT_TAKEN = 13;
+    localparam int EXPECT_ONCE = 14;
 
     // Ring output slots
     localparam int SLOT_NONE = 0;
@@ -172,10 +175,13 @@ module dvu_tb;
     longint cycle = 0;
     longint ring_edge = 0;
     logic [31:0] random_state = 32'h2545_F491;
+    string step_name = "";
 
     task automatic fail(input string reason);
+        string where;
+        where = step_name == "" ? test_name : $sformatf("%s (%s)", test_name, step_name);
         $display("[%0t ns] cycle %0d: %s", $time, cycle, reason);
-        $display("BENCH FAIL %s: %s", test_name, reason);
+        $display("BENCH FAIL %s: %s", where, reason);
         $fatal(1, "bench stopped");
     endtask
 
@@ -705,14 +711,15 @@ module dvu_tb;
         if (checks_on) begin
             quiet_cycles++;
 
-            // Reset behaviour at the ports
+            // Reset behaviour at the ports. Both outputs may hold until the first rising edge after
+            // rst_n falls, and this block sees that edge's old values when the age becomes 1.
             if (core_in_reset) begin
                 core_reset_age++;
-                if (core_reset_age > 3 && m_axis_tvalid) begin
-                    fail("m_axis_tvalid high during a core reset");
+                if (core_reset_age > 1 && m_axis_tvalid) begin
+                    fail($sformatf("m_axis_tvalid high at edge %0d of a core reset", core_reset_age));
                 end
-                if (core_reset_age > 3 && s_axis_tready) begin
-                    fail("s_axis_tready high during a core reset");
+                if (core_reset_age > 1 && s_axis_tready) begin
+                    fail($sformatf("s_axis_tready high at edge %0d of a core reset", core_reset_age));
                 end
                 hold_valid = 1'b0;
             end else begin
@@ -735,6 +742,9 @@ module dvu_tb;
                         fail($sformatf("m_axis_tdata changed from %s to %s while m_axis_tready was low",
                                        describe(hold_data), describe(m_axis_tdata)));
                     end
+                end
+                if (m_axis_tvalid && pending_head == pending_tail) begin
+                    fail($sformatf("m_axis_tvalid high with no tile outstanding (%s)", describe(m_axis_tdata)));
                 end
                 if (m_axis_tvalid && m_axis_tready) begin
                     quiet_cycles = 0;
@@ -823,6 +833,8 @@ module dvu_tb;
     int data_entry = 0;
     logic optional_taken = 1'b0;
     logic [31:0] captured = '0;
+    logic taken_seen = 1'b0;
+    int once_count = 0;
     longint ring_commands = 0;
 
     // Gapless words across a ring reset's release
@@ -914,6 +926,44 @@ module dvu_tb;
         live_last[lane][which] = int'(seen);
     endtask
 
+    // COMMIT bit 1 over a series of reads: it never falls once it has risen. Bit 1 of the expected
+    // value starts a series, and bit 0 marks a read right behind the COMMIT write, which must see 0.
+    task automatic check_taken(input int s, input logic [31:0] seen);
+        if (slot_word[s][1]) begin
+            taken_seen = 1'b0;
+        end
+        if (seen != 32'h1 && seen != 32'h3) begin
+            fail($sformatf("COMMIT reads %08h while a set is held", seen));
+        end
+        if (slot_word[s][0] && seen[1]) begin
+            fail("COMMIT bit 1 set on the first read after the COMMIT write, before the core can have the new set");
+        end
+        if (taken_seen && !seen[1]) begin
+            fail("COMMIT bit 1 fell after it had risen for the new set");
+        end
+        taken_seen = seen[1];
+    endtask
+
+    // STATUS over a series of reads, each after a clear of the same bits. One error sets its bit once,
+    // so at most one read of the series can show it; a clear that lands between the set and the next
+    // read hides it from all of them. Bits 3:0 of the expected value give the bits, and bit 4 starts
+    // the series.
+    task automatic check_once(input int s, input logic [31:0] seen);
+        if (slot_word[s][4]) begin
+            once_count = 0;
+        end
+        if ((seen & ~{28'd0, slot_word[s][3:0]}) != 0) begin
+            fail($sformatf("STATUS reads %08h with only bits %01h expected", seen, slot_word[s][3:0]));
+        end
+        if (seen != 0) begin
+            once_count++;
+        end
+        if (once_count > 1) begin
+            fail($sformatf("STATUS bits %01h set again after a clear, with no new error (%0d reads)",
+                           slot_word[s][3:0], once_count));
+        end
+    endtask
+
     task automatic check_slot();
         int s;
         logic [31:0] seen;
@@ -933,6 +983,8 @@ module dvu_tb;
             SLOT_DATA: begin
                 case (slot_expect[s])
                     EXPECT_CAPTURE: captured = seen;
+                    EXPECT_TAKEN: check_taken(s, seen);
+                    EXPECT_ONCE: check_once(s, seen);
                     EXPECT_LIVE_RECORDS, EXPECT_LIVE_PASSES: check_live(s, seen);
                     EXPECT_NONZERO: begin
                         if (seen == 0) begin
@@ -1101,7 +1153,52 @@ module dvu_tb;
         m_axis_tready <= 1'b0;
         core_in_reset = 1'b1;
         core_reset_age = 0;
+        forget_traffic();
+    endtask
 
+    // rst_n falls before_ps ahead of a rising edge, with both streams busy. s_axis_tready and
+    // m_axis_tvalid must keep their values up to that edge, as a neighbour that samples them then
+    // would see, and be low right after it.
+    task automatic core_reset_in_cycle(input int before_ps);
+        real before_ns;
+        real points_ns [3];
+
+        before_ns = real'(before_ps) / 1000.0;
+        if (before_ns <= 0.002 || before_ns >= clk_period_ns) begin
+            fail($sformatf("a core reset %0d ps before an edge does not fit the clk period", before_ps));
+        end
+        @(posedge clk);
+        #(clk_period_ns - before_ns);
+        if (!s_axis_tready || !m_axis_tvalid) begin
+            fail($sformatf("streams not both busy where rst_n falls (s_axis_tready %0d, m_axis_tvalid %0d)",
+                           s_axis_tready, m_axis_tvalid));
+        end
+        rst_n = 1'b0;
+        s_axis_tvalid <= 1'b0;
+        m_axis_tready <= 1'b0;
+        core_in_reset = 1'b1;
+        core_reset_age = 0;
+        forget_traffic();
+
+        points_ns[0] = 0.001;
+        points_ns[1] = before_ns / 2.0;
+        points_ns[2] = before_ns - 0.001;
+        for (int i = 0; i < 3; i++) begin
+            #(points_ns[i] - (i == 0 ? 0.0 : points_ns[i - 1]));
+            if (!s_axis_tready || !m_axis_tvalid) begin
+                fail($sformatf("s_axis_tready %0d and m_axis_tvalid %0d at %0d ps after rst_n fell, before the clk edge at %0d ps",
+                               s_axis_tready, m_axis_tvalid, int'(points_ns[i] * 1000.0), before_ps));
+            end
+        end
+        @(posedge clk);
+        #0.001;
+        if (s_axis_tready || m_axis_tvalid) begin
+            fail($sformatf("s_axis_tready %0d and m_axis_tvalid %0d after the first clk edge of a core reset",
+                           s_axis_tready, m_axis_tvalid));
+        end
+    endtask
+
+    task automatic forget_traffic();
         if (drive_active) begin
             tile_done[drive_tile] = 1'b1;
         end
@@ -1241,6 +1338,19 @@ module dvu_tb;
                 OP_WAIT_DRAIN: wait_drain(int'(word[31:0]));
                 OP_WAIT_CYCLES: repeat (int'(word[31:0])) @(posedge clk);
                 OP_WAIT_RING: repeat (int'(word[31:0])) @(posedge ring_clk);
+                OP_STEP: begin
+                    step_name = "";
+                    for (int i = 0; i < int'(word[7:0]); i++) begin
+                        for (int b = 7; b >= 0; b--) begin
+                            byte character;
+                            character = byte'(case_mem[pc + i][8 * b +: 8]);
+                            if (character != 0) begin
+                                step_name = {step_name, $sformatf("%c", character)};
+                            end
+                        end
+                    end
+                    pc += int'(word[7:0]);
+                end
                 OP_RING: begin
                     logic [63:0] second;
                     logic [63:0] third;
@@ -1266,7 +1376,13 @@ module dvu_tb;
                     stream_position = 0;
                     stream_on = 1'b1;
                 end
-                OP_CORE_RESET: core_reset();
+                OP_CORE_RESET: begin
+                    if (word[15:0] != 0) begin
+                        core_reset_in_cycle(int'(word[15:0]));
+                    end else begin
+                        core_reset();
+                    end
+                end
                 OP_CORE_RELEASE: core_release();
                 OP_RING_RESET: ring_reset();
                 OP_RING_RELEASE: ring_release();
