@@ -581,24 +581,15 @@ if {$step3} {
 
     # Only new and resized cells are legalized.
     set added 0
-    set added_names {}
     set resized 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters $name]} {
             incr added
-            lappend added_names $name
         } elseif {[dict get $masters $name] ne [footprint $inst]} {
             incr resized
             $inst setPlacementStatus PLACED
         }
-    }
-
-    # New cells keep one site from their neighbours, so that the pins beside them keep an access
-    # point. Without it the lane's route after nine hold buffers stopped on a register's D pin that
-    # one of them drives (DRT-1231).
-    if {$added > 0} {
-        set_placement_padding -instances [get_cells $added_names] -left 1 -right 1
     }
     detailed_placement
     foreach inst $held {
