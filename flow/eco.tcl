@@ -40,8 +40,11 @@ set eco_setup_guard_ps 30
 # register pin is over eco_clock_slew_ss_ps at SS has its driver swapped or sized up (sign-off
 # allows 60 ps at TT, and top-13's worst pin read 70.9 ps at SS here and 60.5 ps at TT there).
 # On top-14's first pass, a 6 ps hold margin read 4.0 ps after the step, on estimates for the new
-# wires, and sign-off -0.04 ps on one endpoint; the margin is therefore 10 ps.
-set eco_buffer_hold_margin_ps 10
+# wires, and sign-off -0.04 ps on one endpoint; the margin is therefore 10 ps. A level's setup can
+# set its own.
+if {![info exists eco_buffer_hold_margin_ps]} {
+    set eco_buffer_hold_margin_ps 10
+}
 # A hold pass (ECO_STEPS=hold) reads the first pass's extracted routes, its new clock wires
 # included, so its own margin covers only the estimates for the few wires it adds. On top-14 the
 # swaps-only second pass read -3.0 ps at FF and sign-off -2.5 ps on the same database.

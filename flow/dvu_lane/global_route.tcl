@@ -31,7 +31,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -cap_margin $cap_margin_pct -slew_margin $slew_margin_pct
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

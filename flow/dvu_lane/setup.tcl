@@ -68,6 +68,15 @@ set setup_margin_ps 25
 set cap_margin_pct 20
 set slew_margin_pct 10
 
+# Run lane-19's route took 11.4 ps of hold from SRAM write data pins (15.0 ps on the global routes,
+# 3.6 ps at FF on the routed lane), so the global route stage mends hold to 25 ps.
+set route_hold_margin_ps 25
+
+# The ECO adds hold buffers only in front of endpoints below 0 at FF. Any incremental detailed
+# route on lane-19's routed database stopped with DRT-1231 (no access point on a packer register's
+# D pin), also with nothing changed, so the lane's hold margin is made before the route instead.
+set eco_buffer_hold_margin_ps 0
+
 # routing
 set routing_adjustment 0.25
 set routing_top_layer M6
