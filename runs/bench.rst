@@ -1,7 +1,7 @@
 Testbench, coverage and mutants on the RTL
 ==========================================
 
-``signoff run signoff/dvu_lane.toml --only lock,design,bench,coverage,mutants -j 3`` and the same on ``signoff/dvu.toml``, on the frozen RTL with ``REF_CELLS`` = 6 and the twelve runs of the testbench (``edges``, ``reload`` and ``crossing`` were added for R13, R14 and R17). The lane is tested where it stands, through the block's testbench.
+``signoff run signoff/dvu_lane.toml --only lock,design,bench,coverage,mutants -j 3`` and the same on ``signoff/dvu.toml``, on the RTL with ``REF_CELLS`` = 6 and the twelve runs of the testbench (``edges``, ``reload`` and ``crossing`` were added for R13, R14 and R17). The lane is tested where it stands, through the block's testbench.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,51 @@ Testbench, coverage and mutants on the RTL
      - 90%
 
 The BLOCKS framing error and a 256-channel tile at full scale each need 524,288 input beats, more than the 40 s that all signoff runs may take together. They run in ``tests/run_long.sh``, which CI calls as well. The same build binds a handshake checker (``tb/dvu_crossing_check.sv``) into every bank crossing and runs ``crossing`` and ``resets`` with it. The checker reaches inside the design, which sign-off's bench does not allow, so it stays outside the signoff runs.
+
+Tests of the STATUS, ``COMMIT`` and stream port mends
+------------------------------------------------------
+
+Three defects of the frozen RTL were mended together (``dvu_ring_stop``, ``dvu_sequencer``,
+``dvu_bank_crossing``, ``dvu_skid_buffer``, ``dvu_output_fifo``). Each has a test in an existing run,
+written from the interface's rules, and each was run on the RTL before the mend, where it failed,
+and on the mended RTL, where all twelve runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - test
+     - line on the RTL before the mend
+   * - ``framing``
+     - an ``ORDER`` error right after a core reset, whose count equals the last copy from before the reset, must set ``STATUS`` bit 2; a core reset alone sets no bit
+     - ``BENCH FAIL framing (STATUS after an error that follows a core reset): ring command 80000006 returned data 00000000, expected 00000004``
+   * - ``framing``
+     - the 256th ``ORDER`` error, which wraps the count to 0, must set bit 2
+     - ``... (STATUS after an error count wraps to 0): ring command 80000006 returned data 00000000, expected 00000004`` (run alone)
+   * - ``commit``
+     - five commits at different points of the repeated transfers, each followed by ten back-to-back ``COMMIT`` reads: bit 1 reads 0 first and never falls once it has risen; two are followed by a tile that must use the new set
+     - ``BENCH FAIL commit (COMMIT bit 1 after a commit): COMMIT bit 1 set on the first read after the COMMIT write, before the core can have the new set``
+   * - ``resets``
+     - a commit during a core reset: ``COMMIT`` reads 1 until the core has the new set, also across a short release and a second reset, and a tile sent once bit 1 is set uses the new set
+     - ``... (COMMIT bit 1 after a commit during a core reset): ring command 80000005 returned data 00000003, expected 00000001`` (run alone)
+   * - ``resets``
+     - ``rst_n`` falls 229, 700 and 12 ps before a rising edge with a tile loading and records waiting: ``s_axis_tready`` and ``m_axis_tvalid`` keep their values at three points up to that edge and are low after it
+     - ``BENCH FAIL resets (stream handshake outputs at a core reset): s_axis_tready 0 and m_axis_tvalid 0 at 1 ps after rst_n fell, before the clk edge at 229 ps``
+
+Cases marked "run alone" were shown failing with case files cut down to that test outside the
+repository, because each run stops at its first failure. The runs' general reset check now wants
+both handshake outputs low from the second ``clk`` edge of a core reset (it allowed four), and
+``m_axis_tvalid`` never high with no tile outstanding.
+
+Sign-off's draw of mutants rarely lands in the mended logic, so mutants of it were also written by
+hand into scratch copies and run through the twelve runs. The old clear of ``src_taken``, flags that
+are never cleared and each dropped port enable are caught. Two survived at first, the taken flag
+set without the ``!staged`` term and ``STATUS`` taking the copy's flags on every ring cycle; the
+second short reset of the ``resets`` case and the "set once" series of ``framing`` were added for
+them and catch both. One still survives: the flags that a load clears taken from the current
+cycle instead of from the loaded copy. It loses only an error counted exactly in the
+cycle before a copy is loaded, and no short test at the ports reaches that cycle, so it stays a
+known weakness of the bench.
 
 Survivors
 ---------

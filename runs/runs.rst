@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage of the flow. Slack is at SS with the functional SDC, 28 ps of setup uncertainty and 5% derates, with ideal clocks before the clock tree and estimated parasitics before detailed routing; hold is the worst of SS and FF once both are loaded. Area is the standard-cell area reported by the stage named. Runs lane-5 and later and top-5 and later are on the frozen RTL.
+One row a run that reached a stage of the flow. Slack is at SS with the functional SDC, 28 ps of setup uncertainty and 5% derates, with ideal clocks before the clock tree and estimated parasitics before detailed routing; hold is the worst of SS and FF once both are loaded. Area is the standard-cell area reported by the stage named. Runs lane-5 to lane-18 and top-5 to top-21 are on the frozen RTL, and lane-19 and later and top-22 and later on the RTL with the STATUS, ``COMMIT`` and stream port mends.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +558,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 419 and 34 cells in the two ECO passes
      - not counted
      - ``top-21.rst``
+   * - lane-19 (trial)
+     - ``dvu_lane``, release 1.1's flow on the mended RTL
+     - ECO, stopped in its incremental detailed route (DRT-1231)
+     - +19.2 (routed, ECO stage)
+     - 0.00
+     - +3.6 at FF (routed, ECO stage)
+     - 0
+     - 0 at the router in seven iterations
+     - not measured
+     - 9 in the ECO, not routed
+     - not counted (29,329 at synthesis)
+     - ``lane-19.rst``
