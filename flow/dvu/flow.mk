@@ -1,6 +1,6 @@
 # Top level from floorplan to GDS, included by the Makefile
 
-.PHONY: floorplan-top place-top clock-top global-route-top route-top eco-top eco2-top final-top gds-top rules-top
+.PHONY: floorplan-top place-top clock-top global-route-top route-top eco-top eco2-top eco3-top final-top gds-top rules-top
 
 # The lane's views and GDS are used as they stand: they enter the stamps as content only, so that
 # no top target ever asks make to rebuild the lane.
@@ -108,6 +108,21 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
 	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=hold ECO_REROUTE_TRUNKS=0 TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_4_eco.txt
 
+# A third pass by swaps alone, on the second one's extracted routes. The hold buffers' repair keeps
+# setup on register endpoints but not on clock gate enables: on top-22 a hold buffer in front of
+# m_axis_tready left -21.9 ps of setup at u_output_fifo.u_output_gate's enable, and nine swaps to a
+# faster flavour took it to +4.2 ps with hold at +3.4 ps.
+eco3-top: $(TOP)/5_5_eco.odb
+
+$(TOP)/5_5_eco.sha256: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc \
+		flow/dvu/flow.sdc FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.sha256 | kit
+	$(call run,5_5_eco_extract,LEVEL=dvu ECO_IN=5_4_eco $(OPENROAD) flow/eco_extract.tcl)
+	$(call run,5_5_eco,LEVEL=dvu ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_STEPS=swaps ECO_REROUTE_TRUNKS=0 $(OPENROAD) flow/eco.tcl)
+	@cat $(TOP)/reports/5_5_eco.txt
+
 # How far the clock moved from the tree stage's and the global route's estimates to the routes
 .PHONY: clock-drift-top
 clock-drift-top: $(TOP)/reports/5_route_clock_drift.txt
@@ -127,7 +142,7 @@ $(TOP)/reports/5_route_clock_drift.txt: $(TOP)/5_3_eco.odb scripts/clock_arrival
 # final database, netlist, parasitics and GDS
 final-top: $(TOP)/6_final.odb gds-top rules-top $(TOP)/reports/6_final_gds.png
 
-$(TOP)/6_final.sha256: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/dvu/finish.tcl scripts/bump_points.tcl \
+$(TOP)/6_final.sha256: $(TOP)/5_5_eco.odb $(TOP_FLOW) flow/dvu/finish.tcl scripts/bump_points.tcl \
 		constraints/dvu/func.sdc FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 

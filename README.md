@@ -50,12 +50,14 @@ All figures above come from runs of this checkout's flow, named in `runs/runs.rs
 
 ## RTL freeze
 
-The RTL is frozen at the commit that added the edge rank, the ring framing and the status hold-off (design review R13 to R17). Later changes to it are ECOs. The outlines that 52% starting utilization gives on the frozen RTL are fixed with it:
+The RTL was frozen at the commit that added the edge rank, the ring framing and the status hold-off (design review R13 to R17). The outlines that 52% starting utilization gives on the frozen RTL are fixed with it:
 
 | level | core | die |
 |---|---|---|
 | `dvu_lane` | 86.886 x 169.560 um (1,609 sites by 628 rows) | 89.046 x 171.720 um |
 | `dvu` | 793.638 x 210.870 um (14,697 sites by 781 rows) | 796.230 x 213.030 um |
+
+After the freeze, three defects at the ring stop and the stream ports were mended in the RTL itself (commit cd53a15): `STATUS` missed framing errors after a core reset and at a count's wrap, `COMMIT` bit 1 showed a new set as taken before the core had it, and `rst_n` reached `s_axis_tready` and `m_axis_tvalid` without a register. Both levels were laid out again on the same outlines by the project's flow rather than patched by an ECO, because the lane's synthesis changed as well; for that layout the lane's hold margin moved before its route (`runs/lane-19.rst`). No ECO patch or script of an earlier release is left outside the flow.
 
 ## Tools
 
@@ -76,7 +78,7 @@ It runs the model's unit tests, the long testbench runs, the rule script, the ha
 | `make place-lane` | lane synthesis, floorplan and placement under `build/dvu_lane/` |
 | `make final-lane` | the lane's clock tree, routing, ECO, fill, netlist, SPEF, GDS and rule report |
 | `make lane-views` | the lane's LEF abstract and SS, TT and FF Liberty views, from the routed lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make eco2-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make eco2-top`, `make eco3-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
 | `make eco-lane`, `make eco-top`, `make eco2-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps with no wire change, then hold buffers, slew drivers and clock leaf copies routed incrementally below the layers of the wide trunk wires; at the top a second pass by swaps and hold buffers alone on the first one's extracted routes; at the top the first pass also routes the wide-rule trunk nets again (`ECO_REROUTE_TRUNKS=1`, `runs/top-17.rst`) (`runs/eco.rst`) |
 | `make handoff` | GDS, LEF, SS, TT and FF Liberty, netlist, SPEF at each corner and SDC of both levels under `build/handoff/`, each read back once, with the rule reports; from the final databases, which it never rebuilds |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the hand-off views and the project's own checks (`scripts/signoff.sh`); the lane's views and GDS come first, then the lane's sign-off run goes beside the top's flow, and the top's beside the hand-off views; `RELEASE=1` adds `signoff run --release` on each level; hours, outside CI |
