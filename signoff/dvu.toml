@@ -68,8 +68,8 @@ reason = "request and acknowledge of the two bank crossings, each through a dvu_
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_stop.u_status_crossing.held_bank"]
-to = ["u_ring_stop.error_copy", "u_ring_stop.record_copy", "u_ring_stop.stall_copy", "u_ring_stop.status_bank"]
-reason = "held status counts, still while the request is high; the ring side takes them on its synchronized request"
+to = ["u_ring_stop.error_copy", "u_ring_stop.flags_copy", "u_ring_stop.record_copy", "u_ring_stop.stall_copy", "u_ring_stop.status_bank"]
+reason = "held status counts and error flags, still while the request is high; the ring side takes them on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
