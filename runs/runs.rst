@@ -570,3 +570,27 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 9 in the ECO, not routed
      - not counted (29,329 at synthesis)
      - ``lane-19.rst``
+   * - lane-20
+     - ``dvu_lane``, the mended RTL, hold mended to 25 ps on the global routes (commit ecb947b)
+     - sign-off
+     - +19.7 (sign-off)
+     - 0.00
+     - +16.7 at FF (sign-off)
+     - 0
+     - 0 at the router in eight iterations; sign-off's routing and drc checks: no marker
+     - 4,955 (sign-off)
+     - 1,046 at the tree stage, 4,296 at the global route, none in the ECO
+     - 36,083
+     - ``lane-20.rst``
+   * - top-22
+     - ``dvu``, the mended RTL on lane-20's views, with a third ECO pass by swaps (commits ecb947b to d62fd11)
+     - sign-off
+     - +4.2 (sign-off; -21.9 before the third pass)
+     - 0.00
+     - +3.7 at FF (sign-off); flat +3.7 at FF
+     - 0
+     - 0 at the router and after both ECO routes; sign-off's routing check: no marker; drc open on 100 M4.S.2
+     - 4,220 (sign-off)
+     - 171 and 13 cells in the first two ECO passes, 9 swaps in the third
+     - 22,453
+     - ``top-22.rst``, ``mend-signoff.rst``

@@ -1,29 +1,29 @@
 name,figure,value
 dvu,bench_input_stall_cycles,0
-dvu,cell_area_um2,4287.02
+dvu,cell_area_um2,4220.11
 dvu,core_area_um2,167354
 dvu,die_area_um2,169621
-dvu,excepted_endpoints,683
+dvu,excepted_endpoints,699
 dvu,exceptions,17
-dvu,hold_slack_ns,0.002959
+dvu,hold_slack_ns,0.003714
 dvu,max_delays_ns,0.938
 dvu,period_ns,0.938
-dvu,power_mw,416.664
-dvu,setup_slack_ns,0.009409
-dvu,synth_cells,15926
-dvu,timed_endpoints,29370
-dvu,wire_length_um,423410
+dvu,power_mw,417.077
+dvu,setup_slack_ns,0.004212
+dvu,synth_cells,15966
+dvu,timed_endpoints,29318
+dvu,wire_length_um,416519
 dvu_lane,bench_input_stall_cycles,0
-dvu_lane,cell_area_um2,4661.78
+dvu_lane,cell_area_um2,4955.13
 dvu_lane,core_area_um2,14732.4
 dvu_lane,die_area_um2,15291
 dvu_lane,excepted_endpoints,392
 dvu_lane,exceptions,12
-dvu_lane,hold_slack_ns,0.012666
+dvu_lane,hold_slack_ns,0.016692
 dvu_lane,max_delays_ns,0.938
 dvu_lane,period_ns,0.938
-dvu_lane,power_mw,50.9657
-dvu_lane,setup_slack_ns,0.008949
-dvu_lane,synth_cells,29104
+dvu_lane,power_mw,51.0683
+dvu_lane,setup_slack_ns,0.019652
+dvu_lane,synth_cells,29329
 dvu_lane,timed_endpoints,21724
-dvu_lane,wire_length_um,229682
+dvu_lane,wire_length_um,230139

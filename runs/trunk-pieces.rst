@@ -169,10 +169,43 @@ The north feeds stay on M7 through both ECO passes, so the 183 to 193 um M5 piec
 
 With the gaps closed, the lane's route settles at 15 markers in eight iterations, where release 1.0's reached none in five, and the top's starts at three times its markers and falls more slowly. Neither run wrote a database, so which of the lane's 15 markers lie against the obstructions, and how many pieces such a route leaves, has not been measured. A rerun of lane-18 that stops after eight iterations (``-droute_end_iter 8``, now in ``flow/dvu_lane/route.tcl`` when the switch is on) started beside the release 1.1 run on its lane's global route, at the lowest priority on six threads; it repeated lane-18's first two iterations exactly (18,569 and 3,918 markers) and was stopped after four hours, short of its third, to free the machine. So that measurement is still the next step. The switch stays off in the flow.
 
+On the mended RTL (lane-20 and top-22)
+--------------------------------------
+
+Lane-20 and top-22 are the layouts of the RTL with the STATUS, ``COMMIT`` and stream port mends
+(``runs/lane-20.rst``, ``runs/top-22.rst``). ``scripts/trunk_pieces.py`` on their final databases
+(``runs/trunk-pieces-lane-20.csv``, ``runs/trunk-pieces-top-22.csv``)::
+
+    dvu_lane: 92 pieces off M5-M6 on 60 of 688 trunk nets (build/dvu_lane/6_final.def)
+
+    kind                         pieces  nets  layers                     length um   to pin um
+    leaf level net                   31    11  M2:1 M3:4 M4:26          1.01-11.61  0.00-9.95
+    first net below a root           25    19  M2:6 M3:1 M4:18          1.00-2.38   0.00-1.17
+    leaf delay chain link            20    20  M2:6 M3:13 M4:1          1.01-1.71   0.00-0.31
+    tree level net                    8     3  M3:7 M4:1                1.19-3.10   0.00-0.95
+    clock gate output                 5     5  M2:3 M4:2                1.00-1.73   0.00-0.10
+    root delay chain link             3     2  M3:2 M4:1                1.49-5.13   0.00-1.46
+
+    dvu: 227 pieces off M6-M7 on 152 of 535 trunk nets (build/dvu/6_final.def)
+
+    kind                         pieces  nets  layers                     length um   to pin um
+    first net below a root           67    45  M2:4 M3:13 M4:28 M5:22   1.01-3.21   0.00-7.77
+    H-tree, tap or feed              52    27  M2:2 M3:2 M4:47 M5:1     1.01-99.28  0.00-55.47
+    delay chain link                 39    33  M4:39                    1.03-5.54   0.00-3.90
+    clock gate output                30    27  M2:10 M3:13 M4:5 M5:2    1.01-2.52   0.00-0.48
+    leaf level net                   19    13  M2:1 M3:6 M4:9 M5:3      1.02-3.89   0.00-26.62
+    tree level net                   12     6  M3:3 M4:1 M5:8           1.17-2.28   0.00-3.98
+    ring entry repeater               8     1  M4:8                     3.84-4.51  10.91-62.81
+
+The lane has 31 more pieces than lane-16, most on leaf level nets among the 4,296 hold buffers that
+its global route stage now inserts. At the top the 144.3 um leaf run is gone, because this first ECO
+pass copied no ring clock driver, but one H-tree net now has a 99.3 um M4 piece. Neither level was
+worked on for this rule in these runs.
+
 Open
 ----
 
-The ``rules`` row stays in ``signoff/pending``, now with release 1.1's figures: 61 pieces in the lane, the same as release 1.0's, and 281 at the top, against 307. Four different attempts have missed: the ECO's trunk reroutes (top-15 to top-17), the trunk nets routed first and held (lane-17), the trunk rule at M7's own width (top-18 and top-19, now in the flow, which took the north feeds back to M7 and 26 pieces off the top), and the gaps closed through the whole detailed route (lane-18 and top-20, which did not converge). The best figures are release 1.1's, 61 and 281, for a routed database that passes sign-off, and lane-17's 9 pieces for the trunk nets routed alone, on a database whose other nets did not route.
+The ``rules`` row stays in ``signoff/pending``, now with lane-20's and top-22's figures, 92 and 227 (release 1.1: 61 and 281, release 1.0: 61 and 307). Four different attempts have missed: the ECO's trunk reroutes (top-15 to top-17), the trunk nets routed first and held (lane-17), the trunk rule at M7's own width (top-18 and top-19, now in the flow, which took the north feeds back to M7 and 26 pieces off the top), and the gaps closed through the whole detailed route (lane-18 and top-20, which did not converge). The best figures for a routed database that passes sign-off are release 1.1's 61 in the lane and top-22's 227 at the top, and lane-17's 9 pieces for the trunk nets routed alone, on a database whose other nets did not route.
 
 The causes that stand are the two above. First, the routers join neighbouring pins of one trunk net below the clock layers, on 1 to 8 um wires beside the tree cells; once the signal nets are routed, the tracks over those cells are taken, and neither holding the trunk wires nor closing the gaps for the whole route has yet given a route that closes. Second, at the top, the first ECO pass reroutes the changed leaf nets with M6 and M7 closed, which laid the 144.3 um M4 and M5 run of the leaf net feeding the copied ring clock driver and 26 more leaf level pieces. Nothing in the cell geometry forces any piece: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece, so no piece is argued as forced and none is set aside.
 

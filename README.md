@@ -4,49 +4,50 @@ Bushlark-DVU is the detection vector unit of a 4D imaging radar processor. It ta
 
 ![The block with its eight lanes](doc/images/dvu_routed.png)
 
-The block as routed in the release 1.1 run (lane-16 and top-19 rebuilt), drawn by `flow/lib/gds_picture.py` from its merged GDS, with the eight lanes' own layout in place: SRAM stacks in blue, lane and top M5 in green, M6 in violet, the top's M7 in orange. M8 and M9, which carry only power, are left out.
+The block as routed in the run of `runs/mend-signoff.rst` (lane-20 and top-22), drawn by `flow/lib/gds_picture.py` from its merged GDS, with the eight lanes' own layout in place: SRAM stacks in blue, lane and top M5 in green, M6 in violet, the top's M7 in orange. M8 and M9, which carry only power, are left out.
 
 ## Status
 
-The RTL is frozen (see below). Release 1.1 is commit 256278d, built from an empty `build/` by `make release` (`runs/release-1.1.rst`); release 1.0, commit 9db3004, stands before it (`runs/release.rst`). The design is **not signed off**: the lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one row, `drc` (102 M4.S.2 markers at the lanes' SRAM pins). Every open item is listed in `signoff/pending` with its figure.
+The RTL was frozen (see below) and then mended in three points at the ring stop and the stream ports, so both levels were laid out again (lane-20, top-22). Their figures come from a `make signoff` with the release bars in a build that `make release` of commit ecb947b had started empty, finished on commits 3b50d39 and d62fd11, which changed no database input (`runs/mend-signoff.rst`). No release has been made of this RTL; release 1.1 (commit 256278d, `runs/release-1.1.rst`) and 1.0 (9db3004, `runs/release.rst`) are of the RTL before the mends. The design is **not signed off**: the lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN on one item, `drc` `rule/M4.S.2` (100 markers at the lanes' SRAM pins). Every open item is listed in `signoff/pending` with its figure.
 
-- The release 1.1 run took 2 h 19 min (8,339 s) on a new machine, with the lock beside the clone, and rebuilt lane-16 and top-19 from the committed files. Verdicts: `SIGNOFF PASS dvu_lane: 28 passed` and, with `--release`, `29 passed`; `SIGNOFF OPEN dvu (not signed off): 28 passed; open: drc` and, with `--release`, ``SIGNOFF FAIL dvu (not signed off): 29 passed; failed: drc``. `lock` and `levels` pass. The project's checks pass on the same databases but two: the rule script (lane 61, top 281 pieces of clock trunk wire off their layers) and the flat timing (hold -0.2 ps at FF on one endpoint, below).
-- Release 1.1 changes one line of 1.0's flow: the top's hand-built trunk nets are 32 nm wide on M7, M7's own width, not 96 nm (run top-19, `runs/top-19.rst`). A 96 nm wire had no M7 track between two reserved tracks, so the five north feeds had run 183 to 193 um on M5; now they stay on M7, and the top's rule count falls from 307 to 281. Against 1.0 the top's setup is +9.4 ps (+14.7), hold +28.4, +19.1 and +3.0 ps at SS, TT and FF (+29.2, +18.8, +5.6), port registers 38.3 ps from their mean at SS (35.0), clock slew 38.5 ps, IR unchanged. The lane is 1.0's, figure for figure.
-- Flat hold at FF is -0.2 ps on `scan_in[41]` into `u_skid_buffer.spare_data[25]/SI` (1.0: +5.6 ps worst), where the block's own sign-off reads +6.6 ps. The SDC times these inputs against the register nearest the mean clock arrival, and over the whole block that mean is 7.9 ps earlier at FF than over the top's own registers. Of 1.0's table this is the one figure that no longer passes (row `flat_timing` in `signoff/pending`). The flow on main after 1.1 has the top's ECO repair these inputs' hold 12 ps before the SDC's reference, as it already did for the ring inputs (`flow/dvu/flow.sdc`); a trial of it on release 1.1's routed top (run top-21, `runs/top-21.rst`) gave flat hold +2.7 ps at FF, sign-off OPEN on `drc` alone with setup +9.1 ps and hold +2.7 ps at FF. No release has been made with it, so the row stays until one is.
-- The lane (run lane-16, `runs/lane-16.rst`) passes its whole `signoff run` with SIGNOFF PASS: setup +8.9 ps and hold +12.7 ps, IR drop 0.43% and 0.46% against 0.75%, clock slew 39.2 ps at TT. Its route took 2.0 ps from setup, which the ECO stage mended with seven Vt swaps and no wire change (`runs/eco.rst`).
-- The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off, which runs the deck on 352 of its 1,760 windows, finds these markers inside the lanes. The lane's sign-off runs it on 36 of 162 windows. The lane's `drc` alone with seeds 1 to 31 (on release 1.0's lane for 1 to 26, and on release 1.1's, whose GDS is the same, for 1 to 31) drew 111 of the 162 windows but only 11 of the 36 that hold an SRAM pin edge, none of `u_bank7`'s, and judged no marker. The lane takes the SRAM as its LEF pins, so a wire merges with the pin it covers and the lane's deck counts no marker there: the lane's DRC pass does not cover its SRAM pins, and drawing more windows would not change its verdict. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
-- The clock trunk rule stays open at 61 pieces in the lane and 281 at the top (`runs/trunk-pieces.rst`, made by `scripts/trunk_pieces.py`). Most are 1 to 8 um wires by which the router joins neighbouring pins of one trunk net below the clock layers, and at the top the first ECO pass adds a 144 um M4 and M5 run on the leaf net that feeds the ring clock driver it copies, since it routes its changed nets with M6 and M7 closed. Four different attempts missed: the ECO's trunk reroutes (top-15 to top-17), the lane's trunk nets routed first and held (lane-17: 9 pieces, but a detailed route stuck at 390 markers), the 32 nm M7 width (top-19, now in the flow: 307 to 281), and the gaps between trunk pins closed for the whole detailed route (`TRUNK_GAPS=1`, off by default; lane-18 and top-20 did not converge). No piece is forced by the cell geometry, so none is set aside; the row stays in `signoff/pending` with this figure and cause.
-- The top's ECO (`runs/eco.rst`, `runs/top-17.rst`) puts about 400 hold buffers and one copy of a ring clock leaf driver on the routes, moves two slew drivers to a faster flavour, routes the changed nets below M6 and M7 and the 77 wide-rule trunk nets again, and in a second pass on the first one's extracted routes mends hold with swaps and hold buffers alone. Routing took three runs to close (top-15 to top-17).
-- A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks; flat timing, the clock report and the top's IR check start as soon as the top's sign-off run has written their inputs. Detailed routes take 14 threads, since the router gave the same lane route on 7 and 8 (`runs/threads.rst`). In the release 1.1 run the lane's detailed route took 27 minutes and the top's 12. `make release` starts such a run and records its wall time.
-- The hand-off views (`make handoff`) were written and read back from lane-16 and top-19 in the release 1.1 run (693 s, `runs/handoff.rst`).
+- Verdicts: `SIGNOFF PASS dvu_lane: 28 passed` and, with `--release`, `29 passed`; `SIGNOFF OPEN dvu (not signed off): 28 passed; open: drc`. The top's run with the release bars had not ended when these records were written. `lock` and `levels` pass. The project's checks pass on the same databases but the rule script (lane 92, top 227 pieces of clock trunk wire off their layers); the top's scan shift passed when run again after a half-written build folder of the stopped run had failed it.
+- The mends: `STATUS` now collects one flag per error kind that rides with each copy of the counts, so no framing error is lost after a core reset or at a count's wrap; `COMMIT` bit 1 falls at the `COMMIT` write and rises only when the core has that set; `s_axis_tready` and `m_axis_tvalid` come from registers that sample the reset synchronizer, so `rst_n` reaches neither without a register. Each has a test that failed on the old RTL (`runs/bench.rst`).
+- The lane (lane-20, `runs/lane-20.rst`) passes with setup +19.7 ps and hold +16.7 ps at FF, IR 0.43% and 0.46% against 0.75%, clock slew 35.3 ps. Its synthesis changed with the mended `dvu_bank_crossing` (29,329 cells against 29,104), and lane-19's route left hold at +3.6 ps at FF, where the ECO's incremental route stops on a router fault (DRT-1231) on that database (`runs/lane-19.rst`). The global route stage therefore mends hold to 25 ps, which costs 4,296 hold buffers (36,083 placed cells against 32,011).
+- The top (top-22, `runs/top-22.rst`) has setup +4.2 ps, hold +23.4, +17.1 and +3.7 ps at SS, TT and FF, port registers within 12.9 ps of their mean (release 1.1: 38.3 ps), clock slew 51.8 ps at TT. A third ECO pass by swaps alone took setup from -21.9 ps, which the second pass's hold buffers had left at a clock gate enable behind `m_axis_tready`, to +4.2 ps.
+- Flat timing now passes: hold +3.7 ps at FF and +23.4 ps at SS, setup +4.2 ps, in both modes (release 1.1: -0.2 ps at FF). The ECO repairs the core inputs' hold 12 ps before the SDC's reference, since over the whole block the mean clock arrival is earlier than over the top's own registers (`runs/top-21.rst`).
+- The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off, which runs the deck on 352 of its 1,760 windows, finds these markers inside the lanes. The lane's sign-off runs it on 36 of 162 windows. The lane's `drc` alone with seeds 1 to 31 (on release 1.0's and 1.1's lane, not on lane-20) drew 111 of the 162 windows but only 11 of the 36 that hold an SRAM pin edge, none of `u_bank7`'s, and judged no marker. The lane takes the SRAM as its LEF pins, so a wire merges with the pin it covers and the lane's deck counts no marker there: the lane's DRC pass does not cover its SRAM pins, and drawing more windows would not change its verdict. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
+- The clock trunk rule stays open at 92 pieces in the lane and 227 at the top (`runs/trunk-pieces.rst`, made by `scripts/trunk_pieces.py`). Most are 1 to 8 um wires by which the router joins neighbouring pins of one trunk net below the clock layers; the lane's count rose with its hold buffers, and one top H-tree net has a 99.3 um M4 piece. Four different attempts missed: the ECO's trunk reroutes (top-15 to top-17), the lane's trunk nets routed first and held (lane-17), the 32 nm M7 width (top-19, in the flow), and the gaps between trunk pins closed for the whole detailed route (`TRUNK_GAPS=1`, off by default; lane-18 and top-20 did not converge). No piece is forced by the cell geometry, so none is set aside.
+- The top's ECO (`runs/eco.rst`, `runs/top-17.rst`, `runs/top-22.rst`) mends setup and hold by Vt swaps, then puts hold buffers, slew drivers and clock leaf copies on the routes and routes the changed nets below M6 and M7 and the wide-rule trunk nets again; a second pass on the first one's extracted routes uses swaps and hold buffers alone, and a third swaps alone. The lane's ECO adds hold buffers only below 0 ps.
+- A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks. Detailed routes take 14 threads (`runs/threads.rst`). In this run the lane's detailed route took 2,901 s and the top's 906 s.
+- The hand-off views (`make handoff`) were written and read back from lane-20 and top-22 in this run.
 
-The release 1.1 run (commit 256278d, `runs/release-1.1.rst`) gave every figure below from an empty `build/`, but for the lane's DRC with further seeds, which it does not run and which ran on its lane database afterwards; the run column names the run that first gave each figure.
+The run of `runs/mend-signoff.rst` gave every figure below from an empty `build/`, but for the lane's DRC with further seeds, which ran on release 1.0's and 1.1's lane before the mends; the run column names the run that gave each figure.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| lane size | about 28,000 cells | 29,104 cells at synthesis (`REF_CELLS` = 6), 32,011 placed after routing | lane-16 |
-| top size | about 14,000 cells | 15,926 cells at synthesis (lanes as black boxes, before scan), 22,968 placed after routing and ECO | top-19 |
-| block size | about 240,000 placed cells and 64 SRAM macros | 8 x 32,011 + 22,968 = 279,056 placed cells, 64 SRAMs | lane-16, top-19 |
-| lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.79% (core 86.886 x 169.560 um) | lane-16 |
+| lane size | about 28,000 cells | 29,329 cells at synthesis (`REF_CELLS` = 6), 36,083 placed after routing, 4,296 of them hold buffers of the global route stage | lane-20 |
+| top size | about 14,000 cells | 15,974 cells at synthesis (lanes as black boxes, before scan), 22,453 placed after routing and ECO | top-22 |
+| block size | about 240,000 placed cells and 64 SRAM macros | 8 x 36,083 + 22,453 = 311,117 placed cells, 64 SRAMs | lane-20, top-22 |
+| lane starting utilization (standard cells over the core less macros and halos) | 52% | 51.94% (core 86.886 x 169.560 um, fixed at RTL freeze) | lane-20 |
 | block outline | eight lanes in a row, channels at most 12 um | die 796.230 x 213.030 um, channels 11.610 um | top-11 |
-| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +8.9 ps (+271.3 ps at TT, +412.0 ps at FF); top +9.4 ps; flat +7.9 ps | lane-16, top-19 |
-| hold at SS, TT and FF | met | lane +35.0, +22.1 and +12.7 ps; top +28.4, +19.1 and +3.0 ps; flat +23.8 ps at SS and **-0.2 ps at FF** on one endpoint (`scan_in[41]`), functional and shift: not met | lane-16, top-19, `make flat-timing` |
-| detailed routing | no violation | lane 0 in five iterations; top 0 in seven, and 0 again after the ECO's buffers and trunk nets in both passes; sign-off's routing check: no marker at either level | lane-16, top-19 |
-| lane clock, from its pin | 40 ps of spread, 60 ps of slew at TT | spread 30.9 ps at SS, 24.0 ps at TT, 20.9 ps at FF over 4,923 pins (`make clock-report`, the lane alone); slew 39.2 ps at TT | lane-16 |
-| clock insertion and spread, flat | at most 595 ps and 100 ps at every corner | 573.8 ps and 79.8 ps at SS, 447.2 and 63.9 ps at TT, 376.1 and 56.9 ps at FF | lane-16 and top-19, `make clock-report` |
-| port registers from their mean | 46.9 ps (lane and top) | lane 15.0 ps; top 38.3, 28.9 and 29.9 ps at SS, TT and FF (`head_data[119]` 564.9 ps against a mean of 526.5 ps at SS) | lane-16, top-19 |
-| SLVT share | at most 28% at each level | lane 6.8% of 32,011 cells, top 7.9% of 22,968 | lane-16, top-19, `make vt-mix` |
-| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144, stitched again by clock leaf, all five shifting on lane-16's routed netlist; top 3 x 2,156 and 1 x 302 in tree order, all 44 chains shifting on top-19's netlist with lane-16's in the lanes (4,412 shift cycles) and agreeing with the flow's chain reports | lane-16, top-19, `make scan-shift` |
-| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists of lane-16 and top-19 | `make four-state` |
-| sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst`, lane-16 and top-19 sign-off |
-| testbench, coverage and mutants | every run passes, 90% coverage, 85% / 70% of mutants | 16 of 16 items, coverage and mutants pass at both levels | lane-16, top-19 sign-off |
-| manufacturability rules | 0 violations | lane 61 pieces of clock trunk wire off M5-M6 (1.01 to 2.83 um); top 281 off M6-M7 (1.00 to 7.87 um on the wide nets, and one leaf net's 144.29 um run on M4 and M5); no reserved-track or padding violation: not met | lane-16, top-19 (`runs/trunk-pieces.rst`) |
-| static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VDD 0.89% (5.64 mV at `clock_south_normal_gate_4`) and VSS 0.77% (4.86 mV at `clock_tree1`) in sign-off's files, with the lanes' current; our check with each lane's current at its own cuts: VDD 1.11% at the top's cells and at most 1.03% at a lane, VSS 0.93% at the top's cells and at most 1.05% at a lane | lane-16, top-19, `make top-ir` |
-| DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none counted in 36 of 162 windows, and none in 111 with seeds 1 to 31, which reach 11 of the 36 windows on an SRAM pin edge; top 102 M4.S.2 markers in 352 of 1,760 windows, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-16 (default seed), release 1.0's and 1.1's lane (seeds 1 to 31), top-19 |
-| power | measured at SS on the workload | lane 50.97 mW (44.20 mW of it the SRAMs); block 416.7 mW | lane-16, top-19 |
-| `signoff run` | SIGNOFF PASS at every level | lane PASS, 28 passed, and with `--release` 29 passed; top OPEN, 28 passed, open: drc, and with `--release` FAIL, 29 passed, failed: drc | release 1.1 (commit 256278d) |
+| setup at SS, 938 ps, 28 ps uncertainty, 5% OCV | met | lane +19.7 ps (+294.2 ps at TT, +408.7 ps at FF); top +4.2 ps; flat +4.2 ps | lane-20, top-22, `make flat-timing` |
+| hold at SS, TT and FF | met | lane +49.8, +33.4 and +16.7 ps; top +23.4, +17.1 and +3.7 ps; flat +23.4 ps at SS and +3.7 ps at FF, functional and shift | lane-20, top-22, `make flat-timing` |
+| detailed routing | no violation | lane 0 in eight iterations; top 0 in seven, and 0 again after the ECO's buffers and trunk nets in both routing passes; sign-off's routing check: no marker at either level | lane-20, top-22 |
+| lane clock, from its pin | 40 ps of spread, 60 ps of slew at TT | spread 31.3 ps at SS, 23.0 ps at TT, 20.6 ps at FF over 4,923 pins (`make clock-report`, the lane alone); slew 35.3 ps at TT | lane-20 |
+| clock insertion and spread, flat | at most 595 ps and 100 ps at every corner | 544.9 ps and 66.9 ps at SS, 438.2 and 69.6 ps at TT, 381.4 and 74.3 ps at FF | lane-20 and top-22, `make clock-report` |
+| port registers from their mean | 46.9 ps (lane and top) | lane 15.5 ps; top 12.9, 11.5 and 11.5 ps at SS, TT and FF | lane-20, top-22 |
+| SLVT share | at most 28% at each level | lane 6.1% of 36,083 cells, top 4.3% of 22,453 | lane-20, top-22, `make vt-mix` |
+| scan chains | at most 2,500 flops, one clock a chain | lane 4 x 1,228 to 1,229 and 1 x 144, stitched again by clock leaf, all five shifting on lane-20's routed netlist; top 2,161 to 2,162 on its three core chains and 273 on its ring chain, all 44 chains shifting on top-22's netlist with lane-20's in the lanes (4,424 shift cycles, in a second run of `make scan-shift-top`) | lane-20, top-22, `make scan-shift` |
+| no control output unknown after reset (Icarus, four-state) | none | none at either level, on the RTL and on the routed netlists of lane-20 and top-22 | `make four-state` |
+| sustained input | 0 stall cycles | 0 (`input_stall_cycles`, workload run) | `runs/bench.rst`, lane-20 and top-22 sign-off |
+| testbench, coverage and mutants | every run passes, 90% coverage, 85% / 70% of mutants | 16 of 16 items; lines 100% at both levels, branches 100% (lane) and 99.7% (top); mutants 100% and 90% (lane), 90% and 90% (top); one hand-made mutant of the mended flag clear survives (`runs/bench.rst`) | lane-20, top-22 sign-off |
+| manufacturability rules | 0 violations | lane 92 pieces of clock trunk wire off M5-M6 (1.00 to 11.61 um); top 227 off M6-M7 (1.01 to 99.28 um); no reserved-track or padding violation: not met | lane-20, top-22 (`runs/trunk-pieces.rst`) |
+| static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VDD 0.87% (5.46 mV at `clock_tree100_top`) and VSS 0.73% (4.60 mV) in sign-off's files, with the lanes' current; our check with each lane's current at its own cuts: VDD 1.08% at the top's cells and at most 1.04% at a lane, VSS 0.84% at the top's cells and at most 1.05% at a lane | lane-20, top-22, `make top-ir` |
+| DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none counted in 36 of 162 windows; on release 1.0's and 1.1's lane none in 111 with seeds 1 to 31, which reach 11 of the 36 windows on an SRAM pin edge; top 100 M4.S.2 markers in 352 of 1,760 windows, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-20 (default seed), release 1.0's and 1.1's lane (seeds 1 to 31), top-22 |
+| power | measured at SS on the workload | lane 51.07 mW (44.20 mW of it the SRAMs); block 417.1 mW | lane-20, top-22 |
+| `signoff run` | SIGNOFF PASS at every level | lane PASS, 28 passed, and with `--release` 29 passed; top OPEN, 28 passed, open: drc (`rule/M4.S.2`) | `runs/mend-signoff.rst` (commit d62fd11) |
 
-All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. In the release 1.1 run the lane's detailed route took 1,592 s on 14 threads and its sign-off run 586 s; the block's detailed route took 737 s on 14 threads, its two ECO passes about 8 and 7 minutes, and its sign-off run 2,608 s plain on eight jobs and 3,362 s with the release bars on six, side by side beside the hand-off views and the project's checks.
+All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. In the run of `runs/mend-signoff.rst` the lane's detailed route took 2,901 s on 14 threads and its sign-off run 789 s; the block's detailed route took 906 s on 14 threads, its three ECO passes 532, 418 and 50 s, and its sign-off run 2,737 s plain on eight jobs, beside the run with the release bars on six, the hand-off views and the project's checks.
 
 ## RTL freeze
 
