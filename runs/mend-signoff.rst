@@ -37,11 +37,11 @@ Verdicts
      - 2,737 s
    * - ``dvu``
      - ``--release``
-     - see below
-     -
+     - ``SIGNOFF FAIL dvu (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults``
+     - 3,514 s (its ``drc``)
 
-The top's run with the release bars had not ended when this record was written; with the pending
-row on ``drc`` it can only fail on that row. The first top sign-off of 3b50d39 failed ``crossings``
+The release bars make the pending row a failure, so the block's release run fails on the same
+``drc`` item, ``rule/M4.S.2`` (100 markers), on which its plain run is open. The first top sign-off of 3b50d39 failed ``crossings``
 on four crossings that the configuration did not list, from the status crossing's held bank to
 ``u_ring_stop.flags_copy``, the new error flags; commit d62fd11 lists them with the bank's other
 destinations, and the run above passes ``crossings`` (8 of 8 items). The only open item is the

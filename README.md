@@ -8,9 +8,9 @@ The block as routed in the run of `runs/mend-signoff.rst` (lane-20 and top-22), 
 
 ## Status
 
-The RTL was frozen (see below) and then mended in three points at the ring stop and the stream ports, so both levels were laid out again (lane-20, top-22). Their figures come from a `make signoff` with the release bars in a build that `make release` of commit ecb947b had started empty, finished on commits 3b50d39 and d62fd11, which changed no database input (`runs/mend-signoff.rst`). No release has been made of this RTL; release 1.1 (commit 256278d, `runs/release-1.1.rst`) and 1.0 (9db3004, `runs/release.rst`) are of the RTL before the mends. The design is **not signed off**: the lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN on one item, `drc` `rule/M4.S.2` (100 markers at the lanes' SRAM pins). Every open item is listed in `signoff/pending` with its figure.
+The RTL was frozen (see below) and then mended in three points at the ring stop and the stream ports, so both levels were laid out again (lane-20, top-22). Their figures come from a `make signoff` with the release bars in a build that `make release` of commit ecb947b had started empty, finished on commits 3b50d39 and d62fd11, which changed no database input (`runs/mend-signoff.rst`). No release has been made of this RTL; release 1.1 (commit 256278d, `runs/release-1.1.rst`) and 1.0 (9db3004, `runs/release.rst`) are of the RTL before the mends. The design is **not signed off**: the lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one item, `drc` `rule/M4.S.2` (100 markers at the lanes' SRAM pins). Every open item is listed in `signoff/pending` with its figure.
 
-- Verdicts: `SIGNOFF PASS dvu_lane: 28 passed` and, with `--release`, `29 passed`; `SIGNOFF OPEN dvu (not signed off): 28 passed; open: drc`. The top's run with the release bars had not ended when these records were written. `lock` and `levels` pass. The project's checks pass on the same databases but the rule script (lane 92, top 227 pieces of clock trunk wire off their layers); the top's scan shift passed when run again after a half-written build folder of the stopped run had failed it.
+- Verdicts: `SIGNOFF PASS dvu_lane: 28 passed` and, with `--release`, `29 passed`; `SIGNOFF OPEN dvu (not signed off): 28 passed; open: drc` and, with `--release`, `SIGNOFF FAIL dvu (not signed off): 29 passed; failed: drc`. `lock` and `levels` pass. The project's checks pass on the same databases but the rule script (lane 92, top 227 pieces of clock trunk wire off their layers); the top's scan shift passed when run again after a half-written build folder of the stopped run had failed it.
 - The mends: `STATUS` now collects one flag per error kind that rides with each copy of the counts, so no framing error is lost after a core reset or at a count's wrap; `COMMIT` bit 1 falls at the `COMMIT` write and rises only when the core has that set; `s_axis_tready` and `m_axis_tvalid` come from registers that sample the reset synchronizer, so `rst_n` reaches neither without a register. Each has a test that failed on the old RTL (`runs/bench.rst`).
 - The lane (lane-20, `runs/lane-20.rst`) passes with setup +19.7 ps and hold +16.7 ps at FF, IR 0.43% and 0.46% against 0.75%, clock slew 35.3 ps. Its synthesis changed with the mended `dvu_bank_crossing` (29,329 cells against 29,104), and lane-19's route left hold at +3.6 ps at FF, where the ECO's incremental route stops on a router fault (DRT-1231) on that database (`runs/lane-19.rst`). The global route stage therefore mends hold to 25 ps, which costs 4,296 hold buffers (36,083 placed cells against 32,011).
 - The top (top-22, `runs/top-22.rst`) has setup +4.2 ps, hold +23.4, +17.1 and +3.7 ps at SS, TT and FF, port registers within 12.9 ps of their mean (release 1.1: 38.3 ps), clock slew 51.8 ps at TT. A third ECO pass by swaps alone took setup from -21.9 ps, which the second pass's hold buffers had left at a clock gate enable behind `m_axis_tready`, to +4.2 ps.
@@ -45,7 +45,7 @@ The run of `runs/mend-signoff.rst` gave every figure below from an empty `build/
 | static IR drop | 0.75% lane, 2.25% top, 3% in all | lane 0.43% VDD, 0.46% VSS; top VDD 0.87% (5.46 mV at `clock_tree100_top`) and VSS 0.73% (4.60 mV) in sign-off's files, with the lanes' current; our check with each lane's current at its own cuts: VDD 1.08% at the top's cells and at most 1.04% at a lane, VSS 0.84% at the top's cells and at most 1.05% at a lane | lane-20, top-22, `make top-ir` |
 | DRC (the kit's deck, windows drawn by sign-off) | no marker | lane none counted in 36 of 162 windows; on release 1.0's and 1.1's lane none in 111 with seeds 1 to 31, which reach 11 of the 36 windows on an SRAM pin edge; top 100 M4.S.2 markers in 352 of 1,760 windows, inside the lanes at their SRAMs' pins (`runs/sram-pins.rst`) | lane-20 (default seed), release 1.0's and 1.1's lane (seeds 1 to 31), top-22 |
 | power | measured at SS on the workload | lane 51.07 mW (44.20 mW of it the SRAMs); block 417.1 mW | lane-20, top-22 |
-| `signoff run` | SIGNOFF PASS at every level | lane PASS, 28 passed, and with `--release` 29 passed; top OPEN, 28 passed, open: drc (`rule/M4.S.2`) | `runs/mend-signoff.rst` (commit d62fd11) |
+| `signoff run` | SIGNOFF PASS at every level | lane PASS, 28 passed, and with `--release` 29 passed; top OPEN, 28 passed, open: drc (`rule/M4.S.2`), and with `--release` FAIL, 29 passed, failed: drc | `runs/mend-signoff.rst` (commit d62fd11) |
 
 All figures above come from runs of this checkout's flow, named in `runs/runs.rst`. In the run of `runs/mend-signoff.rst` the lane's detailed route took 2,901 s on 14 threads and its sign-off run 789 s; the block's detailed route took 906 s on 14 threads, its three ECO passes 532, 418 and 50 s, and its sign-off run 2,737 s plain on eight jobs, beside the run with the release bars on six, the hand-off views and the project's checks.
 
