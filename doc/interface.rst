@@ -274,7 +274,7 @@ Top-level registers (hop 0)
      - ``COMMIT``
      - W, R
      - 0
-     - write: send 0x01 to 0x04 to the core; read: bit 0 a set is held for sending, bit 1 the core has taken the newest committed set. Bit 1 reads 0 from the ring edge at which the top level's stop takes the ``COMMIT`` data word until the core has taken that set, and then 1 until the next ``COMMIT`` write. A core reset leaves bit 1 as it is.
+     - write: send 0x01 to 0x04 to the core; read: bit 0 a set is held for sending, bit 1 the core has taken the newest committed set. Bit 1 reads 0 from the ring edge at which the top level's stop takes the ``COMMIT`` data word until the core's acknowledge of that set has reached the ring side, at most 11 ring cycles (220 ns) after that edge without a core reset, or 12 (240 ns) when a set committed earlier is loaded for sending at that same edge, and then 1 until the next ``COMMIT`` write. A core reset leaves bit 1 as it is.
    * - 0x06
      - ``STATUS``
      - R, W1C
@@ -333,7 +333,7 @@ These are copies of core-domain counts, renewed like the top level's, and like t
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
 
-The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high, and it keeps the last set it has taken. Without a core reset, the core has taken a new set at most eight ring cycles (160 ns) after the ring edge at which the top level's stop takes the ``COMMIT`` data word. Every ``tile_start`` beat that the sequencer takes from the input buffer loads that set for the new tile in every lane, whether or not a transfer has arrived since the tile before. A tile is therefore accumulated and tested with the newest set that the core took before the tile's first beat, in every lane. So:
+The four settings take effect only through ``COMMIT``. A write to ``COMMIT`` copies registers 0x01 to 0x04 into a held set, and the ring side sends that set to the core with a four-phase request and acknowledge, again and again for as long as the set is held. The core takes a set while the request is high, and it keeps the last set it has taken. Without a core reset, the core has taken a new set at most eight ring cycles (160 ns) after the ring edge at which the top level's stop takes the ``COMMIT`` data word, or nine (180 ns) when a set committed earlier is loaded for sending at that same edge. Every ``tile_start`` beat that the sequencer takes from the input buffer loads that set for the new tile in every lane, whether or not a transfer has arrived since the tile before. A tile is therefore accumulated and tested with the newest set that the core took before the tile's first beat, in every lane. So:
 
 - A commit during a tile's load changes nothing in that tile or in any CFAR pass already started, and applies from a later tile.
 - Two commits before the first one's set is sent give one set, the later one.

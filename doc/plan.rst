@@ -202,7 +202,7 @@ The ring moves one 32-bit word each ``ring_clk`` cycle (20 ns) through nine stop
 
 The settings live only at the top's stop. A broadcast write would reach ``u_lane0`` and ``u_lane7`` seven ring cycles apart (140 ns, about 149 core cycles), and with settings written into each lane about 7% of such writes would split a tile between old and new values. Instead, a write to ``COMMIT`` copies the four setting registers (27 bits) into a held set, and ``dvu_bank_crossing`` sends it to the core with a four-phase request and acknowledge. The ring side keeps the set still while its request is high, and the core captures it only while it sees the request high. The ring side starts a new transfer after each completed one, for as long as it holds a set, and a set committed during a transfer is sent once that transfer has completed. A core that has just left reset thus receives a set again without help from the host, first the one of the transfer that the reset cut.
 
-One handshake loop takes about six ring cycles, most of them spent by the acknowledge in the ring side's synchronizer as it rises and falls. Without a core reset, the core has taken a new set at most eight ring cycles (160 ns, 171 core cycles) after the ring edge at which the top's stop takes the ``COMMIT`` data word. The core keeps the last set it took, and every tile-start beat that the sequencer accepts carries that set down the spine. Each lane loads it on that beat into the set of the buffer being filled. A write that arrives while a tile is loading changes nothing in that tile or in any pass, and all eight lanes change on one beat. Since the shortest tile lasts 2,048 cycles (1.92 us), a commit applies from the next tile start, or possibly only from the one after when it lands in the last 171 cycles before that start.
+One handshake loop takes six ring cycles, most of them spent by the acknowledge in the ring side's synchronizer as it rises and falls. A committed set waits until the ring side sees the acknowledge low, at most six ring cycles after the ring edge at which the top's stop takes the ``COMMIT`` data word, or seven when that edge itself loads a set committed earlier, whose transfer then runs first. The request rises one ring cycle after the load, and the core takes the set at the fourth core edge after the request rises. Without a core reset, the core has therefore taken a new set at most eight ring cycles (160 ns, 171 core cycles) after that edge, or nine (180 ns, 192 core cycles) in the second case. ``COMMIT`` bit 1 rises one ring cycle after the core's acknowledge has passed the ring side's two-flop synchronizer, three ring cycles after the request rose, so it follows the core's take and never leads it: a read returns 1 from 11 ring cycles after that edge at the latest, or 12 in the second case. The core keeps the last set it took, and every tile-start beat that the sequencer accepts carries that set down the spine. Each lane loads it on that beat into the set of the buffer being filled. A write that arrives while a tile is loading changes nothing in that tile or in any pass, and all eight lanes change on one beat. Since the shortest tile lasts 2,048 cycles (1.92 us), a commit applies from the next tile start, or possibly only from the one after when it lands in the last 192 cycles before that start.
 
 Loading the set on every tile start, rather than only on the first tile after a transfer, keeps the two buffers' sets equal. If only the first tile took a new set, a ring reset that stopped the transfers right after it would leave the other buffer on the old set, and the tiles would alternate between the old and the new set until the next commit.
 
