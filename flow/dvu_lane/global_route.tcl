@@ -31,7 +31,20 @@ unset_case_analysis [get_ports test_mode]
 repair_design -cap_margin $cap_margin_pct -slew_margin $slew_margin_pct
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin $setup_margin_ps
+# The SRAM clock pins take the clock's hold uncertainty plus route_hold_sram_extra_ps, so that the
+# SRAM inputs are mended to that much more margin than the registers; setup keeps the clock's own.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_master"] \
+    -filter "name == clk"]
+if {[llength $sram_clock_pins] == 0} {
+    error "global_route: no $macro_master clock pins"
+}
+set sram_hold_uncertainty [expr {[sdc_clock_uncertainty constraints/$design/func.sdc hold clk] \
+    + $route_hold_sram_extra_ps}]
+set_clock_uncertainty -setup [sdc_clock_uncertainty constraints/$design/func.sdc setup clk] $sram_clock_pins
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+puts "global_route: [llength $sram_clock_pins] SRAM clock pins at $sram_hold_uncertainty ps of hold uncertainty"
 repair_timing -hold -hold_margin $route_hold_margin_ps
+unset_clock_uncertainty -setup -hold $sram_clock_pins
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

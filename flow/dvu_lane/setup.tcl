@@ -68,9 +68,13 @@ set setup_margin_ps 25
 set cap_margin_pct 20
 set slew_margin_pct 10
 
-# Run lane-19's route took 11.4 ps of hold from SRAM write data pins (15.0 ps on the global routes,
-# 3.6 ps at FF on the routed lane), so the global route stage mends hold to 25 ps.
-set route_hold_margin_ps 25
+# Hold on the global routes. The route takes more hold from the SRAM inputs than from the
+# registers: run lane-19 ended an SRAM write data pin 11.4 ps below its 15.0 ps on the global
+# routes, and on lane-20's databases the register endpoints lost a median 0.7 ps and the SRAM
+# inputs 4.0 ps (runs/lane-21.rst). The registers keep release 1.1's 15 ps, and the SRAM inputs,
+# through a hold uncertainty on the SRAM clock pins for this repair alone, get 10 ps more.
+set route_hold_margin_ps 15
+set route_hold_sram_extra_ps 10
 
 # The ECO adds hold buffers only in front of endpoints below 0 at FF. Any incremental detailed
 # route on lane-19's routed database stopped with DRT-1231 (no access point on a packer register's

@@ -46,6 +46,18 @@ proc route_threads {} {
     return $route_thread_count
 }
 
+# A clock's setup or hold uncertainty as an SDC file sets it with set_clock_uncertainty.
+proc sdc_clock_uncertainty {sdc kind clock} {
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    set pattern "set_clock_uncertainty -$kind (\\S+) \\\[get_clocks $clock\\\]"
+    if {![regexp $pattern $text match value]} {
+        error "sdc_clock_uncertainty: $sdc sets no $kind uncertainty on $clock"
+    }
+    return $value
+}
+
 proc save_stage {level stage} {
     write_db build/$level/$stage.odb
     write_def build/$level/$stage.def
