@@ -5,6 +5,18 @@ source build/rules/rules.tcl
 
 set_thread_count $thread_count
 open_stage $design 4_cts {SS FF}
+apply_rules $design $signal_layers
+set report_dir build/$design/reports
+
+# global route
+# The route comes before the timing constraints are read. With them loaded, the global router gave
+# the register tree's net clknet_1_0__leaf_clk_regs, which feeds only buffers, 40 horizontal guides
+# on M4 in place of M6 (M6 was 3% used), and the detailed route left 20 trunk pieces on it (run
+# lane-21); without them it kept them.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_1_congestion.rpt \
+    -verbose
+
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
@@ -12,13 +24,6 @@ source flow/$design/flow.sdc
 source $rc_tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-apply_rules $design $signal_layers
-set report_dir build/$design/reports
-
-# global route
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_1_congestion.rpt \
-    -verbose
 
 # repair on routed parasitics
 # Setup and hold are mended again on the global routes, with test_mode free for slew as before.
