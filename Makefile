@@ -180,13 +180,13 @@ $(LANE)/5_route.odb: $(LANE)/5_route.sha256 | kit
 # lane: ECO on the routed database (flow/eco.tcl)
 eco-lane: $(LANE)/5_3_eco.odb
 
-$(LANE)/5_3_eco.sha256: $(LANE)/5_route.odb $(FLOW_LIB) $(LANE_SETUP) flow/eco.tcl flow/eco_extract.tcl \
+$(LANE)/5_3_eco.sha256: $(LANE)/5_route.odb $(FLOW_LIB) $(LANE_SETUP) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh \
 		constraints/dvu_lane/func.sdc flow/dvu_lane/flow.sdc $(RULES)/rules.tcl $(TRUNK_GAPS_IN) FORCE
 	$(stamp)
 
 $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.sha256 | kit
 	$(call run,5_3_eco_extract,LEVEL=dvu_lane $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_3_eco,LEVEL=dvu_lane TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,LEVEL=dvu_lane TRUNK_GAPS=$(TRUNK_GAPS) bash flow/lib/eco_retry.sh $(LANE)/eco 5_3_eco $(OPENROAD) flow/eco.tcl)
 	@cat $(LANE)/reports/5_3_eco.txt
 
 # lane: fill, netlist, parasitics and GDS

@@ -65,7 +65,54 @@ proc note {text} {
     flush $report
 }
 
+# Pins without an access point
+# The incremental detailed route can stop at its start with DRT-1231, a pin without an access
+# point, on a net that this stage did not touch (record_count[6]/SE and then
+# u_output_fifo.entries[896]/D on top-23, a packer entry's D pin on lane-19). A route run again in
+# the same session after that error kept the closed layers open to its new nets and stood at 175
+# markers on top-23. So the stage records the pin in ${eco_out}_no_access.txt and stops, and
+# flow/lib/eco_retry.sh runs it again in a new session, which first takes the wires off the net
+# of every pin recorded so far; the detailed route then routes those nets on their guides.
+set access_file $eco_dir/${eco_out}_no_access.txt
+proc eco_detailed_route {drc_report iterations} {
+    global eco_dir eco_out access_file
+    set log $eco_dir/${eco_out}_detailed_route.log
+    set command [list detailed_route -output_drc $drc_report {*}$iterations -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+        return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text match pin_name]} {
+        error "eco: detailed route failed without a DRT-1231 pin in $log: $message"
+    }
+    set channel [open $access_file a]
+    puts $channel $pin_name
+    close $channel
+    note "step 3: DRT-1231 at $pin_name, recorded for the next session"
+    error "eco: DRT-1231 at $pin_name (ECO_ACCESS_RETRY)"
+}
+
 read_db build/$design/$eco_in.odb
+set access_nets 0
+if {[file exists $access_file]} {
+    set channel [open $access_file]
+    set access_pins [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach pin_name $access_pins {
+        set iterm [[ord::get_db_block] findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: $access_file names $pin_name, which is no connected pin of the block"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr access_nets
+        }
+        note "$pin_name had no access point in an earlier session: net [$net getName] loses its wires"
+    }
+}
 read_libraries {SS FF}
 if {$level eq "dvu"} {
     foreach corner {SS FF} {
@@ -689,7 +736,9 @@ if {$step3} {
         source flow/trunks.tcl
         set gap_obstructions [close_level_trunk_gaps $design 1]
     }
-    detailed_route -output_drc $report_dir/${eco_out}_drc.rpt {*}$iterations -verbose 1
+    # A pin without an access point stops the route for a new session (see eco_detailed_route).
+    eco_detailed_route $report_dir/${eco_out}_drc.rpt $iterations
+    note "step 3: $access_nets nets routed again for a pin without an access point in an earlier session"
     set_thread_count $thread_count
     if {$trunk_gaps} {
         set real_markers [open_trunk_gaps $gap_obstructions $report_dir/${eco_out}_drc.rpt]

@@ -80,13 +80,13 @@ $(TOP)/reports/5_route_rules.txt: $(TOP)/5_route.odb scripts/rules.py
 # ECO on the routed database (flow/eco.tcl)
 eco-top: $(TOP)/5_3_eco.odb
 
-$(TOP)/5_3_eco.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc \
+$(TOP)/5_3_eco.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
 		flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
 	$(call run,5_3_eco_extract,LEVEL=dvu $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_3_eco,LEVEL=dvu ECO_REROUTE_TRUNKS=1 TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,LEVEL=dvu ECO_REROUTE_TRUNKS=1 TRUNK_GAPS=$(TRUNK_GAPS) bash flow/lib/eco_retry.sh $(TOP)/eco 5_3_eco $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_3_eco.txt
 
 # The first pass also routes the wide-rule trunk nets again, beside its own nets, so that the router
@@ -99,13 +99,13 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
 # ring stop endpoints under such a leaf (sign-off: -2.5 ps), with no slower flavour left.
 eco2-top: $(TOP)/5_4_eco.odb
 
-$(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc \
+$(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
 		flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
 	$(call run,5_4_eco_extract,LEVEL=dvu ECO_IN=5_3_eco $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=hold ECO_REROUTE_TRUNKS=0 TRUNK_GAPS=$(TRUNK_GAPS) $(OPENROAD) flow/eco.tcl)
+	$(call run,5_4_eco,LEVEL=dvu ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEPS=hold ECO_REROUTE_TRUNKS=0 TRUNK_GAPS=$(TRUNK_GAPS) bash flow/lib/eco_retry.sh $(TOP)/eco 5_4_eco $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_4_eco.txt
 
 # A third pass by swaps alone, on the second one's extracted routes. The hold buffers' repair keeps
@@ -114,13 +114,13 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
 # faster flavour took it to +4.2 ps with hold at +3.4 ps.
 eco3-top: $(TOP)/5_5_eco.odb
 
-$(TOP)/5_5_eco.sha256: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl constraints/dvu/func.sdc \
+$(TOP)/5_5_eco.sha256: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
 		flow/dvu/flow.sdc FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.sha256 | kit
 	$(call run,5_5_eco_extract,LEVEL=dvu ECO_IN=5_4_eco $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,5_5_eco,LEVEL=dvu ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_STEPS=swaps ECO_REROUTE_TRUNKS=0 $(OPENROAD) flow/eco.tcl)
+	$(call run,5_5_eco,LEVEL=dvu ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_STEPS=swaps ECO_REROUTE_TRUNKS=0 bash flow/lib/eco_retry.sh $(TOP)/eco 5_5_eco $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_5_eco.txt
 
 # How far the clock moved from the tree stage's and the global route's estimates to the routes
