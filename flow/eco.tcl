@@ -49,6 +49,12 @@ if {![info exists eco_buffer_hold_margin_ps]} {
 # included, so its own margin covers only the estimates for the few wires it adds. On top-14 the
 # swaps-only second pass read -3.0 ps at FF and sign-off -2.5 ps on the same database.
 set eco_pass_hold_margin_ps 4
+# A later hold pass may set its own (ECO_PASS_HOLD_MARGIN_PS): on top-24 the second pass's 4 ps
+# read +4.1 ps on its estimates and -3.8 ps once extracted, at merge buffer entries whose new hold
+# buffers' wires the estimates had not foreseen.
+if {[info exists ::env(ECO_PASS_HOLD_MARGIN_PS)]} {
+    set eco_pass_hold_margin_ps $::env(ECO_PASS_HOLD_MARGIN_PS)
+}
 set eco_buffer_setup_margin_ps 5
 set eco_slew_margin_pct 8
 set eco_clock_slew_ss_ps 64

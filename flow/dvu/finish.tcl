@@ -4,7 +4,7 @@ source flow/dvu/setup.tcl
 source build/rules/rules.tcl
 
 set_thread_count $thread_count
-open_stage $design 5_5_eco SS
+open_stage $design 5_7_eco SS
 read_liberty $lane_view_dir/${lane_master}_SS.lib
 set report_dir build/$design/reports
 

@@ -123,6 +123,32 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.sha256 | kit
 	$(call run,5_5_eco,LEVEL=dvu ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_STEPS=swaps ECO_REROUTE_TRUNKS=0 bash flow/lib/eco_retry.sh $(TOP)/eco 5_5_eco $(OPENROAD) flow/eco.tcl)
 	@cat $(TOP)/reports/5_5_eco.txt
 
+# A fourth pass, hold buffers again at the first pass's 10 ps, and a fifth by swaps alone, on the
+# extracted routes of the pass before each. On top-24 the second pass's hold buffers, placed to
+# 4 ps on estimates, left -3.8 ps of hold at FF on six merge buffer entries once extracted, which
+# the third pass found no cell to swap for.
+eco4-top: $(TOP)/5_6_eco.odb
+
+$(TOP)/5_6_eco.sha256: $(TOP)/5_5_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
+		flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/5_6_eco.odb: $(TOP)/5_6_eco.sha256 | kit
+	$(call run,5_6_eco_extract,LEVEL=dvu ECO_IN=5_5_eco $(OPENROAD) flow/eco_extract.tcl)
+	$(call run,5_6_eco,LEVEL=dvu ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_STEPS=hold ECO_PASS_HOLD_MARGIN_PS=10 ECO_REROUTE_TRUNKS=0 TRUNK_GAPS=$(TRUNK_GAPS) bash flow/lib/eco_retry.sh $(TOP)/eco 5_6_eco $(OPENROAD) flow/eco.tcl)
+	@cat $(TOP)/reports/5_6_eco.txt
+
+eco5-top: $(TOP)/5_7_eco.odb
+
+$(TOP)/5_7_eco.sha256: $(TOP)/5_6_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
+		flow/dvu/flow.sdc FORCE
+	$(call stamp_with,$(TOP_LANE_VIEWS))
+
+$(TOP)/5_7_eco.odb: $(TOP)/5_7_eco.sha256 | kit
+	$(call run,5_7_eco_extract,LEVEL=dvu ECO_IN=5_6_eco $(OPENROAD) flow/eco_extract.tcl)
+	$(call run,5_7_eco,LEVEL=dvu ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_STEPS=swaps ECO_REROUTE_TRUNKS=0 bash flow/lib/eco_retry.sh $(TOP)/eco 5_7_eco $(OPENROAD) flow/eco.tcl)
+	@cat $(TOP)/reports/5_7_eco.txt
+
 # How far the clock moved from the tree stage's and the global route's estimates to the routes
 .PHONY: clock-drift-top
 clock-drift-top: $(TOP)/reports/5_route_clock_drift.txt
@@ -142,7 +168,7 @@ $(TOP)/reports/5_route_clock_drift.txt: $(TOP)/5_3_eco.odb scripts/clock_arrival
 # final database, netlist, parasitics and GDS
 final-top: $(TOP)/6_final.odb gds-top rules-top $(TOP)/reports/6_final_gds.png
 
-$(TOP)/6_final.sha256: $(TOP)/5_5_eco.odb $(TOP_FLOW) flow/dvu/finish.tcl scripts/bump_points.tcl \
+$(TOP)/6_final.sha256: $(TOP)/5_7_eco.odb $(TOP_FLOW) flow/dvu/finish.tcl scripts/bump_points.tcl \
 		constraints/dvu/func.sdc FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
