@@ -9,8 +9,10 @@ signoff RELEASE=1 SIGNOFF_RECORD=1`` of commit 3b50d39 in the same build, which 
 the lane (``runs/mend-signoff.rst``).
 
 The cost of the wider margin is hold buffers: the global route stage inserted 4,296 of them
-(lane-19: 111, lane-16: 64), most in front of the SRAM inputs, which want about 50 ps of hold at
-every corner. The detailed route still converged, in one iteration more than lane-16::
+(lane-19: 111, lane-16: 64). Of the routed lane's 5,343 hold buffers, the tree stage's included,
+4,229 reach registers only and 2 reach an SRAM input (read from ``6_final.odb`` by following each
+hold buffer's loads through further hold buffers), so the wider margin mended register paths,
+mostly scan and pipeline hops. The detailed route still converged, in one iteration more than lane-16::
 
     12,533, 2,294, 1,701, 107, 20, 18, 18, 0 markers (2,901 s on 14 threads)
 
@@ -62,5 +64,5 @@ Sign-off::
      - 16 of 16; 100% lines and branches; 100% and 90% of mutants
 
 The 4,072 placed cells more than lane-16 are almost all these hold buffers. The 25 ps margin was
-set from lane-19's one measured loss; it was not tuned further, and a smaller one may serve with
-fewer buffers.
+set from lane-19's one measured loss, at an SRAM write data pin, and applied to every endpoint;
+run lane-21 (``runs/lane-21.rst``) replaces it.

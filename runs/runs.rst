@@ -594,3 +594,39 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 171 and 13 cells in the first two ECO passes, 9 swaps in the third
      - 22,453
      - ``top-22.rst``, ``mend-signoff.rst``
+   * - lane-21
+     - ``dvu_lane``, hold mended on the global routes to 15 ps at the registers and 25 ps at the SRAM inputs (commit 6949e2e, ``make release``)
+     - sign-off
+     - +19.8 (sign-off)
+     - 0.00
+     - +12.2 at FF (sign-off)
+     - 0
+     - 0 at the router in seven iterations; sign-off's routing and drc checks: no marker
+     - 4,653 (sign-off)
+     - 1,046 at the tree stage, 150 at the global route, none in the ECO
+     - 31,937
+     - ``lane-21.rst``
+   * - top-23 (stopped)
+     - ``dvu``, on lane-21's views (commit 6949e2e, ``make release``)
+     - first ECO pass, stopped in its incremental detailed route (DRT-1231)
+     - -0.3 (routed, before the ECO)
+     - not measured
+     - -40.5 at FF (routed, before the ECO)
+     - 0
+     - 0 at the router; the ECO's route did not run
+     - not measured
+     - none placed
+     - not counted
+     - ``lane-21.rst``
+   * - lane-22
+     - ``dvu_lane``, as lane-21 with the global route before the timing constraints (commit 8c323a0)
+     - sign-off
+     - +22.3 (sign-off)
+     - 0.00
+     - +12.4 at FF (sign-off)
+     - 0
+     - 0 at the router in seven iterations; sign-off's routing and drc checks: no marker
+     - 4,653 (sign-off)
+     - 1,046 at the tree stage, 150 at the global route, none in the ECO
+     - 31,937
+     - ``lane-22.rst``

@@ -197,16 +197,33 @@ Lane-20 and top-22 are the layouts of the RTL with the STATUS, ``COMMIT`` and st
     tree level net                   12     6  M3:3 M4:1 M5:8           1.17-2.28   0.00-3.98
     ring entry repeater               8     1  M4:8                     3.84-4.51  10.91-62.81
 
-The lane has 31 more pieces than lane-16, most on leaf level nets among the 4,296 hold buffers that
-its global route stage now inserts. At the top the 144.3 um leaf run is gone, because this first ECO
+The lane has 31 more pieces than lane-16, most of them on leaf level nets: 18 lie on
+``clknet_1_0__leaf_clk_regs``, the register tree's first net, which the global route laid on M4
+rather than M6 (``runs/lane-21.rst`` traces this; it was not read from the hold buffers, whose
+share of the increase is the leaf delay chain links). At the top the 144.3 um leaf run is gone, because this first ECO
 pass copied no ring clock driver, but one H-tree net now has a 99.3 um M4 piece. Neither level was
 worked on for this rule in these runs.
+
+The lane's hold repair and global route mended (lane-21, lane-22)
+-----------------------------------------------------------------
+
+Lane-21 (``runs/lane-21.rst``) keeps lane-20's netlist and tree stage and mends hold on the global
+routes to 15 ps at the registers and 25 ps at the SRAM inputs, with 150 hold buffers in place of
+4,296. It has 82 pieces on 47 nets (``runs/trunk-pieces-lane-21.csv``): the leaf delay chain links
+fell from 20 to 10, and the 20 pieces on ``clknet_1_0__leaf_clk_regs`` stayed. Its guides showed
+why: with the functional SDC loaded, the global router gave that net 58 guides on M4 and one on M6,
+and without it 66 on M5 and 25 on M6. Lane-22 (``runs/lane-22.rst``) runs the global route before
+reading the SDC and has 52 pieces on 42 nets (``runs/trunk-pieces-lane-22.csv``), 1.00 to 4.84 um,
+8 of them on leaf level nets; the rest are the neighbouring-pin joins below the clock layers.
+Top-24, the top on lane-22's views (``runs/top-24.rst``, ``runs/trunk-pieces-top-24.csv``), has
+239 pieces on 156 nets, the longest 60.47 um (top-22: 227, the longest 99.28 um); the top was not
+worked on for this rule.
 
 Open
 ----
 
-The ``rules`` row stays in ``signoff/pending``, now with lane-20's and top-22's figures, 92 and 227 (release 1.1: 61 and 281, release 1.0: 61 and 307). Four different attempts have missed: the ECO's trunk reroutes (top-15 to top-17), the trunk nets routed first and held (lane-17), the trunk rule at M7's own width (top-18 and top-19, now in the flow, which took the north feeds back to M7 and 26 pieces off the top), and the gaps closed through the whole detailed route (lane-18 and top-20, which did not converge). The best figures for a routed database that passes sign-off are release 1.1's 61 in the lane and top-22's 227 at the top, and lane-17's 9 pieces for the trunk nets routed alone, on a database whose other nets did not route.
+The ``rules`` row stays in ``signoff/pending``, now with lane-22's and top-24's figures, 52 and 239 (lane-20 and top-22: 92 and 227; release 1.1: 61 and 281; release 1.0: 61 and 307). Four different attempts have missed: the ECO's trunk reroutes (top-15 to top-17), the trunk nets routed first and held (lane-17), the trunk rule at M7's own width (top-18 and top-19, now in the flow, which took the north feeds back to M7 and 26 pieces off the top), and the gaps closed through the whole detailed route (lane-18 and top-20, which did not converge). The best figures for routed databases with timing met are lane-22's 52 in the lane and top-22's 227 at the top, and lane-17's 9 pieces for the trunk nets routed alone, on a database whose other nets did not route.
 
-The causes that stand are the two above. First, the routers join neighbouring pins of one trunk net below the clock layers, on 1 to 8 um wires beside the tree cells; once the signal nets are routed, the tracks over those cells are taken, and neither holding the trunk wires nor closing the gaps for the whole route has yet given a route that closes. Second, at the top, the first ECO pass reroutes the changed leaf nets with M6 and M7 closed, which laid the 144.3 um M4 and M5 run of the leaf net feeding the copied ring clock driver and 26 more leaf level pieces. Nothing in the cell geometry forces any piece: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece, so no piece is argued as forced and none is set aside.
+The causes that stand are the two above, and at the top possibly a third: its global route also reads the SDC before routing, which in the lane took the register tree's first net off the clock layers (``runs/lane-21.rst``); that has not been measured at the top. First, the routers join neighbouring pins of one trunk net below the clock layers, on 1 to 8 um wires beside the tree cells; once the signal nets are routed, the tracks over those cells are taken, and neither holding the trunk wires nor closing the gaps for the whole route has yet given a route that closes. Second, at the top, the first ECO pass reroutes the changed leaf nets with M6 and M7 closed, which laid the 144.3 um M4 and M5 run of the leaf net feeding the copied ring clock driver and 26 more leaf level pieces. Nothing in the cell geometry forces any piece: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece, so no piece is argued as forced and none is set aside.
 
 The next steps, in order: rerun lane-18's route to its eighth iteration and sort its markers into those against the obstructions and the real ones, and its pieces; in the ECO, route a changed net that feeds a tree cell on the trunk layers rather than below them; and at the top, give the H-tree buffers that stand in one row (``ring_tree0``, ``ring_tree01``, ``ring_tree010``) room above their inputs.
