@@ -1,6 +1,6 @@
 # Top level from floorplan to GDS, included by the Makefile
 
-.PHONY: floorplan-top place-top clock-top global-route-top route-top eco-top eco2-top eco3-top final-top gds-top rules-top
+.PHONY: floorplan-top place-top clock-top global-route-top route-top eco-top eco2-top eco3-top eco4-top eco5-top final-top gds-top rules-top
 
 # The lane's views and GDS are used as they stand: they enter the stamps as content only, so that
 # no top target ever asks make to rebuild the lane.

@@ -79,8 +79,8 @@ It runs the model's unit tests, the long testbench runs, the rule script, the ha
 | `make place-lane` | lane synthesis, floorplan and placement under `build/dvu_lane/` |
 | `make final-lane` | the lane's clock tree, routing, ECO, fill, netlist, SPEF, GDS and rule report |
 | `make lane-views` | the lane's LEF abstract and SS, TT and FF Liberty views, from the routed lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make eco2-top`, `make eco3-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
-| `make eco-lane`, `make eco-top`, `make eco2-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps with no wire change, then hold buffers, slew drivers and clock leaf copies routed incrementally below the layers of the wide trunk wires; at the top a second pass by swaps and hold buffers alone on the first one's extracted routes; at the top the first pass also routes the wide-rule trunk nets again (`ECO_REROUTE_TRUNKS=1`, `runs/top-17.rst`) (`runs/eco.rst`) |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top` to `make eco5-top`, `make final-top` | the top level's stages under `build/dvu/`, on the lane's views |
+| `make eco-lane`, `make eco-top`, `make eco2-top` | the ECO stage on a routed database: the last setup and hold misses mended by Vt swaps with no wire change, then hold buffers, slew drivers and clock leaf copies routed incrementally below the layers of the wide trunk wires; at the top a second pass by swaps and hold buffers alone on the first one's extracted routes, a third by swaps, a fourth by hold buffers at 10 ps and a fifth by swaps, each on the extracted routes of the one before; at the top the first pass also routes the wide-rule trunk nets again (`ECO_REROUTE_TRUNKS=1`, `runs/top-17.rst`); a pass whose incremental route stops on a pin without an access point (DRT-1231) runs again in a new session with that pin's net unrouted first (`flow/lib/eco_retry.sh`) (`runs/eco.rst`) |
 | `make handoff` | GDS, LEF, SS, TT and FF Liberty, netlist, SPEF at each corner and SDC of both levels under `build/handoff/`, each read back once, with the rule reports; from the final databases, which it never rebuilds |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, the hand-off views and the project's own checks (`scripts/signoff.sh`); the lane's views and GDS come first, then the lane's sign-off run goes beside the top's flow, and the top's beside the hand-off views; `RELEASE=1` adds `signoff run --release` on each level; hours, outside CI |
 | `make release` | the release run: `make signoff RELEASE=1 SIGNOFF_RECORD=1` from a committed checkout with `build/` empty, which it checks first; writes the commit, start, end and wall time to `build/signoff/logs/release_run.txt` (`scripts/release.sh`) |
