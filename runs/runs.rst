@@ -630,3 +630,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 1,046 at the tree stage, 150 at the global route, none in the ECO
      - 31,937
      - ``lane-22.rst``
+   * - top-24
+     - ``dvu``, on lane-22's views, with the ECO's DRT-1231 sessions and five ECO passes (commits b0b8f6c, a4b72eb)
+     - sign-off
+     - +9.9 (sign-off)
+     - 0.00
+     - +3.4 at FF (sign-off); flat +3.4 at FF
+     - 0
+     - 0 at the router and after each ECO route; sign-off's routing check: 5 M6 spacing markers; drc open on 100 M4.S.2
+     - not quoted
+     - 171 and 26 cells in the first two ECO passes, 123 in the fourth
+     - 22,703
+     - ``top-24.rst``, ``hold-signoff.rst``

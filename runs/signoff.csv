@@ -1,29 +1,29 @@
 name,figure,value
 dvu,bench_input_stall_cycles,0
-dvu,cell_area_um2,4220.11
+dvu,cell_area_um2,4233.19
 dvu,core_area_um2,167354
 dvu,die_area_um2,169621
 dvu,excepted_endpoints,699
 dvu,exceptions,17
-dvu,hold_slack_ns,0.003714
+dvu,hold_slack_ns,0.003438
 dvu,max_delays_ns,0.938
 dvu,period_ns,0.938
-dvu,power_mw,417.077
-dvu,setup_slack_ns,0.004212
+dvu,power_mw,416.257
+dvu,setup_slack_ns,0.009915
 dvu,synth_cells,15966
 dvu,timed_endpoints,29318
-dvu,wire_length_um,416519
+dvu,wire_length_um,418613
 dvu_lane,bench_input_stall_cycles,0
-dvu_lane,cell_area_um2,4955.13
+dvu_lane,cell_area_um2,4653.21
 dvu_lane,core_area_um2,14732.4
 dvu_lane,die_area_um2,15291
 dvu_lane,excepted_endpoints,392
 dvu_lane,exceptions,12
-dvu_lane,hold_slack_ns,0.016692
+dvu_lane,hold_slack_ns,0.012435
 dvu_lane,max_delays_ns,0.938
 dvu_lane,period_ns,0.938
-dvu_lane,power_mw,51.0683
-dvu_lane,setup_slack_ns,0.019652
+dvu_lane,power_mw,50.9515
+dvu_lane,setup_slack_ns,0.022284
 dvu_lane,synth_cells,29329
 dvu_lane,timed_endpoints,21724
-dvu_lane,wire_length_um,230139
+dvu_lane,wire_length_um,226246

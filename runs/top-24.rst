@@ -77,3 +77,11 @@ Clock trunk pieces
 Top-22 had 227 pieces, the longest 99.28 um; top-24 has 239, the longest 60.47 um. The top was not
 worked on for this rule in this run; its global route also reads the SDC before routing, and
 whether its clock nets lose their layers as the lane's did has not been measured.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL dvu (not signed off): 27 passed; failed: routing; open: drc``, and with the release
+bars ``28 passed; failed: routing, drc``: five M6 spacing markers between wide-rule H-tree nets and
+stream input nets at the south edge, and the open ``rule/M4.S.2`` item. The figures and the
+project's checks are in ``runs/hold-signoff.rst``.

@@ -8,16 +8,16 @@ The block as routed in the run of `runs/mend-signoff.rst` (lane-20 and top-22), 
 
 ## Status
 
-The RTL was frozen (see below) and then mended in three points at the ring stop and the stream ports, so both levels were laid out again (lane-20, top-22). Their figures come from a `make signoff` with the release bars in a build that `make release` of commit ecb947b had started empty, finished on commits 3b50d39 and d62fd11, which changed no database input (`runs/mend-signoff.rst`). No release has been made of this RTL; release 1.1 (commit 256278d, `runs/release-1.1.rst`) and 1.0 (9db3004, `runs/release.rst`) are of the RTL before the mends. The design is **not signed off**: the lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one item, `drc` `rule/M4.S.2` (100 markers at the lanes' SRAM pins). Every open item is listed in `signoff/pending` with its figure.
+The RTL was frozen (see below) and then mended in three points at the ring stop and the stream ports, so both levels were laid out again. The newest layout is lane-22 and top-24 (`runs/hold-signoff.rst`): a `make signoff` with the release bars in a build whose lane stages up to the clock tree came from the `make release` of commit 6949e2e, on commits 8c323a0, b0b8f6c and a4b72eb. No release from an empty `build/` has been made of this flow. The design is **not signed off**: the lane has SIGNOFF PASS, plain (28 passed) and with the release bars (29 passed); the block has SIGNOFF FAIL, 27 passed, failed: routing (5 M6 spacing markers between wide-rule H-tree nets and stream input nets at the south edge, `runs/hold-signoff.rst`), open: drc (`rule/M4.S.2`, 100 markers at the lanes' SRAM pins), and with the release bars 28 passed, failed: routing, drc. The previous layout, lane-20 and top-22 (`runs/mend-signoff.rst`), had the block OPEN on drc alone; its lane carried 4,296 hold buffers and 92 clock trunk pieces.
 
-- Verdicts: `SIGNOFF PASS dvu_lane: 28 passed` and, with `--release`, `29 passed`; `SIGNOFF OPEN dvu (not signed off): 28 passed; open: drc` and, with `--release`, `SIGNOFF FAIL dvu (not signed off): 29 passed; failed: drc`. `lock` and `levels` pass. The project's checks pass on the same databases but the rule script (lane 92, top 227 pieces of clock trunk wire off their layers); the top's scan shift passed when run again after a half-written build folder of the stopped run had failed it.
+- The lane (lane-22, `runs/lane-22.rst`, `runs/lane-21.rst`): the global route stage now mends hold to 15 ps at the registers and 25 ps at the SRAM inputs (a hold uncertainty on the SRAM clock pins for that repair), which takes 150 hold buffers in place of 4,296, and routes before reading the SDC, which keeps the register tree's first net on the clock layers. Placed cells 31,937 (release 1.1: 32,011), clock trunk pieces 52 (release 1.1: 61), setup +22.3 ps, hold +33.7, +21.9 and +12.4 ps at SS, TT and FF, IR 0.43% and 0.46%, clock slew 38.8 ps, power 50.95 mW.
+- The top (top-24, `runs/top-24.rst`): setup +9.9 ps, hold +25.9, +18.3 and +3.4 ps, port registers within 45.9 ps of their mean at SS (limit 46.9), clock insertion 592.8 ps at SS (limit 595), IR 1.02%, 22,703 placed cells, 239 clock trunk pieces. Its ECO runs five passes, and a pass whose incremental route stops on a pin without an access point (DRT-1231) runs again in a new session with that net unrouted first (`flow/lib/eco_retry.sh`). Project checks pass but the rule script: flat timing (+3.4 ps hold at FF), clock report, top IR, Vt mix, scan shift, four-state, hand-off.
+- The table below still gives the figures of lane-20 and top-22 (`runs/mend-signoff.rst`) where its run column says so; lane-22's and top-24's are in the bullets above and in their records.
 - The mends: `STATUS` now collects one flag per error kind that rides with each copy of the counts, so no framing error is lost after a core reset or at a count's wrap; `COMMIT` bit 1 falls at the `COMMIT` write and rises only when the core has that set; `s_axis_tready` and `m_axis_tvalid` come from registers that sample the reset synchronizer, so `rst_n` reaches neither without a register. Each has a test that failed on the old RTL (`runs/bench.rst`).
-- The lane (lane-20, `runs/lane-20.rst`) passes with setup +19.7 ps and hold +16.7 ps at FF, IR 0.43% and 0.46% against 0.75%, clock slew 35.3 ps. Its synthesis changed with the mended `dvu_bank_crossing` (29,329 cells against 29,104), and lane-19's route left hold at +3.6 ps at FF, where the ECO's incremental route stops on a router fault (DRT-1231) on that database (`runs/lane-19.rst`). The global route stage therefore mends hold to 25 ps, which costs 4,296 hold buffers (36,083 placed cells against 32,011).
-- The top (top-22, `runs/top-22.rst`) has setup +4.2 ps, hold +23.4, +17.1 and +3.7 ps at SS, TT and FF, port registers within 12.9 ps of their mean (release 1.1: 38.3 ps), clock slew 51.8 ps at TT. A third ECO pass by swaps alone took setup from -21.9 ps, which the second pass's hold buffers had left at a clock gate enable behind `m_axis_tready`, to +4.2 ps.
 - Flat timing now passes: hold +3.7 ps at FF and +23.4 ps at SS, setup +4.2 ps, in both modes (release 1.1: -0.2 ps at FF). The ECO repairs the core inputs' hold 12 ps before the SDC's reference, since over the whole block the mean clock arrival is earlier than over the top's own registers (`runs/top-21.rst`).
 - The SRAM model's own abstract puts 35 of its 139 signal pins on the track of a supply bar, 24 nm from it, so every wire that covers such a pin ends within the deck's 40 nm (M4.S.2) of the bar. The block's sign-off, which runs the deck on 352 of its 1,760 windows, finds these markers inside the lanes. The lane's sign-off runs it on 36 of 162 windows. The lane's `drc` alone with seeds 1 to 31 (on release 1.0's and 1.1's lane, not on lane-20) drew 111 of the 162 windows but only 11 of the 36 that hold an SRAM pin edge, none of `u_bank7`'s, and judged no marker. The lane takes the SRAM as its LEF pins, so a wire merges with the pin it covers and the lane's deck counts no marker there: the lane's DRC pass does not cover its SRAM pins, and drawing more windows would not change its verdict. Neither a narrower nor a shifted pin in a run-time copy of the abstract gave a sound connection (`runs/sram-pins.rst`).
-- The clock trunk rule stays open at 92 pieces in the lane and 227 at the top (`runs/trunk-pieces.rst`, made by `scripts/trunk_pieces.py`). Most are 1 to 8 um wires by which the router joins neighbouring pins of one trunk net below the clock layers; the lane's count rose with its hold buffers, and one top H-tree net has a 99.3 um M4 piece. Four different attempts missed: the ECO's trunk reroutes (top-15 to top-17), the lane's trunk nets routed first and held (lane-17), the 32 nm M7 width (top-19, in the flow), and the gaps between trunk pins closed for the whole detailed route (`TRUNK_GAPS=1`, off by default; lane-18 and top-20 did not converge). No piece is forced by the cell geometry, so none is set aside.
-- The top's ECO (`runs/eco.rst`, `runs/top-17.rst`, `runs/top-22.rst`) mends setup and hold by Vt swaps, then puts hold buffers, slew drivers and clock leaf copies on the routes and routes the changed nets below M6 and M7 and the wide-rule trunk nets again; a second pass on the first one's extracted routes uses swaps and hold buffers alone, and a third swaps alone. The lane's ECO adds hold buffers only below 0 ps.
+- The clock trunk rule stays open at 52 pieces in the lane (lane-22) and 239 at the top (top-24); lane-20 and top-22 had 92 and 227 (`runs/trunk-pieces.rst`, made by `scripts/trunk_pieces.py`). Most are 1 to 8 um wires by which the router joins neighbouring pins of one trunk net below the clock layers; lane-20's count had risen through the register tree's first net laid on M4 by the global route (`runs/lane-21.rst`). Four different attempts missed: the ECO's trunk reroutes (top-15 to top-17), the lane's trunk nets routed first and held (lane-17), the 32 nm M7 width (top-19, in the flow), and the gaps between trunk pins closed for the whole detailed route (`TRUNK_GAPS=1`, off by default; lane-18 and top-20 did not converge). No piece is forced by the cell geometry, so none is set aside.
+- The top's ECO (`runs/eco.rst`, `runs/top-17.rst`, `runs/top-22.rst`) mends setup and hold by Vt swaps, then puts hold buffers, slew drivers and clock leaf copies on the routes and routes the changed nets below M6 and M7 and the wide-rule trunk nets again; a second pass on the first one's extracted routes uses swaps and hold buffers alone, a third swaps alone, a fourth hold buffers at 10 ps and a fifth swaps (`runs/top-24.rst`). The lane's ECO adds hold buffers only below 0 ps.
 - A `make signoff` from an empty `build/` runs the lane's sign-off beside the top's flow and the top's beside the hand-off views and checks. Detailed routes take 14 threads (`runs/threads.rst`). In this run the lane's detailed route took 2,901 s and the top's 906 s.
 - The hand-off views (`make handoff`) were written and read back from lane-20 and top-22 in this run.
 
