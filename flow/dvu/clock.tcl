@@ -341,8 +341,8 @@ dict for {kind loads} $ring_groups {
 # centre registers 48 ps late (runs/top-11.rst). The hand-built trunk nets (H-trees, the north
 # feeds and the ring's entry) therefore get a rule of three times the width, the narrowest wide
 # wire that the deck allows on M6 and M7 (an even multiple of the minimum width breaks M6.W.3 and
-# M7.W.3), and twice the spacing, so that their resistance and coupling follow the estimate more
-# closely than the routed delay did.
+# M7.W.3), and a wider spacing (flow/dvu/setup.tcl), so that their resistance and coupling follow
+# the estimate more closely than the routed delay did.
 create_ndr -name $trunk_ndr -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 set wide_nets 0
 foreach net [$block getNets] {

@@ -88,13 +88,17 @@ set lane_clock_latency_ps 300
 # global route (runs/top-12.rst). The lanes get delay buffers until their mean register arrival,
 # the top's target, is at least this, within the insertion limit.
 set register_floor_ps 535
-# the hand-built trunk nets' wide rule: 96 nm wide on M6 and M7's own 32 nm on M7, 64 nm apart on
-# both. A 96 nm M7 wire fits on no track between two reserved M7 tracks (320 nm apart, 72 nm asked
-# beside it), so the router took those nets' vertical runs below M7; at 32 nm the north feeds stay
-# on M7 (runs/trunk-pieces.rst, runs top-18 and top-19).
-set trunk_ndr TRUNK3W2S
+# the hand-built trunk nets' wide rule: 96 nm wide on M6 and M7's own 32 nm on M7. A 96 nm wire
+# fits on no M7 track between two reserved M7 tracks (320 nm apart, 72 nm asked beside it), so the
+# router took those nets' vertical runs below M7; at 32 nm the north feeds stay on M7
+# (runs/trunk-pieces.rst, runs top-18 and top-19). The spacing is 72 nm on M6: the technology
+# LEF's spacing table asks 72 nm beside any M6 wire wider than 33 nm, and the detailed router
+# holds a net of this rule to the rule's own spacing, not to that table, so at 64 nm it laid
+# stream input wires 64 nm from the 96 nm trunks, five Metal Spacing markers in top-24's sign-off
+# (runs/top-25.rst). On M7 the wire is of minimum width and 64 nm is twice the minimum spacing.
+set trunk_ndr TRUNK_WIDE
 set trunk_ndr_width {M6 0.096 M7 0.032}
-set trunk_ndr_spacing {M6 0.064 M7 0.064}
+set trunk_ndr_spacing {M6 0.072 M7 0.064}
 set ring_lane_clock_latency_ps 100
 set stream_input_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}
 set stream_output_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}
