@@ -289,7 +289,7 @@ Each view is read back once in a fresh session. The LEF is read beside the kit's
 
 Note that the kit's sequential views give the clock gates' arcs a ``when`` condition. With them, OpenSTA leaves the registers behind the clock gates unclocked in ``shift`` (8,157 unconstrained endpoints on top-8). Sign-off and ``make flat-timing`` read copies of those views with the condition taken out, and the same should be done at chip level. ``make test-handoff`` shows each read-back failing on a broken view in ``tests/cases/handoff``. The results of the last run are in the run record for the hand-off.
 
-The newest layout is lane-22's and top-24's (``runs/hold-signoff.rst``), whose block sign-off fails on five M6 spacing markers and is open on ``rule/M4.S.2``; the figures of this section come from lane-20 and top-22, which follow. The block as delivered is lane-20's and top-22's databases, built from an empty ``build/`` on the RTL with the STATUS, ``COMMIT`` and stream port mends and signed off by ``make signoff`` with the release bars in the same build (``runs/mend-signoff.rst``); no release has been made of them yet, and releases 1.1 (commit 256278d) and 1.0 (commit 9db3004) are of the RTL before the mends. The lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one ``drc`` item, ``rule/M4.S.2`` (100 markers inside the lanes, where routes end on the SRAMs' signal pins next to their supply bars), so the block is not signed off. Every open item stands in ``signoff/pending`` with its figure. In top-22 the stream ports meet setup and hold against ``neighbour_clk`` at every corner, and the port registers lie within 12.9 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+3.7 ps at FF) and in flat timing across the lanes (+23.4 ps at SS, +3.7 ps at FF, both modes).
+The newest layout is release 1.2 (commit dbddc6f, ``runs/top-25.rst``), lane-22's and top-25's databases built by ``make release`` from an empty ``build/``. Its lane has SIGNOFF PASS; its block has SIGNOFF FAIL on three M6 spacing markers beside the wide clock trunk wires at the south edge and on one clock buffer input at 354 ps of slew, and is open on ``rule/M4.S.2`` (106 markers), so it is not signed off. In it the stream ports meet setup and hold against ``neighbour_clk`` at every corner, the port registers lie within 41.2 ps of their mean at SS, hold is met at +6.0 ps at FF in the block's own run and in flat timing, and sign-off reads a mean clock arrival of 519.3, 407.9 and 345.4 ps at the top's port registers on ``clk`` at SS, TT and FF, and 510.0, 419.7 and 367.2 ps on ``ring_clk``. The rest of this section gives the figures of lane-20 and top-22, which follow. The block as delivered is lane-20's and top-22's databases, built from an empty ``build/`` on the RTL with the STATUS, ``COMMIT`` and stream port mends and signed off by ``make signoff`` with the release bars in the same build (``runs/mend-signoff.rst``); no release has been made of them yet, and releases 1.1 (commit 256278d) and 1.0 (commit 9db3004) are of the RTL before the mends. The lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one ``drc`` item, ``rule/M4.S.2`` (100 markers inside the lanes, where routes end on the SRAMs' signal pins next to their supply bars), so the block is not signed off. Every open item stands in ``signoff/pending`` with its figure. In top-22 the stream ports meet setup and hold against ``neighbour_clk`` at every corner, and the port registers lie within 12.9 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+3.7 ps at FF) and in flat timing across the lanes (+23.4 ps at SS, +3.7 ps at FF, both modes).
 
 The inputs are timed against the register nearest the mean arrival of their clock. In the block's own run, with the lanes as hardened blocks, that mean is over the top's own registers; over the whole block it also counts the lanes' registers, which arrive earlier. For ``ring_clk`` the lanes' 1,152 ring registers arrive well before the top's 304 (at FF on top-14: 290.4 ps against 343.9 ps, a flat mean of 301.6 ps), so the block's ECO repairs the ring inputs' hold 50 ps before the SDC's reference, and flat timing passes them. For ``clk`` the difference is smaller: at FF in release 1.1 the top's 6,470 register clock pins average 351.7 ps and all 45,854 of the block 343.8 ps, 7.9 ps earlier, which took ``scan_in[41]`` to -0.2 ps in that release's flat timing while the block's own run read +6.6 ps. The block's ECO therefore repairs these inputs' hold 12 ps before the SDC's reference as well, and in top-22 flat timing passes them. A chip that times these inputs against its own clock should allow for the lanes' earlier registers in the same way.
 

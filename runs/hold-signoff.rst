@@ -48,10 +48,11 @@ Top
 
 The five M6 spacing markers lie at the south edge (y 7.3 to 8.3 um, x 422 to 436 um), between the
 wide-rule H-tree nets ``clock_tree100_clock``, ``clock_tree100_top_clock`` and ``clock_tree1_clock``
-and stream input nets and an input hold buffer's net. Top-22's routing check found none. The first
-ECO pass routes the wide-rule trunk nets again beside nets that stand, where the router keeps only
-the default spacing (``runs/top-17.rst``); which pass laid these wires was not traced in this
-session. ``drc`` is open on the same ``rule/M4.S.2`` item as top-22, 100 markers, and fails with
+and stream input nets and an input hold buffer's net. Top-22's routing check found none. Each
+marker is a 64 nm gap beside a 96 nm M6 trunk wire: the technology LEF asks 72 nm beside an M6
+wire wider than 33 nm, and the trunk rule asked only 64 nm, to which the detailed router held the
+trunk nets' neighbours. The rule now asks 72 nm on M6; top-25 still has three such markers, on nets that its
+fourth ECO pass laid (``runs/top-25.rst``). ``drc`` is open on the same ``rule/M4.S.2`` item as top-22, 100 markers, and fails with
 the release bars, where a pending row counts as a failure. The item of every other check passed:
 timing (33 of 33 slack items), clocks, IR, power, electrical, LVS, crossings, bench, coverage,
 mutants.
@@ -71,5 +72,7 @@ four-state PASS, hand-off views PASS, power sources, utilization and floorplan P
 script FAIL (lane 52, top 239 pieces, the ``rules`` row).
 
 The port register skew at SS, 45.9 ps of the 46.9 ps allowed, and the clock insertion at SS,
-592.8 ps of the 595 ps allowed, pass with less room than top-22's (12.9 ps and 544.9 ps); the
-causes were not traced in this session.
+592.8 ps of the 595 ps allowed, pass with less room than top-22's (12.9 ps and 544.9 ps). Both
+come from one register, ``head_data[62]``, in the skid buffer's head branch, whose path to the
+registers runs through ``clock_south_port_gate_4`` and a 121.7 um M6 net of minimum width to the
+branch's tree (``runs/top-25.rst``).

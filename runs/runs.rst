@@ -642,3 +642,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 171 and 26 cells in the first two ECO passes, 123 in the fourth
      - 22,703
      - ``top-24.rst``, ``hold-signoff.rst``
+   * - top-25
+     - ``dvu``, release 1.2 (``make release`` of commit dbddc6f from an empty ``build/``; its lane came out as lane-22), the trunk rule at 72 nm spacing on M6
+     - sign-off
+     - +3.4 (sign-off)
+     - 0.00
+     - +6.0 at FF (sign-off); flat +6.0 at FF
+     - 0
+     - 0 at the router in eight iterations and after each ECO route; sign-off's routing check: 3 M6 spacing markers on nets of the fourth ECO pass; drc open on 106 M4.S.2
+     - 4,249 (sign-off)
+     - 365 in the first ECO pass
+     - 22,822
+     - ``top-25.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 dvu,bench_input_stall_cycles,0
-dvu,cell_area_um2,4233.19
+dvu,cell_area_um2,4248.79
 dvu,core_area_um2,167354
 dvu,die_area_um2,169621
 dvu,excepted_endpoints,699
 dvu,exceptions,17
-dvu,hold_slack_ns,0.003438
+dvu,hold_slack_ns,0.005959
 dvu,max_delays_ns,0.938
 dvu,period_ns,0.938
-dvu,power_mw,416.257
-dvu,setup_slack_ns,0.009915
+dvu,power_mw,416.262
+dvu,setup_slack_ns,0.003407
 dvu,synth_cells,15966
 dvu,timed_endpoints,29318
-dvu,wire_length_um,418613
+dvu,wire_length_um,421996
 dvu_lane,bench_input_stall_cycles,0
 dvu_lane,cell_area_um2,4653.21
 dvu_lane,core_area_um2,14732.4
