@@ -59,8 +59,12 @@ reach wires that an ECO pass lays. Not mended in this run.
 
 **Electrical.** One pin over the 320 ps slew limit at every corner: the input of the ring clock
 register root's first tree buffer, ``clkbuf_0_ring_clock_register_clock``, 354.3 ps at SS. Top-24
-had no pin over. The net from ``ring_clock_register`` to that buffer is not one of the wide-rule
-nets. Its route was not traced in this run, and it is not mended.
+had no pin over. The net from ``ring_clock_register`` (at x 413 um, by the north feed) to that
+buffer (at x 193 um) is not one of the wide-rule nets: in top-25's final DEF it is 220.8 um of
+minimum-width M6 and 10.2 um of M7, one BUFx24 driving one BUFx16f input across 220 um. Whether
+Top-24 had both cells at the same places, with a BUFx16f as the driver; top-25's first ECO pass
+sized one slew driver up, and the driver is now a BUFx24 of SLVT. How top-24 routed the net was
+not read in this run. It is not mended.
 
 Figures
 -------
