@@ -180,7 +180,7 @@ $(LANE)/5_route.odb: $(LANE)/5_route.sha256 | kit
 # lane: ECO on the routed database (flow/eco.tcl)
 eco-lane: $(LANE)/5_3_eco.odb
 
-$(LANE)/5_3_eco.sha256: $(LANE)/5_route.odb $(FLOW_LIB) $(LANE_SETUP) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh \
+$(LANE)/5_3_eco.sha256: $(LANE)/5_route.odb $(FLOW_LIB) $(LANE_SETUP) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh flow/lib/trunk_rects.py \
 		constraints/dvu_lane/func.sdc flow/dvu_lane/flow.sdc $(RULES)/rules.tcl $(TRUNK_GAPS_IN) FORCE
 	$(stamp)
 

@@ -513,12 +513,11 @@ if {$step3} {
     if {[info exists rule_clock_layers($design)]} {
         set_global_routing_layer_adjustment [join $rule_clock_layers($design) -] 0
     }
-    # The layers where a non-default rule widens the trunk wires get no new routes here. Beside
-    # such a wire that stands, the router kept only 64 nm on M6 where the LEF asks 72 nm beside a
-    # 96 nm wire (two markers in sign-off's routing check on top-13e, four on top-14), and raising
-    # the rule's spacing below did not change that; where it routes both wires, as in the route
-    # stage, it keeps the LEF's figure. The global route gives those layers no capacity for the
-    # nets it takes here, so their guides, and the detailed route's wires, stay below them.
+    # The layers where a non-default rule widens the trunk wires get no new routes from the
+    # global route here: it gives those layers no capacity for the nets it takes, so that their
+    # guides stay below the trunk wires. The detailed route may still climb to them near a pin
+    # (seven nets of top-25's fourth pass did), and is held to the LEF's spacing beside the
+    # standing trunk wires by the rectangles further down.
     set closed_layers [widened_layers]
     foreach layer $closed_layers {
         set_global_routing_layer_adjustment $layer 1.0
@@ -655,13 +654,8 @@ if {$step3} {
     }
     check_placement -verbose
 
-    # The trunk nets' wide rule keeps 64 nm from other wires, but the technology LEF asks 72 nm
-    # beside a wire as wide as its 96 nm. The router keeps the LEF's figure where it routes both
-    # wires, and only the rule's beside a wide wire that stands: on top-13 this step's new wires
-    # came 64 nm from two trunk wires on M6, which sign-off's routing check failed. Each layer of
-    # a rule therefore gets at least the LEF's spacing for its width here; the routes that stand
-    # keep it already (top-13's routing check passed). On top-14 that alone did not keep four
-    # markers away, so the widened layers are also closed to this step's routes (above).
+    # Each layer of a rule gets at least the LEF's spacing for its width (the level's setup gives
+    # the trunk rule 72 nm on M6 already, and this only guards a rule that asks less).
     foreach rule [$block getNonDefaultRules] {
         foreach layer [[ord::get_db_tech] getLayers] {
             set layer_rule [$rule getLayerRule $layer]
@@ -696,11 +690,7 @@ if {$step3} {
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
     # With ECO_REROUTE_TRUNKS=1 the trunk nets on a wide rule lose their wires too, and the
-    # detailed route takes them again on their own guides. Beside a trunk wire that stands, the
-    # router kept only the default rule's spacing: four markers on top-14 and five on top-15
-    # (sign-off's routing check), 64 nm from a 96 nm wire where the LEF asks 72 nm, although the
-    # rule's spacing was raised to 72 nm and this step's new routes were kept off M6 and M7 by the
-    # global route. Where it routes both wires, sign-off's routing check has found none. The clock
+    # detailed route takes them again on their own guides, beside the new wires. The clock
     # moves with the rerouted trunks, so only the top's first pass sets it (flow/dvu/flow.mk): its
     # second pass repairs hold on the extracted trunk wires and leaves them standing. On top-16,
     # which rerouted them in both passes, the second pass's reroute came after its hold repair and
@@ -742,8 +732,49 @@ if {$step3} {
         source flow/trunks.tcl
         set gap_obstructions [close_level_trunk_gaps $design 1]
     }
+    # Standing trunk wires at their drawn width. The router reads a wire of a net on a
+    # non-default rule as a path of the rule's width, and held this step's new wires 64 nm from the
+    # 96 nm trunk wires on M6 where the LEF asks 72 nm (three markers of sign-off's routing check on
+    # top-25, nets of the fourth pass); the same wires with a rectangle of their drawn extent beside
+    # each wide segment are judged at their width. So those rectangles go in for the route and come
+    # out after it (flow/lib/trunk_rects.py), and each trunk net keeps its wires as they stood
+    # unless the router took them again. A pass that routes the trunks again routes both wires
+    # and needs none of this.
+    set trunk_rects [expr {!$reroute_trunks && [llength $closed_layers] > 0}]
+    if {$trunk_rects} {
+        set widths {}
+        foreach rule [$block getNonDefaultRules] {
+            foreach layer_name $closed_layers {
+                set layer_rule [$rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
+                if {$layer_rule ne "NULL"} {
+                    lappend widths $layer_name:[$layer_rule getWidth]
+                }
+            }
+        }
+        write_def $eco_dir/${eco_out}_before_route.def
+        note "step 3: [exec python3 flow/lib/trunk_rects.py add $eco_dir/${eco_out}_before_route.def \
+            $eco_dir/${eco_out}_trunk_rects.def $eco_dir/${eco_out}_trunk_rects.txt {*}$widths]"
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        read_def -floorplan_initialize $eco_dir/${eco_out}_trunk_rects.def
+    }
     # A pin without an access point stops the route for a new session (see eco_detailed_route).
     eco_detailed_route $report_dir/${eco_out}_drc.rpt $iterations
+    if {$trunk_rects} {
+        write_def $eco_dir/${eco_out}_after_route.def
+        note "step 3: [exec python3 flow/lib/trunk_rects.py strip $eco_dir/${eco_out}_after_route.def \
+            $eco_dir/${eco_out}_trunk_rects.txt $eco_dir/${eco_out}_before_route.def \
+            $eco_dir/${eco_out}_trunk_wires.def]"
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        read_def -floorplan_initialize $eco_dir/${eco_out}_trunk_wires.def
+    }
     note "step 3: $access_nets nets routed again for a pin without an access point in an earlier session"
     set_thread_count $thread_count
     if {$trunk_gaps} {

@@ -80,8 +80,8 @@ $(TOP)/reports/5_route_rules.txt: $(TOP)/5_route.odb scripts/rules.py
 # ECO on the routed database (flow/eco.tcl)
 eco-top: $(TOP)/5_3_eco.odb
 
-$(TOP)/5_3_eco.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
-		flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
+$(TOP)/5_3_eco.sha256: $(TOP)/5_route.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh flow/lib/trunk_rects.py \
+		constraints/dvu/func.sdc flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
@@ -99,8 +99,8 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | kit
 # ring stop endpoints under such a leaf (sign-off: -2.5 ps), with no slower flavour left.
 eco2-top: $(TOP)/5_4_eco.odb
 
-$(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
-		flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
+$(TOP)/5_4_eco.sha256: $(TOP)/5_3_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh flow/lib/trunk_rects.py \
+		constraints/dvu/func.sdc flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
@@ -114,8 +114,8 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha256 | kit
 # faster flavour took it to +4.2 ps with hold at +3.4 ps.
 eco3-top: $(TOP)/5_5_eco.odb
 
-$(TOP)/5_5_eco.sha256: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
-		flow/dvu/flow.sdc FORCE
+$(TOP)/5_5_eco.sha256: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh flow/lib/trunk_rects.py \
+		constraints/dvu/func.sdc flow/dvu/flow.sdc FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.sha256 | kit
@@ -129,8 +129,8 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_5_eco.sha256 | kit
 # the third pass found no cell to swap for.
 eco4-top: $(TOP)/5_6_eco.odb
 
-$(TOP)/5_6_eco.sha256: $(TOP)/5_5_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
-		flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
+$(TOP)/5_6_eco.sha256: $(TOP)/5_5_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh flow/lib/trunk_rects.py \
+		constraints/dvu/func.sdc flow/dvu/flow.sdc $(TRUNK_GAPS_IN) FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_6_eco.odb: $(TOP)/5_6_eco.sha256 | kit
@@ -140,8 +140,8 @@ $(TOP)/5_6_eco.odb: $(TOP)/5_6_eco.sha256 | kit
 
 eco5-top: $(TOP)/5_7_eco.odb
 
-$(TOP)/5_7_eco.sha256: $(TOP)/5_6_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh constraints/dvu/func.sdc \
-		flow/dvu/flow.sdc FORCE
+$(TOP)/5_7_eco.sha256: $(TOP)/5_6_eco.odb $(TOP_FLOW) flow/eco.tcl flow/eco_extract.tcl flow/lib/eco_retry.sh flow/lib/trunk_rects.py \
+		constraints/dvu/func.sdc flow/dvu/flow.sdc FORCE
 	$(call stamp_with,$(TOP_LANE_VIEWS))
 
 $(TOP)/5_7_eco.odb: $(TOP)/5_7_eco.sha256 | kit
