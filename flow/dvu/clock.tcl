@@ -339,16 +339,19 @@ dict for {kind loads} $ring_groups {
 # clock_tree1_clock, a single 200 um M6 wire of minimum width, came out of the route 28 ps slower
 # than the global route's estimate, which the tree had been balanced on, and that put the spine's
 # centre registers 48 ps late (runs/top-11.rst). The hand-built trunk nets (H-trees, the north
-# feeds and the ring's entry) therefore get a rule of three times the width, the narrowest wide
-# wire that the deck allows on M6 and M7 (an even multiple of the minimum width breaks M6.W.3 and
-# M7.W.3), and a wider spacing (flow/dvu/setup.tcl), so that their resistance and coupling follow
-# the estimate more closely than the routed delay did.
+# feeds, the ring's entry and the two ring roots beside the ring tree) therefore get a rule of
+# three times the width, the narrowest wide wire that the deck allows on M6 and M7 (an even
+# multiple of the minimum width breaks M6.W.3 and M7.W.3), and a wider spacing
+# (flow/dvu/setup.tcl), so that their resistance and coupling follow the estimate more closely
+# than the routed delay did. The ring register root's net crosses 220 um of the north strip to its
+# first tree buffer by the top's ring registers; at minimum width it gave that buffer's input
+# 354 ps of slew (runs/top-25.rst).
 create_ndr -name $trunk_ndr -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 set wide_nets 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] eq "CLOCK" && ([string match clock_tree* $name] || [string match ring_tree* $name]
-            || [string match clock_north_* $name] || [string match ring_clock_entry* $name])} {
+            || [string match clock_north_* $name] || [string match ring_clock_* $name])} {
         assign_ndr -ndr $trunk_ndr -net $name
         incr wide_nets
     }
