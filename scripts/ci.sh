@@ -46,6 +46,7 @@ step bench_long bash tests/run_long.sh
 step rule_script make test-rules test-rules-top
 step handoff_readback_selftest make test-handoff
 step floorplan_check_selftest make test-check-floorplan
+step trunk_rects_selftest make test-trunk-rects
 step scan_false_path_proof make test-scan-false-path
 step signoff_lane_function signoff_step signoff_lane_function signoff/dvu_lane.toml --only lock,design,bench,coverage,mutants -j 6
 step signoff_top_function signoff_step signoff_top_function signoff/dvu.toml --only lock,design,bench,coverage,mutants -j 6

@@ -1,4 +1,4 @@
-# Floorplan and scan checks of the placed levels, included by the Makefile
+# Floorplan and scan checks of the placed levels, and tests of the flow's scripts, included by the Makefile
 
 .PHONY: check-floorplan check-floorplan-top test-check-floorplan
 
@@ -45,3 +45,26 @@ scan-false-path:
 
 test-scan-false-path: scan-false-path
 	! $(PYTHON) scripts/scan_false_path.py constraints/dvu/func.sdc tests/cases/scan_false_path/leaky_scan_flop.lib
+
+# The ECO's rectangles beside the standing trunk wires (flow/lib/trunk_rects.py): taken off again
+# from the router's form of the same wires, the net counts as kept; a segment that the router moved
+# counts as routed again; a net of the rule missing from the routed DEF fails.
+.PHONY: test-trunk-rects
+TRUNK_RECTS_TEST := $(TOP)/logs/test_trunk_rects
+test-trunk-rects:
+	@mkdir -p $(TRUNK_RECTS_TEST)
+	$(PYTHON) flow/lib/trunk_rects.py add tests/cases/trunk_rects/block.def \
+		$(TRUNK_RECTS_TEST)/added.def $(TRUNK_RECTS_TEST)/rects.txt M6:96 > $(TRUNK_RECTS_TEST)/add.log
+	grep -x "trunk_rects: 1 nets on a non-default rule, 2 rectangles added" $(TRUNK_RECTS_TEST)/add.log
+	test "$$(grep -c ' RECT ' $(TRUNK_RECTS_TEST)/added.def)" = 2
+	$(PYTHON) flow/lib/trunk_rects.py strip tests/cases/trunk_rects/routed_same.def $(TRUNK_RECTS_TEST)/rects.txt \
+		tests/cases/trunk_rects/block.def $(TRUNK_RECTS_TEST)/same.def > $(TRUNK_RECTS_TEST)/same.log
+	grep -q "1 nets on a non-default rule have the wires that they had before the route, 0 were" \
+		$(TRUNK_RECTS_TEST)/same.log
+	! grep -q ' RECT ' $(TRUNK_RECTS_TEST)/same.def
+	$(PYTHON) flow/lib/trunk_rects.py strip tests/cases/trunk_rects/routed_moved.def $(TRUNK_RECTS_TEST)/rects.txt \
+		tests/cases/trunk_rects/block.def $(TRUNK_RECTS_TEST)/moved.def > $(TRUNK_RECTS_TEST)/moved.log
+	grep -q "0 nets on a non-default rule have the wires that they had before the route, 1 were" \
+		$(TRUNK_RECTS_TEST)/moved.log
+	! $(PYTHON) flow/lib/trunk_rects.py strip tests/cases/trunk_rects/routed_lost.def $(TRUNK_RECTS_TEST)/rects.txt \
+		tests/cases/trunk_rects/block.def $(TRUNK_RECTS_TEST)/lost.def

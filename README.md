@@ -70,7 +70,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only a
 make ci
 ```
 
-It runs the model's unit tests, the long testbench runs, the rule script, the hand-off read-backs on their seeded broken views, the proof behind the functional false path from the scan inputs (and its seeded leaky flop), the floorplan check and the project's timing, scan shift and four-state scripts on their good and seeded bad inputs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, `signoff run --early` on the placed lane and on the top's synthesized netlist, the floorplan and scan check of the placed lane, and the four-state run on the RTL. `.ci/run` installs what it uses and calls it.
+It runs the model's unit tests, the long testbench runs, the rule script, the hand-off read-backs on their seeded broken views, the proof behind the functional false path from the scan inputs (and its seeded leaky flop), the floorplan check, the ECO's trunk rectangle script (`flow/lib/trunk_rects.py`) and the project's timing, scan shift and four-state scripts on their good and seeded bad inputs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement, `signoff run --early` on the placed lane and on the top's synthesized netlist, the floorplan and scan check of the placed lane, and the four-state run on the RTL. `.ci/run` installs what it uses and calls it.
 
 ## Building
 
