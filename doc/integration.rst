@@ -3,14 +3,14 @@ Integration notes
 
 The DVU is delivered as one hard block, ``dvu``, of 796.230 × 213.030 um, fixed at RTL freeze. It holds eight copies of the hardened lane ``dvu_lane`` (89.046 × 171.720 um) in one row, ``u_lane0`` at the west, with the top level's logic in the strips and channels around them. The Doppler FFT engine feeds it from the south, the consumer of detections sits to the north, and the host reaches it over the control ring from the west. The ports, records and registers are specified in the Interface document, and the derivation of the figures below is in the Plan (sections Floorplan, Power and Timing budgets).
 
-Each figure below names the run that made it. The pins, scan chains, lane positions and reserved tracks were read from lane-16 and top-17 as the release 1.0 run (commit 9db3004) rebuilt them. ``scripts/integration_tables.py`` prints those figures from a build (``python3 scripts/integration_tables.py --build build``); on the build of the release 1.1 run (commit 256278d, lane-16 and top-19) it prints every figure that these tables state again, so the tables hold for both releases. The clock arrival, IR and power figures below are release 1.1's. ``make handoff`` writes most of the other figures afresh for any later run.
+Each figure below names the run that made it. The pins, scan chains, lane positions and reserved tracks were read from lane-22 and top-26 (``runs/top-26.rst``, commit fc75ae2) by ``scripts/integration_tables.py``, which prints those figures from a build (``python3 scripts/integration_tables.py --build build``); on the build of release 1.2 (commit dbddc6f, lane-22 and top-25) it prints the same figures line for line. The clock arrival, IR and power figures below are top-26's. ``make handoff`` writes most of the other figures afresh for any later run.
 
 Pins
 ----
 
 Signal pins stand on the die edge. The chip sees only the block's pins. The lane's pins are listed too, because the lane's views are delivered with the block's.
 
-.. list-table:: ``dvu`` signal pins (top-17 and top-19, releases 1.0 and 1.1)
+.. list-table:: ``dvu`` signal pins (top-25 and top-26)
    :header-rows: 1
 
    * - edge
@@ -37,7 +37,7 @@ Signal pins stand on the die edge. The chip sees only the block's pins. The lane
      - M5
      - ``scan_out[5i+4:5i]`` of lane i
      - 40
-     - under lane i, x = 66.6 to 772.0 um
+     - under lane i, x = 56.4 to 762.2 um
    * - north
      - M5
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
@@ -49,7 +49,7 @@ Signal pins stand on the die edge. The chip sees only the block's pins. The lane
      - 66
      - y = 190.2 to 202.7 um
 
-.. list-table:: ``dvu_lane`` signal pins (lane-16, releases 1.0 and 1.1)
+.. list-table:: ``dvu_lane`` signal pins (lane-22)
    :header-rows: 1
 
    * - edge
@@ -108,7 +108,7 @@ The neighbours clock their registers at a fixed latency after our ``clk`` pin, w
 
 The chip must balance the neighbours' trees to these figures. Inside the block every flop and SRAM clock pin must be at most 595 ps from the ``clk`` pin at SS. The budgets count from the mean arrival at the block's own registers, which ``make handoff`` measures on the final databases:
 
-.. list-table:: Clock arrival after the pin (top-19 and lane-16 of release 1.1; ``make handoff`` and ``make clock-report``)
+.. list-table:: Clock arrival after the pin (top-26 and lane-22; ``make handoff`` and ``make clock-report``)
    :header-rows: 1
 
    * - figure
@@ -116,21 +116,21 @@ The chip must balance the neighbours' trees to these figures. Inside the block e
      - TT
      - FF
    * - ``clk``, mean over the top level's registers
-     - 526.5 ps
-     - 408.2 ps
-     - 339.4 ps
+     - 526.0 ps
+     - 407.5 ps
+     - 338.4 ps
    * - ``clk``, latest flop or SRAM clock pin in the block (``make clock-report``)
-     - 573.8 ps
-     - 447.2 ps
-     - 376.1 ps
+     - 562.8 ps
+     - 437.8 ps
+     - 369.9 ps
    * - ``ring_clk``, mean over the top level's registers
-     - 499.7 ps
-     - 401.4 ps
-     - 342.9 ps
+     - 424.6 ps
+     - 337.6 ps
+     - 285.5 ps
    * - ``clk`` in a lane, mean from the lane's own pin
-     - 273.4 ps
-     - 201.7 ps
-     - 162.3 ps
+     - 267.4 ps
+     - 193.2 ps
+     - 151.8 ps
 
 Note that the mean at SS lies about 69 ps before the neighbours' 595 ps. The stream ports are timed against both in sign-off. Against ``neighbour_clk``, a port register early in our tree loses setup on an input and hold on an output, and a late one the reverse.
 
@@ -188,7 +188,7 @@ Scan chains
 
 Scan is full, with 44 chains of one clock domain each. Chain ``n`` of lane ``i`` is on bit ``5i + n`` of ``scan_in`` and ``scan_out``, and bits 40 to 43 belong to the top level. The kit's scan flop has only an inverted output, so a chain may invert data along its length, and pattern generation must allow for that.
 
-.. list-table:: Chains (lane-16 with top-17 and top-19, releases 1.0 and 1.1, at most 2,500 flops)
+.. list-table:: Chains (lane-22 with top-25 and top-26, at most 2,500 flops)
    :header-rows: 1
 
    * - bits
@@ -202,10 +202,10 @@ Scan is full, with 44 chains of one clock domain each. Chain ``n`` of lane ``i``
      - 144
    * - 40 to 42
      - ``clk``
-     - 2,156 each
+     - 2,161, 2,162 and 2,161
    * - 43
      - ``ring_clk``
-     - 302
+     - 273
 
 Layers and reserved tracks
 --------------------------
@@ -231,9 +231,9 @@ The block routes signals on M1 to M7, and the lanes on M1 to M6. M8 and M9 carry
      - 0.256 um
      - 671 a lane
 
-The lanes stand at x = 1.296 + 100.656 · i um and y = 17.280 um (releases 1.0 and 1.1), so the M6 tracks over lane i run from that x for the lane's width of 89.046 um. The M6 tracks end at the lane edges, and the chip reaches them from a reserved M7 track. The lowest M6 track of each lane lies 16 nm above the lane's edge, so its spacing reaches into the south strip, where the top's own M6 is not held back. The abstract keeps the strip closed, and a chip router that keeps full spacing will leave that track alone, which leaves 670 usable tracks a lane. Both patterns start on the kit's first track of their layer (``make_tracks``), counted from the block's origin and from each lane's origin. The rule script derives them from the installed kit at build time, and the flow, the power grid and the checker all read them from there.
+The lanes stand at x = 1.296 + 100.656 · i um and y = 17.280 um (every release and top-26), so the M6 tracks over lane i run from that x for the lane's width of 89.046 um. The M6 tracks end at the lane edges, and the chip reaches them from a reserved M7 track. The lowest M6 track of each lane lies 16 nm above the lane's edge, so its spacing reaches into the south strip, where the top's own M6 is not held back. The abstract keeps the strip closed, and a chip router that keeps full spacing will leave that track alone, which leaves 670 usable tracks a lane. Both patterns start on the kit's first track of their layer (``make_tracks``), counted from the block's origin and from each lane's origin. The rule script derives them from the installed kit at build time, and the flow, the power grid and the checker all read them from there.
 
-The block's abstract (``dvu.lef``) opens each reserved track and one minimum spacing on either side (0.048 um from the track's centre) through the M6 and M7 obstructions, and obstructs the rest of M1 to M8. The lane's own abstract (``dvu_lane.lef``) is the one the block was built on, and it keeps M6 closed apart from its supply pins. From lane-15 on it gives each supply pin as abutting pieces 2.7 um long, the last one 0.486 um, so that an analysis which joins each pin shape to one node takes the lane's current in along the pin. In the release 1.0 and 1.1 runs the rule reports of lane-16, top-17 and top-19 find no reserved-track violation at either level, and the read-back of the block's abstract finds all 2,489 M7 tracks and all 5,368 lane M6 tracks open.
+The block's abstract (``dvu.lef``) opens each reserved track and one minimum spacing on either side (0.048 um from the track's centre) through the M6 and M7 obstructions, and obstructs the rest of M1 to M8. The lane's own abstract (``dvu_lane.lef``) is the one the block was built on, and it keeps M6 closed apart from its supply pins. From lane-15 on it gives each supply pin as abutting pieces 2.7 um long, the last one 0.486 um, so that an analysis which joins each pin shape to one node takes the lane's current in along the pin. In top-26 the rule reports of lane-22 and top-26 find no reserved-track violation at either level, and the read-back of the block's abstract finds all 2,489 M7 tracks and all 5,368 lane M6 tracks open.
 
 Power
 -----
@@ -242,7 +242,7 @@ The block's supply pins are its M9 straps, 3.9 um wide, alternating VDD and VSS 
 
 The chip feeds VDD and VSS through 20 by 5 flip-chip bumps on a 40 um pitch over the block, centred on it, with VDD and VSS alternating along both rows and columns and VSS at the south-west corner (18.115, 26.515 um). Each bump column lies midway between a VDD and a VSS strap, so the pad of either net covers a strap of its own. The drop analysis feeds each bump at three points 5 um apart on that strap (``signoff/dvu.power.toml``, written by ``scripts/bump_points.tcl``), which needs pads at least 14 um across.
 
-The static drop limit of 3% a rail (18.9 mV at 0.63 V, judged at SS) counts from these bump points, and the drop in the chip's grid above them is outside it. Inside the block it is shared out as 2.25% at the top level and 0.75% in each lane. The lane meets its share: 0.43% on VDD and 0.46% on VSS in lane-16's sign-off run, as in lane-15's. The top meets its share: sign-off reads VDD 0.89% (5.64 mV) and VSS 0.77% (4.86 mV) at the worst cell of top-19 (release 1.1), with the lanes' current, as for top-17, and the project's check, which takes each lane's current at its own VIA56 cuts, reads 1.11% and 0.93% at the top's cells and at most 1.03% and 1.05% at a lane (``make top-ir``). The sign-off power of the workload is 50.97 mW a lane (lane-16) and 416.7 mW for the block (top-19, release 1.1) at SS.
+The static drop limit of 3% a rail (18.9 mV at 0.63 V, judged at SS) counts from these bump points, and the drop in the chip's grid above them is outside it. Inside the block it is shared out as 2.25% at the top level and 0.75% in each lane. The lane meets its share: 0.43% on VDD and 0.46% on VSS in lane-22's sign-off run. The top meets its share: sign-off reads VDD 1.00% (6.3 mV) and VSS 0.81% (5.1 mV) at the worst cell of top-26, with the lanes' current, and the project's check, which takes each lane's current at its own VIA56 cuts, reads 1.22% and 0.94% at the top's cells and at most 1.04% and 1.05% at a lane (``make top-ir``). The sign-off power of the workload is 50.95 mW a lane (lane-22) and 416.2 mW for the block (top-26) at SS.
 
 Estimates
 ---------
@@ -289,10 +289,10 @@ Each view is read back once in a fresh session. The LEF is read beside the kit's
 
 Note that the kit's sequential views give the clock gates' arcs a ``when`` condition. With them, OpenSTA leaves the registers behind the clock gates unclocked in ``shift`` (8,157 unconstrained endpoints on top-8). Sign-off and ``make flat-timing`` read copies of those views with the condition taken out, and the same should be done at chip level. ``make test-handoff`` shows each read-back failing on a broken view in ``tests/cases/handoff``. The results of the last run are in the run record for the hand-off.
 
-The newest layout is release 1.2 (commit dbddc6f, ``runs/top-25.rst``), lane-22's and top-25's databases built by ``make release`` from an empty ``build/``. Its lane has SIGNOFF PASS; its block has SIGNOFF FAIL on three M6 spacing markers beside the wide clock trunk wires at the south edge and on one clock buffer input at 354 ps of slew, and is open on ``rule/M4.S.2`` (106 markers), so it is not signed off. In it the stream ports meet setup and hold against ``neighbour_clk`` at every corner, the port registers lie within 41.2 ps of their mean at SS, hold is met at +6.0 ps at FF in the block's own run and in flat timing, and sign-off reads a mean clock arrival of 519.3, 407.9 and 345.4 ps at the top's port registers on ``clk`` at SS, TT and FF, and 510.0, 419.7 and 367.2 ps on ``ring_clk``. The rest of this section gives the figures of lane-20 and top-22, which follow. The block as delivered is lane-20's and top-22's databases, built from an empty ``build/`` on the RTL with the STATUS, ``COMMIT`` and stream port mends and signed off by ``make signoff`` with the release bars in the same build (``runs/mend-signoff.rst``); no release has been made of them yet, and releases 1.1 (commit 256278d) and 1.0 (commit 9db3004) are of the RTL before the mends. The lane has SIGNOFF PASS, plain and with the release bars; the block has SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on one ``drc`` item, ``rule/M4.S.2`` (100 markers inside the lanes, where routes end on the SRAMs' signal pins next to their supply bars), so the block is not signed off. Every open item stands in ``signoff/pending`` with its figure. In top-22 the stream ports meet setup and hold against ``neighbour_clk`` at every corner, and the port registers lie within 12.9 ps of their mean at SS (46.9 ps allowed). Hold is met at every corner in the block's own run (+3.7 ps at FF) and in flat timing across the lanes (+23.4 ps at SS, +3.7 ps at FF, both modes).
+The newest layout is top-26 (commit fc75ae2, ``runs/top-26.rst``): lane-22 and the top laid out again from its clock stage on a copy of release 1.2's build. Its lane has SIGNOFF PASS, plain and with the release bars; its block has SIGNOFF OPEN on one ``drc`` item, ``rule/M4.S.2`` (100 markers inside the lanes, where routes end on the SRAMs' signal pins next to their supply bars), and SIGNOFF FAIL on that item with the release bars, so the block is not signed off. The open items stand in ``signoff/pending`` with their figures. The newest release, 1.2 (commit dbddc6f, ``runs/top-25.rst``), failed on two more items that top-26 mends: three M6 spacing markers beside the wide clock trunk wires, and one clock buffer input at 354 ps of slew. In top-26 the stream ports meet setup and hold against ``neighbour_clk`` at every corner, the port registers lie within 33.7 ps of their mean at SS (46.9 ps allowed), hold is met at every corner in the block's own run (+9.8 ps at FF) and in flat timing across the lanes (+22.4 ps at SS, +9.8 ps at FF, both modes), and sign-off reads a mean clock arrival of 526.0, 413.4 and 350.3 ps at the top's port registers on ``clk`` at SS, TT and FF, and 424.6, 341.2 and 293.0 ps on ``ring_clk``.
 
-The inputs are timed against the register nearest the mean arrival of their clock. In the block's own run, with the lanes as hardened blocks, that mean is over the top's own registers; over the whole block it also counts the lanes' registers, which arrive earlier. For ``ring_clk`` the lanes' 1,152 ring registers arrive well before the top's 304 (at FF on top-14: 290.4 ps against 343.9 ps, a flat mean of 301.6 ps), so the block's ECO repairs the ring inputs' hold 50 ps before the SDC's reference, and flat timing passes them. For ``clk`` the difference is smaller: at FF in release 1.1 the top's 6,470 register clock pins average 351.7 ps and all 45,854 of the block 343.8 ps, 7.9 ps earlier, which took ``scan_in[41]`` to -0.2 ps in that release's flat timing while the block's own run read +6.6 ps. The block's ECO therefore repairs these inputs' hold 12 ps before the SDC's reference as well, and in top-22 flat timing passes them. A chip that times these inputs against its own clock should allow for the lanes' earlier registers in the same way.
+The inputs are timed against the register nearest the mean arrival of their clock. In the block's own run, with the lanes as hardened blocks, that mean is over the top's own registers; over the whole block it also counts the lanes' registers, which arrive earlier. For ``ring_clk`` the lanes' 1,152 ring registers arrive well before the top's 304 (at FF on top-14: 290.4 ps against 343.9 ps, a flat mean of 301.6 ps), so the block's ECO repairs the ring inputs' hold 50 ps before the SDC's reference, and flat timing passes them. For ``clk`` the difference is smaller: at FF in release 1.1 the top's 6,470 register clock pins average 351.7 ps and all 45,854 of the block 343.8 ps, 7.9 ps earlier, which took ``scan_in[41]`` to -0.2 ps in that release's flat timing while the block's own run read +6.6 ps. The block's ECO therefore repairs these inputs' hold 12 ps before the SDC's reference as well, and in top-26 flat timing passes them. A chip that times these inputs against its own clock should allow for the lanes' earlier registers in the same way.
 
-The hand-off views were written from lane-20 and top-22 (``runs/mend-signoff.rst``). Sign-off reads a mean clock arrival of 510.7, 401.2 and 339.8 ps at the top's port registers on ``clk`` at SS, TT and FF, and 479.0, 390.0 and 338.4 ps on ``ring_clk``.
+The hand-off views were written and read back from lane-22 and top-26.
 
 The lanes' SRAM model places 35 of its signal pins 24 nm from its own supply bars, so the kit's deck marks M4.S.2 wherever the lanes reach those pins (``runs/sram-pins.rst``). A real memory's abstract has to be checked for the same at integration.

@@ -52,7 +52,8 @@ and stream input nets and an input hold buffer's net. Top-22's routing check fou
 marker is a 64 nm gap beside a 96 nm M6 trunk wire: the technology LEF asks 72 nm beside an M6
 wire wider than 33 nm, and the trunk rule asked only 64 nm, to which the detailed router held the
 trunk nets' neighbours. The rule now asks 72 nm on M6; top-25 still has three such markers, on nets that its
-fourth ECO pass laid (``runs/top-25.rst``). ``drc`` is open on the same ``rule/M4.S.2`` item as top-22, 100 markers, and fails with
+fourth ECO pass laid (``runs/top-25.rst``), and top-26, whose ECO gives the standing trunk wires
+rectangles of their drawn width for its routes, has none (``runs/top-26.rst``). ``drc`` is open on the same ``rule/M4.S.2`` item as top-22, 100 markers, and fails with
 the release bars, where a pending row counts as a failure. The item of every other check passed:
 timing (33 of 33 slack items), clocks, IR, power, electrical, LVS, crossings, bench, coverage,
 mutants.

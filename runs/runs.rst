@@ -654,3 +654,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 365 in the first ECO pass
      - 22,822
      - ``top-25.rst``
+   * - top-26
+     - ``dvu``, commit fc75ae2 on a copy of release 1.2's build (its lane as lane-22), from the clock stage: the ECO's rectangles beside the standing trunk wires, the ring roots on the wide rule
+     - sign-off
+     - +4.0 (sign-off)
+     - 0.00
+     - +9.8 at FF (sign-off); flat +9.8 at FF
+     - 0
+     - 0 at the router in seven iterations and after each ECO route; sign-off's routing check: no marker; drc open on 100 M4.S.2
+     - 4,249 (sign-off)
+     - 321 in the first ECO pass, 24 in the fourth
+     - 22,806
+     - ``top-26.rst``

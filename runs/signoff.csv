@@ -5,14 +5,14 @@ dvu,core_area_um2,167354
 dvu,die_area_um2,169621
 dvu,excepted_endpoints,699
 dvu,exceptions,17
-dvu,hold_slack_ns,0.005959
+dvu,hold_slack_ns,0.009844
 dvu,max_delays_ns,0.938
 dvu,period_ns,0.938
-dvu,power_mw,416.262
-dvu,setup_slack_ns,0.003407
+dvu,power_mw,416.246
+dvu,setup_slack_ns,0.004
 dvu,synth_cells,15966
 dvu,timed_endpoints,29318
-dvu,wire_length_um,421996
+dvu,wire_length_um,421752
 dvu_lane,bench_input_stall_cycles,0
 dvu_lane,cell_area_um2,4653.21
 dvu_lane,core_area_um2,14732.4

@@ -223,10 +223,17 @@ Release 1.2 (``runs/top-25.rst``) rebuilt the lane with the same 52 pieces and l
 again with the trunk rule at 72 nm spacing on M6: top-25 has 237 pieces on 162 nets, 1.00 to
 44.96 um (``runs/trunk-pieces-top-25.csv``). The top was not worked on for this rule.
 
+Top-26 (``runs/top-26.rst``), the top laid out again from its clock stage with the ring roots on
+the wide rule and the ECO's rectangles beside the standing trunk wires, has 214 pieces on 145 of
+540 trunk nets, 1.00 to 49.21 um (``runs/trunk-pieces-top-26.csv``): 82 on first nets below a
+root, 58 on H-tree, tap and feed nets (56 of them on wide-rule nets), 26 on delay chain links, 25
+on clock gate outputs, 14 on leaf level nets, 5 on tree level nets and 4 on the ring entry
+repeaters. The top was not worked on for this rule either; the count moved with the new layout.
+
 Open
 ----
 
-The ``rules`` row stays in ``signoff/pending``, now with release 1.2's figures, 52 and 237 (top-24: 239; lane-20 and top-22: 92 and 227; release 1.1: 61 and 281; release 1.0: 61 and 307). Four different attempts have missed: the ECO's trunk reroutes (top-15 to top-17), the trunk nets routed first and held (lane-17), the trunk rule at M7's own width (top-18 and top-19, now in the flow, which took the north feeds back to M7 and 26 pieces off the top), and the gaps closed through the whole detailed route (lane-18 and top-20, which did not converge). The best figures for routed databases with timing met are lane-22's 52 in the lane and top-22's 227 at the top, and lane-17's 9 pieces for the trunk nets routed alone, on a database whose other nets did not route.
+The ``rules`` row stays in ``signoff/pending``, now with top-26's figures, 52 and 214 (release 1.2: 52 and 237; top-24: 239; lane-20 and top-22: 92 and 227; release 1.1: 61 and 281; release 1.0: 61 and 307). Four different attempts have missed: the ECO's trunk reroutes (top-15 to top-17), the trunk nets routed first and held (lane-17), the trunk rule at M7's own width (top-18 and top-19, now in the flow, which took the north feeds back to M7 and 26 pieces off the top), and the gaps closed through the whole detailed route (lane-18 and top-20, which did not converge). The best figures for routed databases with timing met are lane-22's 52 in the lane and top-26's 214 at the top, and lane-17's 9 pieces for the trunk nets routed alone, on a database whose other nets did not route.
 
 The causes that stand are the two above, and at the top possibly a third: its global route also reads the SDC before routing, which in the lane took the register tree's first net off the clock layers (``runs/lane-21.rst``); that has not been measured at the top. First, the routers join neighbouring pins of one trunk net below the clock layers, on 1 to 8 um wires beside the tree cells; once the signal nets are routed, the tracks over those cells are taken, and neither holding the trunk wires nor closing the gaps for the whole route has yet given a route that closes. Second, at the top, the first ECO pass reroutes the changed leaf nets with M6 and M7 closed, which laid the 144.3 um M4 and M5 run of the leaf net feeding the copied ring clock driver and 26 more leaf level pieces. Nothing in the cell geometry forces any piece: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece, so no piece is argued as forced and none is set aside.
 
