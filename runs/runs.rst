@@ -666,3 +666,15 @@ One row a run that reached a stage of the flow. Slack is at SS with the function
      - 321 in the first ECO pass, 24 in the fourth
      - 22,806
      - ``top-26.rst``
+   * - top-27
+     - ``dvu``, probe on a copy of top-26's build from the global route stage, with ``flow/dvu/global_route.tcl`` reading the SDC after the global route instead of before it (as the lane's does); not committed
+     - detailed route
+     - -11.2 (global route stage, estimate; top-26: +21.2)
+     - -11.2
+     - +9.5 (global route stage)
+     - 0
+     - 0 at the router in six iterations; 239 trunk pieces on the routed database (top-26's at the same stage: 200)
+     - not quoted
+     - 454 and 36 at the global route stage
+     - not quoted
+     - ``trunk-pieces.rst``

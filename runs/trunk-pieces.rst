@@ -235,6 +235,6 @@ Open
 
 The ``rules`` row stays in ``signoff/pending``, now with top-26's figures, 52 and 214 (release 1.2: 52 and 237; top-24: 239; lane-20 and top-22: 92 and 227; release 1.1: 61 and 281; release 1.0: 61 and 307). Four different attempts have missed: the ECO's trunk reroutes (top-15 to top-17), the trunk nets routed first and held (lane-17), the trunk rule at M7's own width (top-18 and top-19, now in the flow, which took the north feeds back to M7 and 26 pieces off the top), and the gaps closed through the whole detailed route (lane-18 and top-20, which did not converge). The best figures for routed databases with timing met are lane-22's 52 in the lane and top-26's 214 at the top, and lane-17's 9 pieces for the trunk nets routed alone, on a database whose other nets did not route.
 
-The causes that stand are the two above, and at the top possibly a third: its global route also reads the SDC before routing, which in the lane took the register tree's first net off the clock layers (``runs/lane-21.rst``); that has not been measured at the top. First, the routers join neighbouring pins of one trunk net below the clock layers, on 1 to 8 um wires beside the tree cells; once the signal nets are routed, the tracks over those cells are taken, and neither holding the trunk wires nor closing the gaps for the whole route has yet given a route that closes. Second, at the top, the first ECO pass reroutes the changed leaf nets with M6 and M7 closed, which laid the 144.3 um M4 and M5 run of the leaf net feeding the copied ring clock driver and 26 more leaf level pieces. Nothing in the cell geometry forces any piece: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece, so no piece is argued as forced and none is set aside.
+The causes that stand are the two above. The top's global route also reads the SDC before routing, which in the lane took the register tree's first net off the clock layers (``runs/lane-21.rst``); at the top the reverse order was measured once, on a copy of top-26's build from the global route stage (run top-27, not committed): its detailed route has 239 pieces on 156 nets, against 200 on 142 nets in top-26's detailed route (before the ECO), with 16 more on delay chain links and 12 more on leaf level nets, and the global route stage's setup estimate fell from +21.2 to -11.2 ps. The top keeps the SDC before its global route. First, the routers join neighbouring pins of one trunk net below the clock layers, on 1 to 8 um wires beside the tree cells; once the signal nets are routed, the tracks over those cells are taken, and neither holding the trunk wires nor closing the gaps for the whole route has yet given a route that closes. Second, at the top, the first ECO pass reroutes the changed leaf nets with M6 and M7 closed, which laid the 144.3 um M4 and M5 run of the leaf net feeding the copied ring clock driver and 26 more leaf level pieces. Nothing in the cell geometry forces any piece: in lane-17's trunk route 839 of the 848 trunk nets that stand have no piece, so no piece is argued as forced and none is set aside.
 
 The next steps, in order: rerun lane-18's route to its eighth iteration and sort its markers into those against the obstructions and the real ones, and its pieces; in the ECO, route a changed net that feeds a tree cell on the trunk layers rather than below them; and at the top, give the H-tree buffers that stand in one row (``ring_tree0``, ``ring_tree01``, ``ring_tree010``) room above their inputs.
